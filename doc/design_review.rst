@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it. Each row below is a fault that a case showed, with the fix that the plan and this specification now carry and the test or run that covers it. A row stays open until its test has passed, and the README lists which tests have.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Clock gates stopped the memories in the only windows in which they may be accessed: a coefficient write to a stopped partition, a leakage write outside a dump and every dump read were lost, and stopping ``u_chan0`` froze ``u_chan1``'s legs through the feedthrough.
+     - high
+     - Every SRAM wrapper has its own gate, opened by any access that is due. The ring node's core side, run control, feedthrough and output valid registers are never gated.
+     - Testbench runs ``r1`` (dump after a known integration, leakage load between dumps, coefficient load while stopped checked through the filter response, ``u_chan0`` stopped while ``u_chan1`` runs) and the leg-latency test.
+   * - R2
+     - The rotated accumulator SRAMs had their pin edges pointing away from their channels, leaving the read data a 685 um detour.
+     - medium
+     - West macro R90 (pins east), 60 um channel, east macro R270 (pins west). The floorplan script finds each pin edge by query.
+     - Floorplan check script, which asserts that every macro's pin edge faces a channel of at least the planned width.
+   * - R3
+     - A stopped, restarted or reset partition sent wrong bins as valid, and the first dump after a reset used stale or unknown sums.
+     - high
+     - Spectrum validity is defined per frame window, ``b_valid`` is whole-spectrum, start and stop act at frame boundaries, the correlator accumulates only when both partitions are valid, and the first spectrum into a half overwrites.
+     - Testbench run ``r3`` (core reset in mid-traffic, start in mid-frame, each followed by a dump against the model) and the four-state reset simulation.
+   * - R4
+     - The ring-to-core handshake lost or invented writes under a one-sided reset or back-to-back writes.
+     - high
+     - Each reset is synchronized into the other domain, both sides return to idle on either reset, the node answers busy or reset instead of dropping a request, and the minimum reset lengths cover the synchronizers and one round trip.
+     - Ring unit testbench (every reset in every ring cycle of a transfer, from a random start) and testbench run ``r4``.
+   * - R5
+     - A dump under Stokes backpressure overflowed the skid buffer, and a fixed pause let the next integration add into unread bins.
+     - medium
+     - The solve issues a bin only when the output buffer has room for every bin in flight, and the next integration starts at the first frame boundary after the last bin is read.
+     - Testbench run ``r5`` (random ``stokes_ready`` gaps, all 2·\ *N* words compared).
+   * - R6
+     - The solve had no defined result for zero or negative differences, unequal halves or overflow.
+     - medium
+     - Integrations are whole diode cycles with equal blanking, the solve works on means through the counts, sums saturate with a sticky bit, and a bin at or below the threshold is sent as the invalid word.
+     - Solve unit testbench and testbench run ``r6``.
+   * - R7
+     - The partition's standard cells do not fit 62% utilization inside a 7.0 mm² die at the planned ``FFT_LEN``.
+     - high
+     - The first synthesis measures the area per counted cell, and ``FFT_LEN`` is set to the largest permitted length whose die fits 7.0 mm² at 62% (see C2).
+     - First synthesis record in runs/ and the outline derivation in :doc:`plan`.
+   * - R8
+     - The plan's utilization was not defined against the sign-off figure, which counts macros over the whole core.
+     - medium
+     - Utilization is standard-cell area over the core less the SRAM outlines and halos, measured by the project's own script. The sign-off figure is reported beside it.
+     - Floorplan check script, seen to fail once on a layout packed above 62%.
+   * - C1
+     - With one frame count per half, a sub-band whose partitions start one frame later than the other's solves with the wrong mean, and old sums survive if the missed frame was the overwriting one.
+     - high
+     - Counts and overwrite flags are kept per sub-band and half and advance only on whole accumulated spectra. A stopping partition finishes its output spectra, and a half without spectra is reported invalid.
+     - Testbench run ``cases`` (sub-band 1 started one frame after sub-band 0).
+   * - C2
+     - Choosing ``FFT_LEN`` by cell count alone keeps it at 256 and freezes an outline above the 7.0 mm² die budget, although 64 or 128 would fit.
+     - high
+     - ``FFT_LEN`` is the largest of 64, 128 and 256 whose derived die fits 7.0 mm² at 62% utilization, decided from the first synthesis before the outline is frozen.
+     - First synthesis record in runs/ and :doc:`plan`.
+   * - C3
+     - A reset of one domain while a transfer crosses clears the held address and data asynchronously, and the other side captures a mixed word.
+     - high
+     - The held command, address, write data and read data have no reset. Only the handshake state is reset, and new values are loaded only once the other side is idle.
+     - Ring unit testbench (each reset in every cycle of a crossing write, checking that the word is written whole or not at all).
+   * - C4
+     - The effect of a missing ADC sample was undefined, so the partition, the top and the model could disagree, and damaged spectra were accumulated.
+     - medium
+     - Frames advance every cycle regardless of valid, and every spectrum whose four-frame window holds a missing sample is invalid whole.
+     - Testbench run ``cases`` (one missing sample on one stream) and the partition testbench.
+   * - C5
+     - Blanking of one frame met the plan, yet two or three spectra with both diode states entered the off half.
+     - medium
+     - At least four spectra are blanked at the start of every half, a smaller ``BLANK`` is stored as 4, and the half and blank tags travel with each spectrum's first bin.
+     - Testbench run ``cases`` (``BLANK`` written as 1) and the integration checks of every dump.

@@ -171,7 +171,7 @@ Physical layer
 
 The ring carries bytes on ``ring_rx_data`` with ``ring_rx_frame``, one byte per rising edge of ``ring_clk``. ``ring_rx_frame`` is high for every byte of a packet, a packet is eight bytes sent on consecutive edges, and ``ring_rx_frame`` is low for at least one edge between packets. A node takes a packet only if ``ring_rx_frame`` was low at the edge before its first byte, so a packet that is already in progress when a node leaves reset is ignored whole.
 
-The ring passes through five nodes in this order: the top (hop 0), ``u_chan0`` (hop 1), ``u_chan1`` (hop 2), ``u_chan3`` (hop 3) and ``u_chan2`` (hop 4), and then leaves the top on ``ring_tx_data`` and ``ring_tx_frame``. A node that forwards a packet delays it by a fixed number of ``ring_clk`` cycles and keeps its bytes consecutive.
+The ring passes through five nodes in this order: the top (hop 0), ``u_chan0`` (hop 1), ``u_chan1`` (hop 2), ``u_chan3`` (hop 3) and ``u_chan2`` (hop 4), and then leaves the top on ``ring_tx_data`` and ``ring_tx_frame``. A node that forwards a packet delays it by two ``ring_clk`` cycles and keeps its bytes consecutive. Packets of other lengths and packets that reach a node while it sends its own response are outside the protocol, and :doc:`ring` gives what the node does with them.
 
 Packets
 ~~~~~~~
@@ -344,7 +344,7 @@ Contention rules
 Resets
 ------
 
-``rst_n`` resets the core domain of the top and of all four partitions, whose ``rst_n`` pins the top drives from its own. ``ring_rst_n`` resets the ring domain of every node. Both assert asynchronously and release through a reset synchronizer in each level, and each is also synchronized into the other domain. Both clocks must run while either reset is asserted.
+``rst_n`` resets the core domain of the top and of all four partitions, whose ``rst_n`` pins the top drives from its own. ``ring_rst_n`` resets the ring domain of every node. Both assert asynchronously and release through a reset synchronizer in each level, and each is also synchronized into the other domain. Both clocks must run while either reset is asserted, and at power-up both resets must be asserted together, since a ring side that was never reset could present an arbitrary request to the core.
 
 .. list-table::
    :header-rows: 1
@@ -355,10 +355,10 @@ Resets
      - effect
    * - ``rst_n``
      - 128 ns (16 ``clk`` cycles, 4 ``ring_clk`` cycles)
-     - All core registers take their reset values, the partitions stop, the integration and any dump are abandoned, ``stokes_valid``, ``fe_diode_on`` are 0 and ``fe_blank`` is 1. The memories keep their contents. The ring keeps forwarding packets, and every node answers a request with status reset while its core side is in reset and for up to 4 ``ring_clk`` cycles after ``rst_n`` rises.
+     - All core registers take their reset values, the partitions stop, the integration and any dump are abandoned, ``stokes_valid``, ``fe_diode_on`` are 0 and ``fe_blank`` is 1. The memories keep their contents. The ring keeps forwarding packets, and every node answers a request with status reset while its core side is in reset and for up to 4 ``ring_clk`` cycles after ``rst_n`` rises, counted to the edge after the request's first byte.
    * - ``ring_rst_n``
      - 256 ns (8 ``ring_clk`` cycles)
-     - All ring registers clear, packets in the ring are lost, and ``ring_tx_frame`` is 0. The core keeps running: streams, integration, dumps and registers are unaffected. A write that had reached the core side before the reset is performed whole, and one that had not is not performed. The ring master must wait 3 ``ring_clk`` cycles after ``ring_rst_n`` rises before it starts a packet, and a packet started earlier is ignored whole.
+     - All ring registers clear, packets in the ring are lost, and ``ring_tx_frame`` is 0. The core keeps running: streams, integration, dumps and registers are unaffected. A write that had reached the core side before the reset is performed whole, and one that had not is not performed. The ring master must wait 4 ``ring_clk`` cycles after ``ring_rst_n`` rises before it starts a packet, and a packet started earlier is ignored whole.
 
 No port accepts a transfer while the logic behind it is in reset. While ``rst_n`` is low, the ``adc`` samples are ignored, ``stokes_ready`` is ignored and no word is offered. The first frame after a core reset starts at E0, 16 edges after the release, and the first ``stokes_ready`` that matters is that of the first word of the first dump.
 

@@ -1,0 +1,2 @@
+rtl/chan/requant.sv
+tests/unit/chan_units/requant_tb.sv

@@ -108,7 +108,7 @@ Streams and frames
 Frame timing
 ~~~~~~~~~~~~
 
-The top numbers the input frames 0, 1, 2 and so on from core reset. Sample *n* of frame *j* (0 <= *n* < *N*) of every stream is the value on ``adcK_data`` and ``adcK_valid`` at the rising edge E(*j*, *n*) = E0 + *j*·*N* + *n*, where E0 is the 16th rising edge of ``clk`` at which ``rst_n`` is seen high (the first such edge counts as 1). Frames follow each other without a gap, and the four streams share the same frame boundaries. There is no frame input: the design generates the frame timing itself, and the front end aligns to it through ``fe_diode_on`` and ``fe_blank``.
+Stream *K* enters on ``adcK_data`` and ``adcK_valid`` and is channelized by ``u_chanK``: streams 0 and 1 are the X and Y polarizations of sub-band 0, streams 2 and 3 those of sub-band 1. The top numbers the input frames 0, 1, 2 and so on from core reset. Sample *n* of frame *j* (0 <= *n* < *N*) of every stream is the value on ``adcK_data`` and ``adcK_valid`` at the rising edge E(*j*, *n*) = E0 + *j*·*N* + *n*, where E0 is the 16th rising edge of ``clk`` at which ``rst_n`` is seen high (the first such edge counts as 1). Frames follow each other without a gap, and the four streams share the same frame boundaries. There is no frame input: the design generates the frame timing itself, and the front end aligns to it through ``fe_diode_on`` and ``fe_blank``.
 
 A sample with ``adcK_valid`` low is missing. Frames still advance on every clock edge, so a missing sample never shifts later samples to other filter branches. Every spectrum whose four-frame filter window contains a missing sample is discarded whole (see `Spectrum validity`_).
 
@@ -268,7 +268,7 @@ Top registers (hop 0)
    * - 16'h0006
      - ``STATUS``
      - 0
-     - read: [0] integration running, [1] dump in progress, [2] overflow sub-band 0, [3] overflow sub-band 1, [15:8] refused accesses (saturating). A write of any value clears [3:2] and [15:8]
+     - read: [0] integration running (from the first frame of an integration until its dump begins), [1] dump in progress, [2] overflow sub-band 0, [3] overflow sub-band 1, [15:8] refused accesses (saturating). A write of any value clears [3:2] and [15:8]
    * - 16'h0007
      - ``MISMATCH0``
      - 0

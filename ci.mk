@@ -1,0 +1,43 @@
+CI_THREADS ?= 2
+CI_OUT = $(BUILD)/ci
+SIGNOFF ?= signoff
+
+CI_STEPS = function-chan function-spol mutants-chan mutants-spol flow-chan flow-spol \
+  early-chan early-spol layout-chan layout-spol floorplan equiv
+
+.PHONY: ci ci-floorplan ci-equiv
+
+ci:
+	$(PYTHON) scripts/ci_steps.py --out $(CI_OUT) --make "$(MAKE) --no-print-directory" $(CI_STEPS)
+
+# the latest layout of a level, or its netlist before there is one
+ci_layout = $(or $(lastword $(sort $(wildcard $(BUILD)/$(1)/[2-9]_*.def))),$(BUILD)/$(1)/1_synth.v)
+ci_placed = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[5-9]_*.def)))
+
+define ci_level_rules
+.PHONY: ci-function-$(1) ci-mutants-$(1) ci-flow-$(1) ci-early-$(1) ci-layout-$(1)
+
+ci-function-$(1):
+	$(SIGNOFF) run signoff/$(1).toml -j $(CI_THREADS) -D build=$(BUILD) --only lock,design,bench --out $(CI_OUT)/function-$(1)
+
+ci-mutants-$(1):
+	$(SIGNOFF) run signoff/$(1).toml -j $(CI_THREADS) -D build=$(BUILD) --only mutants --out $(CI_OUT)/mutants-$(1)
+
+ci-flow-$(1):
+	$(MAKE) --no-print-directory $(1)
+
+ci-early-$(1):
+	$(SIGNOFF) run signoff/$(1).toml -j $(CI_THREADS) -D build=$(BUILD) --early $$(call ci_layout,$(1)) --out $(CI_OUT)/early-$(1)
+
+ci-layout-$(1):
+	@test -n "$$(call ci_placed,$(1))" || { echo "$(1) has no placed layout under $(BUILD)/$(1)"; exit 1; }
+	$(SIGNOFF) run signoff/$(1).toml -j $(CI_THREADS) -D build=$(BUILD) --only placement,macros,grid \
+	  -D layout=$$(basename $$(notdir $$(call ci_placed,$(1)))) --out $(CI_OUT)/layout-$(1)
+endef
+$(foreach level,chan spol,$(eval $(call ci_level_rules,$(level))))
+
+ci-floorplan:
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)
+
+ci-equiv:
+	$(MAKE) --no-print-directory equiv

@@ -1,0 +1,157 @@
+Constraints
+===========
+
+The timing constraints of Amorgos-SPOL are written once for each level, in ``constraints/spol.sdc`` for the top and ``constraints/chan.sdc`` for the partition. Each file holds both sign-off modes and selects one from the variable ``SIGNOFF_MODE``, which sign-off sets, or else from the environment variable ``MODE``, which the layout flow passes. Without either, the file reads as ``func``. Each file is arranged by clock and interface: clocks, on-chip variation, test controls, drivers and loads, port budgets, resets and clock crossings.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``ring_clk``
+     - ``scan_en``, ``test_mode``
+     - use
+   * - ``func``
+     - 8.0 ns
+     - 32.0 ns
+     - held at 0
+     - sign-off, operation
+   * - ``shift``
+     - 40.0 ns
+     - 40.0 ns
+     - held at 1
+     - sign-off, scan shift
+   * - ``flow``
+     - 8.0 ns
+     - 32.0 ns
+     - free, input delay 40% (top) or 50% (partition) of ``clk``
+     - layout only
+
+Both clocks are created on their ports at both levels. Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns for both clocks in every mode. The derate is 0.95 early and 1.05 late on cell and net delays, for clock and data paths alike. Before the clock tree is built the clocks are ideal. After clock tree synthesis the flow must set ``clock_tree_built`` to 1 and read the file again ahead of timing repair. The clocks are then propagated, and every port budget is taken against a register near the mean clock arrival.
+
+The ``flow`` mode exists so that placement and repair see the scan paths. With ``scan_en`` and ``test_mode`` held by case analysis, the shift paths would get no hold repair, while sign-off times them in ``shift``.
+
+Port budgets
+------------
+
+Every budget counts from the mean arrival of its clock at the registers of the level (the procedure ``at_mean_arrival`` that the sign-off command provides). Every minimum delay is 0.0 ns, so that each level meets hold on its own against a source that may change right at the clock edge.
+
+Top level
+~~~~~~~~~
+
+The top-level budgets of the functional mode are the requirements'. The scan budgets and the shift budgets are this design's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func``
+     - ``shift``
+   * - ``adc*``
+     - ``clk``
+     - input 2.8 ns
+     - input 16.0 ns
+   * - ``stokes_ready``
+     - ``clk``
+     - input 3.6 ns
+     - input 16.0 ns
+   * - ``stokes_data``, ``stokes_valid``
+     - ``clk``
+     - output 3.6 ns
+     - output 16.0 ns
+   * - ``fe_diode_on``, ``fe_blank``
+     - ``clk``
+     - output 4.4 ns
+     - output 16.0 ns
+   * - ``ring_rx_data``, ``ring_rx_frame``
+     - ``ring_clk``
+     - input 12.8 ns
+     - input 16.0 ns
+   * - ``ring_tx_data``, ``ring_tx_frame``
+     - ``ring_clk``
+     - output 12.8 ns
+     - output 16.0 ns
+   * - ``scan_in``, ``scan_out``, every bit but 6, 13, 20, 27 and 34
+     - ``clk``
+     - 3.2 ns
+     - 16.0 ns
+   * - ``scan_in``, ``scan_out``, bits 6, 13, 20, 27 and 34
+     - ``ring_clk``
+     - 12.8 ns
+     - 16.0 ns
+
+The scan ports and all ports in ``shift`` take 40% of their clock's period, which leaves 60% of a 40 ns shift cycle to the tester's own skew and to the chain's first and last wires. The scan budgets also apply in ``func``, where ``scan_en`` is 0, so that the scan inputs and outputs are never unconstrained endpoints.
+
+Partition
+~~~~~~~~~
+
+Every partition input other than clocks, resets and test controls goes straight into a register, and every output leaves a register. The partition's share of a top-level net is therefore one flip-flop and a short wire to the pin, and the rest of the cycle belongs to the top. Of the 8.0 ns ``clk`` period, 0.25 ns is uncertainty and 7.75 ns is left for the path from one register to the next. Each partition keeps 2.75 ns of it for its own side, which is several times a clock-to-output delay and the setup of a flip-flop at the slow corner, so the budget seen from inside is 5.0 ns.
+
+For a net between the top and a partition the two sides add up to the period less uncertainty: the top has 5.0 ns from its register to the partition pin, and the partition 2.75 ns from the pin to its register. Between two partitions (the feedthrough legs and the ring), each side keeps 2.75 ns and 2.25 ns remains for the wire across the 20 um channel. The ring ports follow the same rule on 32.0 ns: 32.0 ns less 0.25 ns uncertainty less 2.75 ns inside gives 29.0 ns outside.
+
+The scan ports of the partitions connect to the top's scan pins with no register between, so a partition's scan budget is the top's 40% plus 10% of the period for the top's wire from the north edge to the partition pin. In ``shift`` the top's 16.0 ns and 4.0 ns of wire make the partition's 20.0 ns, which leaves 19.75 ns inside the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func``
+     - ``shift``
+   * - ``s_data``, ``s_valid``, ``s_sync``, ``ft_s_in``, ``ft_b_in``
+     - ``clk``
+     - input 5.0 ns
+     - input 20.0 ns
+   * - ``b_data``, ``b_valid``, ``b_first``, ``ft_s_out``, ``ft_b_out``
+     - ``clk``
+     - output 5.0 ns
+     - output 20.0 ns
+   * - ``ring_rx_data``, ``ring_rx_frame``
+     - ``ring_clk``
+     - input 29.0 ns
+     - input 20.0 ns
+   * - ``ring_tx_data``, ``ring_tx_frame``
+     - ``ring_clk``
+     - output 29.0 ns
+     - output 20.0 ns
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - ``clk``
+     - 4.0 ns
+     - 20.0 ns
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``ring_clk``
+     - 16.0 ns
+     - 20.0 ns
+
+Drivers and loads
+~~~~~~~~~~~~~~~~~
+
+Every input, the clocks included, is driven by ``sg13g2_buf_4``, and every output carries 20 fF. Both levels sit inside the die, so a pin is driven by a buffer of the next block and loads a wire of about 100 um to the next register. When the partition's timing views are written, the environment variable ``SDC_VIEWS=1`` leaves the drivers out, because a driving cell would otherwise be counted into every arc of the view.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - level, mode
+     - reason
+   * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
+     - both, ``func``
+     - Both are tied low in operation, which closes the scan muxes and the reset bypass.
+   * - ``set_case_analysis 1`` on ``scan_en`` and ``test_mode``
+     - both, ``shift``
+     - The tester holds both high for the whole shift.
+   * - ``set_max_delay -ignore_clock_latency`` from ``rst_n`` and ``ring_rst_n``, with ``set_false_path -hold``
+     - partition 4.0 ns, top 8.0 ns, every mode
+     - Both resets assert asynchronously and release through ``reset_sync``, and each also enters the other domain through a ``sync_2ff``. The pins are bounded rather than timed to a clock. One ``clk`` period from the top pin to every synchronizer is split into 4.0 ns for the top's wire and 4.0 ns inside the partition. In ``shift``, where ``test_mode`` bypasses the synchronizers, the same bound covers the path to every flip-flop's reset.
+   * - ``set_max_delay -ignore_clock_latency`` 8.0 ns between ``clk`` and ``ring_clk`` both ways, with ``set_false_path -hold``
+     - both, every mode
+     - The clocks are asynchronous. The ring node passes its request and acknowledge through two-flop synchronizers and holds the command, address and data stable while they cross. One ``clk`` period is less than the shortest latency of either synchronizer, so the held data settles before the request or acknowledge that qualifies it is seen.
+
+No other path is cut. Sign-off's crossing check holds the netlist to the schemes listed in ``signoff/chan.toml`` and ``signoff/spol.toml``: a synchronizer for the request and acknowledge, qualified data for the held words, and the reset scheme for both reset pins in ``func``. In ``shift`` the reset pins reach every flip-flop through the bypass, which is listed on its reason alone.

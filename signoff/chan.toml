@@ -1,0 +1,89 @@
+include = "signoff/chan.limits.toml"
+design = "designs/chan.json"
+
+# the flow's build folder and last stage; CI names an earlier stage while a level is not routed
+[vars]
+build = "build"
+layout = "6_final"
+
+[files]
+synth = "$build/chan/1_synth.v"
+def = "$build/chan/$layout.def"
+gds = "$build/chan/$layout.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chan.sdc"]
+
+# port budgets, derived in the constraints document
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["s_*", "b_*", "ft_*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["ring_rx*", "ring_tx*"]
+modes = ["func"]
+input_ns = [0.0, 29.0]
+output_ns = [0.0, 29.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_link.req", "u_ring.u_core.ack"]
+reason = "request and acknowledge of the ring node's four-phase handshake, each through a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_link.held_*", "u_ring.u_core.held_*"]
+reason = "command, address and write data held by the ring side, and read data held by the core side, are stable while the request or acknowledge crosses"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and release through reset_sync, and each enters the other domain through a sync_2ff"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets inactive while it shifts"
+
+[power]
+workload = "test=workload"

@@ -152,7 +152,7 @@ For each sub-band and half the top keeps a count of the spectra integrated, *n*\
 
 Each half holds, per bin, XX = \|X\|², YY = \|Y\|², Re XY and Im XY of X·conj(Y), summed over the integrated spectra, where X is the near copy's bin (polarization X) and Y the far copy's. XX and YY are unsigned 32-bit, Re XY and Im XY signed 32-bit. A sum that would pass its range is held at the limit and sets the sub-band's sticky overflow bit in ``STATUS``. A bin product is at most 32,768 in magnitude, so no sum can saturate while a half receives at most 65,535 spectra. The longest safe integration is therefore ``DIODE_HALF``·``CYCLES`` <= 65,535, which at 8 ns a cycle is 65,535·*N*·8 ns per half (34 ms at *N* = 64, 67 ms at 128 and 134 ms at 256).
 
-The correlator of each sub-band counts every cycle in which the ``b_valid`` or ``b_first`` of its two partitions differ (``MISMATCH0``, ``MISMATCH1``). In normal operation both counts stay at 0, also when one partition of a sub-band is stopped, because its spectra are then only invalid.
+The correlator of each sub-band counts every cycle in which the ``b_valid`` or ``b_first`` of its two partitions differ (``MISMATCH0``, ``MISMATCH1``). With both partitions of a sub-band running on complete streams the count stays at 0. It grows by *N* for every spectrum that only one of them presents as valid, for example while one is stopped or after a missing sample in one stream, and such spectra are not integrated.
 
 Dump and solve
 --------------

@@ -150,14 +150,14 @@ Frame counts and accumulation
 
 For each sub-band and half the top keeps a count of the spectra integrated, *n*\ :sub:`on` and *n*\ :sub:`off` (16 bits). A count advances only when a whole spectrum has been accumulated. The first spectrum that a half receives after a core reset or after a dump overwrites the stored sums instead of adding to them, so no clearing pass is needed. A half that received no spectrum keeps stale sums, which the solve never uses because its count is 0.
 
-Each half holds, per bin, XX = \|X\|², YY = \|Y\|², Re XY and Im XY of X·conj(Y), summed over the integrated spectra, where X is the near copy's bin (polarization X) and Y the far copy's. XX and YY are unsigned 32-bit, Re XY and Im XY signed 32-bit. A sum that would pass its range is held at the limit and sets the sub-band's sticky overflow bit in ``STATUS``. A bin product is at most 32,768 in magnitude, so no sum can saturate while a half receives at most 65,535 spectra. The longest safe integration is therefore ``DIODE_HALF``·``CYCLES`` <= 65,535, which at 8 ns a cycle is 65,535·*N*·8 ns per half (34 ms at *N* = 64, 67 ms at 128 and 134 ms at 256).
+Each half holds, per bin, XX = \|X\|², YY = \|Y\|², Re XY and Im XY of X·conj(Y), summed over the integrated spectra, where X is the near copy's bin (polarization X) and Y the far copy's. XX and YY are unsigned 32-bit, Re XY and Im XY signed 32-bit. A sum that would pass its range is held at the limit and sets the sub-band's sticky overflow bit in ``STATUS``. A bin product is at most 32,768 in magnitude, so no sum can saturate while a half receives at most 65,535 spectra. A count stops at 65,535 without setting the overflow bit, and the solve then uses the stopped count with sums that may have saturated. The longest safe integration is therefore ``DIODE_HALF``·``CYCLES`` <= 65,535, which at 8 ns a cycle is 65,535·*N*·8 ns per half (34 ms at *N* = 64, 67 ms at 128 and 134 ms at 256).
 
 The correlator of each sub-band counts every cycle in which the ``b_valid`` or ``b_first`` of its two partitions differ (``MISMATCH0``, ``MISMATCH1``). With both partitions of a sub-band running on complete streams the count stays at 0. It grows by *N* for every spectrum that only one of them presents as valid, for example while one is stopped or after a missing sample in one stream, and such spectra are not integrated.
 
 Dump and solve
 --------------
 
-A dump begins once the last spectrum of an integration has been accumulated. The solve then reads every bin of both sub-bands in the order sub-band 0 bins *f* = 0 to *N*-1, then sub-band 1 bins *f* = 0 to *N*-1, at one bin every four cycles, and offers one Stokes word per bin on the output port in the same order. The formulas, formats and the threshold test are in :doc:`calibration`. A bin that cannot be calibrated is sent as the invalid word, in which I, Q, U and V are all 16'h8000. Every bin of a sub-band whose *n*\ :sub:`on` or *n*\ :sub:`off` is 0 is invalid.
+A dump begins once the last spectrum of an integration has been accumulated. The solve then reads every bin of both sub-bands in the order sub-band 0 bins *f* = 0 to *N*-1, then sub-band 1 bins *f* = 0 to *N*-1, at one bin every four cycles, and offers one Stokes word per bin on the output port in the same order. Each sub-band's bins are preceded by one slot of four cycles in which the threshold is scaled by the sub-band's counts, so with ``stokes_ready`` held high the words of a dump leave four cycles apart, except for eight cycles between the last word of sub-band 0 and the first of sub-band 1. The formulas, formats and the threshold test are in :doc:`calibration`. A bin that cannot be calibrated is sent as the invalid word, in which I, Q, U and V are all 16'h8000. Every bin of a sub-band whose *n*\ :sub:`on` or *n*\ :sub:`off` is 0 is invalid.
 
 The output port is a valid and ready interface. A word is transferred at a rising edge at which ``stokes_valid`` and ``stokes_ready`` are both high. While ``stokes_valid`` is high, ``stokes_data`` holds its value until the transfer. The solve issues a bin only when the output buffer has room for every bin in flight, so ``stokes_ready`` can be held low for any time without loss, and the dump then lasts longer. Each dump sends exactly 2·*N* words.
 

@@ -16,7 +16,7 @@ The top ``spol`` generates the frame timing of all four streams, carries the str
    * - ``frame_ctrl``
      - sample position, ``s_sync``, ``fe_diode_on`` and ``fe_blank``, the spectrum tags, integration and dump sequencing
    * - ``stokes_port``
-     - output buffer of six words with credits for the solve
+     - output buffer of eight words with credits for the solve
    * - ``spol_regs``
      - the top registers on the core side of the ring node, and the ``LEAK`` window into ``calib``
 
@@ -101,7 +101,7 @@ Each spectrum reaches the correlators with three tags: on half, integrated (in a
 Integration end and dump
 ------------------------
 
-Each ``accum`` pulses ``integration_done`` 4 cycles after the last bin of the spectrum tagged last has been in its correlator input register, once that bin's write has reached the accumulator SRAM. ``frame_ctrl`` holds each pulse, and ``dump_start`` loads for one cycle two edges after the later of the two. ``dump_start`` latches ``COUNT0`` and ``COUNT1`` and starts ``calib``, whose ``dump_active`` drives ``STATUS`` [1]. ``calib`` pulses ``dump_done`` when it has read the last bin, 8·*N* + 20 cycles after ``dump_start`` with ``stokes_ready`` held high. The same pulse clears the accumulators' counts and sets their overwrite flags (``dump_clear``), advances ``DUMPS`` and ends the integration in ``frame_ctrl``. ``STATUS`` [0] is high from the start of an integration until ``dump_start``.
+Each ``accum`` pulses ``integration_done`` 4 cycles after the last bin of the spectrum tagged last has been in its correlator input register, once that bin's write has reached the accumulator SRAM. ``frame_ctrl`` holds each pulse, and ``dump_start`` loads for one cycle two edges after the later of the two. ``dump_start`` latches ``COUNT0`` and ``COUNT1`` and starts ``calib``, whose ``dump_active`` drives ``STATUS`` [1]. ``calib`` pulses ``dump_done`` when it has read the last bin, 8·*N* + 24 cycles after ``dump_start`` with ``stokes_ready`` held high. The same pulse clears the accumulators' counts and sets their overwrite flags (``dump_clear``), advances ``DUMPS`` and ends the integration in ``frame_ctrl``. ``STATUS`` [0] is high from the start of an integration until ``dump_start``.
 
 ``frame_ctrl`` takes ``dump_done`` one edge after it loads and decides frame *j* at E(*j*, 0) - 1, so the next integration starts with the first frame *j* for which ``dump_done`` loaded at E(*j*, 0) - 3 or earlier. With the last frame *L* of the integration, ``dump_done`` loads at E(*L*, 0) + 9·*N* + *F* + 36, and the next integration starts at frame *L* + ceil((9·*N* + *F* + 39) / *N*), which is *L* + 11 for every ``FFT_LEN``.
 
@@ -126,13 +126,13 @@ Each ``accum`` pulses ``integration_done`` 4 cycles after the last bin of the sp
      - 284
      - 541
    * - first Stokes word in the output register
-     - 181
-     - 312
-     - 569
+     - 186
+     - 317
+     - 574
    * - ``dump_done``
-     - 685
-     - 1,328
-     - 2,609
+     - 689
+     - 1,332
+     - 2,613
    * - first frame of the next integration
      - 704 (*L* + 11)
      - 1,408 (*L* + 11)
@@ -142,20 +142,20 @@ Each ``accum`` pulses ``integration_done`` 4 cycles after the last bin of the sp
      - 10 frames, 1,280 cycles
      - 10 frames, 2,560 cycles
    * - margin of ``dump_done`` before the frame boundary
-     - 16 cycles
-     - 77 cycles
-     - 204 cycles
+     - 12 cycles
+     - 73 cycles
+     - 200 cycles
 
 The pause counts the frames between the last frame of one integration and the first frame of the next, during which ``fe_diode_on`` is low and ``fe_blank`` high. The margin is the slack at the boundary, so a longer solve or accumulator pipeline adds a frame to the pause first at *N* = 64. Backpressure on ``stokes_ready`` delays ``dump_done`` and with it the next start by whole frames. A core reset abandons the integration and any dump.
 
 Output buffer
 -------------
 
-``stokes_port`` holds up to six words: the output register, which drives ``stokes_valid`` and ``stokes_data``, and five stored words behind it. A word moves into the output register when it is empty or transferred in the same cycle, from the store if the store holds words and otherwise straight from ``calib``. A word that arrives while the output register stays full is stored, so no word is lost or repeated under any pattern of ``stokes_ready``, and the words leave in the order of the bins.
+``stokes_port`` holds up to eight words: the output register, which drives ``stokes_valid`` and ``stokes_data``, and seven stored words behind it. A word moves into the output register when it is empty or transferred in the same cycle, from the store if the store holds words and otherwise straight from ``calib``. A word that arrives while the output register stays full is stored, so no word is lost or repeated under any pattern of ``stokes_ready``, and the words leave in the order of the bins.
 
-``calib`` issues a bin only in a cycle in which ``credit`` is 1, and at most one bin every four cycles. ``stokes_port`` counts a reservation for every issued bin until its word arrives, and ``credit`` is 1 while the stored words, the output register and the reservations add up to fewer than six. The count is taken from registers, so an issue in cycle *t* is counted from cycle *t* + 1.
+``calib`` issues a bin only in a cycle in which ``credit`` is 1, and at most one bin every four cycles. ``stokes_port`` counts a reservation for every issued bin until its word arrives, and ``credit`` is 1 while the stored words, the output register and the reservations add up to fewer than eight. The count is taken from registers, so an issue in cycle *t* is counted from cycle *t* + 1.
 
-The depth follows from the solve's latency. ``word_valid`` comes 22 cycles after ``issue``, so a bin holds a place from the cycle after its issue until its word leaves the output register, 23 cycles with ``stokes_ready`` high. Five earlier bins, issued 4 to 20 cycles before, still hold places at every issue cycle, and the sixth place lets the solve issue at every slot. A dump then offers one word every four cycles (two slots more between the sub-bands), and a smaller buffer would stretch it.
+The depth follows from the solve's latency. ``word_valid`` comes 27 cycles after ``issue``, so a bin holds a place from the cycle after its issue until its word leaves the output register, 28 cycles with ``stokes_ready`` high. Six earlier bins, issued 4 to 24 cycles before, still hold places at every issue cycle, and the last two places let the solve issue at every slot. A dump then offers one word every four cycles (two slots more between the sub-bands), and a smaller buffer would stretch it.
 
 Registers
 ---------

@@ -1201,8 +1201,8 @@ module spol_tb;
     reg_check(0, TOP_MISMATCH0, 32'd0, 32'hFFFF_FFFF, "MISMATCH0");
     reg_check(0, TOP_MISMATCH1, 32'd0, 32'hFFFF_FFFF, "MISMATCH1");
 
-    // one bin every four cycles, and ten frames between integrations as the top's control section gives it
-    expect_number("cycles from the first to the last Stokes word of a dump", word_span, 4 * (2 * N - 1));
+    // one bin every four cycles plus the second sub-band's threshold slot, and ten frames between integrations
+    expect_number("cycles from the first to the last Stokes word of a dump", word_span, 4 * (2 * N - 1) + 4);
     expect_number("cycles between the last frame of an integration and the first of the next", pause_cycles,
                   10 * N);
   endtask

@@ -7,3 +7,6 @@ unit_sim = $(call sim_run,$(1),$(2),$(3),$(4),$(5))
 
 # $(call sim_random_start,SEED,MODULE): registers of MODULE start from random values
 sim_random_start = --two-state=random:$(1) --two-state-module $(2)
+
+# a gate netlist runs on the cells' functions, without their timing
+sim_netlist = -nospecify

@@ -1,0 +1,16 @@
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= laypnr
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+PICTURE_EXE ?= openroad
+
+THREADS ?= 8
+
+# synthesis
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_DONT_USE = sg13g2_sdf* sg13g2_dfrbp_* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dl*
+SYNTH_RUN = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+
+# place and route
+PNR_RUN = $(PNR_EXE) -exit -no_splash -threads $(THREADS)
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_splash -threads 2

@@ -1,0 +1,45 @@
+#!/usr/bin/env python3
+import sys
+
+# layers that the partition's own routing will fill: blocked over the whole outline
+FULL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
+
+
+def obstruction_layers(lines):
+    """Layer name to its OBS lines, from a LEF of one macro."""
+    layers = {}
+    inside = False
+    layer = None
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["OBS"]:
+            inside = True
+            continue
+        if inside and words[:1] == ["END"]:
+            break
+        if inside and words[:1] == ["LAYER"]:
+            layer = words[1]
+            layers[layer] = [line]
+        elif inside and layer:
+            layers[layer].append(line)
+    return layers
+
+
+def main(full_path, detail_path, out_path):
+    full = open(full_path).read().splitlines(keepends=True)
+    detail = open(detail_path).read().splitlines(keepends=True)
+    full_layers = obstruction_layers(full)
+    detail_layers = obstruction_layers(detail)
+
+    merged = []
+    for layer, lines in full_layers.items():
+        merged += lines if layer in FULL_LAYERS else detail_layers.get(layer, [])
+
+    start = next(i for i, line in enumerate(full) if line.split()[:1] == ["OBS"])
+    end = next(i for i in range(start + 1, len(full)) if full[i].split()[:1] == ["END"])
+    with open(out_path, "w") as out:
+        out.writelines(full[:start + 1] + merged + full[end:])
+
+
+if __name__ == "__main__":
+    main(*sys.argv[1:4])

@@ -1,0 +1,204 @@
+#!/usr/bin/env python3
+import fnmatch
+import sys
+
+from plan_common import (ROW_HEIGHT, SITE_WIDTH, port_bits, read_figures, read_lef_macros,
+                         read_netlist, setting, snap, write_plan)
+
+MARGIN_X = 16 * SITE_WIDTH
+MARGIN_Y = 2 * ROW_HEIGHT
+WEST_PIN_PITCH = 8 * 0.42
+NORTH_PIN_PITCH = 2 * SITE_WIDTH
+RING_PIN_PITCH = 4 * SITE_WIDTH
+
+# partitions: near and far column, north row in R0 and south row mirrored
+PARTITIONS = [("u_chan0", "north", "near"), ("u_chan1", "north", "far"),
+              ("u_chan2", "south", "near"), ("u_chan3", "south", "far")]
+ACCUMULATOR_PAIRS = [("u_xx", "u_yy"), ("u_xyr", "u_xyi")]
+
+# which way a macro pinned on its south edge must turn to face a side
+TURN = {"N": "MX", "S": "R0", "E": "R90", "W": "R270"}
+TURN_FROM_NORTH = {"N": "R0", "S": "MX", "E": "R270", "W": "R90"}
+
+
+def orientation(macro, facing):
+    edge = macro.pin_edge()
+    if edge == "S":
+        return TURN[facing]
+    if edge == "N":
+        return TURN_FROM_NORTH[facing]
+    raise SystemExit(f"plan: {macro.name} has its pins on edge {edge}, not on a long side")
+
+
+def turned_size(macro, orient):
+    if orient in ("R90", "R270"):
+        return macro.height, macro.width
+    return macro.width, macro.height
+
+
+def find_instance(instances, pattern):
+    hits = [name for name, master in instances if fnmatch.fnmatch(name, pattern)]
+    if len(hits) != 1:
+        raise SystemExit(f"plan: {len(hits)} instances match {pattern}")
+    return hits[0], dict(instances)[hits[0]]
+
+
+def main(results, lef_files):
+    figures = read_figures(f"{results}/1_synth_count.rpt")
+    ports, instances = read_netlist(f"{results}/1_synth.v", "spol")
+    macros = read_lef_macros(lef_files)
+    halo = setting("MACRO_HALO")
+    channel = setting("ARRAY_CHANNEL")
+    pair_channel = setting("ACCUM_PAIR_CHANNEL")
+    aspect = setting("DIE_ASPECT")
+
+    # die from the partition's outline: rows of partitions, strip wide enough for 1.6 to 1
+    partition = macros["chan"]
+    die_height = 2 * partition.height + channel + 2 * MARGIN_Y
+    die_height = snap(die_height - 2 * MARGIN_Y, ROW_HEIGHT, up=True) + 2 * MARGIN_Y
+    array_width = 2 * partition.width + 2 * channel
+    strip_width = snap(aspect * die_height - array_width - 2 * MARGIN_X, SITE_WIDTH)
+    strip_east = MARGIN_X + strip_width
+
+    placements = []
+    channels = []
+
+    # partitions east of the strip
+    near_x = snap(strip_east + channel - MARGIN_X, SITE_WIDTH, up=True) + MARGIN_X
+    far_x = snap(near_x + partition.width + channel - MARGIN_X, SITE_WIDTH, up=True) + MARGIN_X
+    core_width = snap(far_x + partition.width - MARGIN_X, SITE_WIDTH, up=True)
+    die_width = round(core_width + 2 * MARGIN_X, 3)
+    die_height = round(die_height, 3)
+    core = (MARGIN_X, MARGIN_Y, round(die_width - MARGIN_X, 3), round(die_height - MARGIN_Y, 3))
+    south_y = MARGIN_Y
+    north_y = snap(south_y + partition.height + channel - MARGIN_Y, ROW_HEIGHT, up=True) + MARGIN_Y
+    for name, row, column in PARTITIONS:
+        find_instance(instances, name)
+        x = near_x if column == "near" else far_x
+        y = north_y if row == "north" else south_y
+        placements.append((name, "R0" if row == "north" else "MX", round(x, 3), round(y, 3), "-"))
+
+    # Accumulators: sub-band 0 north, 1 south, two facing pairs of turned macros in
+    # each block. The pairs stand back to back with no rows between them, and what the
+    # strip has to spare widens both pair channels.
+    accumulator = macros[dict(instances)[find_instance(instances, "*band?0?.u_accum.u_xx.u_mem")[0]]]
+    back_gap = channel
+    pair_channel = (strip_width - 4 * accumulator.height - back_gap) / 2
+    if pair_channel < setting("ACCUM_PAIR_CHANNEL"):
+        raise SystemExit(f"plan: the strip leaves pair channels of {pair_channel:.1f} um")
+    for band, block in ((0, "north"), (1, "south")):
+        pair_x = MARGIN_X
+        for index, (west_name, east_name) in enumerate(ACCUMULATOR_PAIRS):
+            west_inst, west_master = find_instance(instances, f"*band?{band}?.u_accum.{west_name}.u_mem")
+            east_inst, east_master = find_instance(instances, f"*band?{band}?.u_accum.{east_name}.u_mem")
+            west_macro = macros[west_master]
+            east_macro = macros[east_master]
+            west_orient = orientation(west_macro, "E")
+            east_orient = orientation(east_macro, "W")
+            west_w, west_h = turned_size(west_macro, west_orient)
+            east_w, east_h = turned_size(east_macro, east_orient)
+            pair_width = west_w + pair_channel + east_w
+            if index == 1:
+                pair_x = MARGIN_X + pair_width + back_gap
+            pair_x = snap(pair_x - MARGIN_X, SITE_WIDTH) + MARGIN_X
+            east_x = snap(pair_x + west_w + pair_channel - MARGIN_X, SITE_WIDTH, up=True) + MARGIN_X
+            if block == "north":
+                y = snap(core[3] - max(west_h, east_h) - MARGIN_Y, ROW_HEIGHT) + MARGIN_Y
+            else:
+                y = MARGIN_Y
+            placements.append((west_inst, west_orient, round(pair_x, 3), round(y, 3), "E"))
+            placements.append((east_inst, east_orient, round(east_x, 3), round(y, 3), "W"))
+            channels.append((round(pair_x + west_w, 3), round(y, 3), round(east_x, 3),
+                             round(y + max(west_h, east_h), 3)))
+    south_block_top = max(c[3] for c in channels if c[1] < die_height / 2)
+    north_block_y = min(c[1] for c in channels if c[1] > die_height / 2)
+    hub = (south_block_top, north_block_y)
+    if hub[1] - hub[0] < 300:
+        raise SystemExit(f"plan: the hub between the accumulator blocks is {hub[1] - hub[0]:.0f} um high")
+
+    # leakage memory in the middle of the hub, pins down to the solve's logic
+    leak_inst, leak_master = find_instance(instances, "*u_calib.u_leak.u_mem")
+    leak_macro = macros[leak_master]
+    leak_orient = orientation(leak_macro, "S")
+    leak_w, leak_h = turned_size(leak_macro, leak_orient)
+    leak_x = snap(MARGIN_X + (strip_width - leak_w) / 2 - MARGIN_X, SITE_WIDTH) + MARGIN_X
+    leak_y = snap((hub[0] + hub[1]) / 2 - MARGIN_Y, ROW_HEIGHT) + MARGIN_Y
+    placements.append((leak_inst, leak_orient, round(leak_x, 3), round(leak_y, 3), "S"))
+    channels.append((round(leak_x, 3), round(leak_y - pair_channel, 3), round(leak_x + leak_w, 3),
+                     round(leak_y, 3)))
+
+    # pins: west edge in the hub, north to south; ring and scan above the north pair channels
+    bits = port_bits(ports)
+    used = set()
+
+    def take(patterns):
+        names = []
+        for pattern in patterns:
+            hits = [b for b in bits if fnmatch.fnmatch(b, pattern) and b not in used]
+            if not hits:
+                raise SystemExit(f"plan: no port matches {pattern}")
+            used.update(hits)
+            names += hits
+        return names
+
+    west = take(["adc0_data*", "adc0_valid", "adc1_data*", "adc1_valid", "adc2_data*", "adc2_valid",
+                 "adc3_data*", "adc3_valid", "clk", "rst_n", "stokes_data*", "stokes_valid",
+                 "stokes_ready", "fe_diode_on", "fe_blank"])
+    ring = take(["ring_clk", "ring_rst_n", "ring_rx_frame", "ring_rx_data*", "ring_tx_frame",
+                 "ring_tx_data*", "scan_en", "test_mode"])
+    scan = take(["scan_in*", "scan_out*"])
+    left = sorted(set(bits) - used)
+    if left:
+        raise SystemExit(f"plan: no place for ports {left}")
+
+    pins = []
+    hub_middle = (hub[0] + hub[1]) / 2
+    top = hub_middle + (len(west) - 1) * WEST_PIN_PITCH / 2
+    pins += [(name, "Metal3", 0, round(top - index * WEST_PIN_PITCH, 3)) for index, name in enumerate(west)]
+    north_channels = sorted(c for c in channels if c[1] > hub_middle and c[3] - c[1] > 300)
+    for names, mouth, pitch in ((ring, north_channels[0], RING_PIN_PITCH),
+                                (scan, north_channels[1], NORTH_PIN_PITCH)):
+        middle = (mouth[0] + mouth[2]) / 2
+        start = middle - (len(names) - 1) * pitch / 2
+        pins += [(name, "Metal4", round(start + index * pitch, 3), die_height)
+                 for index, name in enumerate(names)]
+
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    blocked = 0.0
+    for name, orient, x, y, facing in placements:
+        master = dict(instances)[name]
+        width, height = turned_size(macros[master], orient)
+        blocked += (width + 2 * halo) * (height + 2 * halo)
+    flops = figures["flops"]
+    std_area = figures["std_cell_area_um2"]
+    final_area = (std_area - figures["flop_area_um2"] + flops * setting("SCAN_FLOP_AREA")) \
+        * (1 + setting("LAYOUT_GROWTH"))
+    with open(f"{results}/plan.rpt", "w") as report:
+        rows = [
+            ("die_um", f"{die_width:.2f} x {die_height:.2f}"),
+            ("die_area_mm2", f"{die_width * die_height / 1e6:.3f}"),
+            ("die_aspect", f"{die_width / die_height:.3f}"),
+            ("strip_width_um", f"{strip_width:.2f}"),
+            ("partition_um", f"{partition.width:.2f} x {partition.height:.2f}"),
+            ("hub_um", f"{hub[0]:.2f} to {hub[1]:.2f}"),
+            ("std_cell_area_synth_um2", f"{std_area:.0f}"),
+            ("std_cell_area_final_um2", f"{final_area:.0f}"),
+            ("free_area_um2", f"{core_area - blocked:.0f}"),
+            ("utilization_final_pct", f"{100 * final_area / (core_area - blocked):.1f}"),
+        ]
+        for name, value in rows:
+            report.write(f"{name} {value}\n")
+
+    write_plan(f"{results}/plan.tcl", [
+        ("die_area", f"{{0 0 {die_width} {die_height}}}"),
+        ("core_area", "{" + " ".join(str(round(v, 3)) for v in core) + "}"),
+        ("macros", placements),
+        ("pair_channels", channels),
+        ("pins", pins),
+        # no rows in the narrow channels beside the partitions, which carry only wires
+        ("row_halo", f"{{{channel / 2} {halo}}}"),
+    ])
+
+
+if __name__ == "__main__":
+    main(sys.argv[1], sys.argv[2:])

@@ -1,0 +1,51 @@
+set stage_input 2_floorplan.odb
+source flow/load.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_enable
+}
+
+# Each flop is rebuilt as its scan twin under the same name, since the
+# database swaps masters only between cells with the same pins.
+set swapped 0
+set others {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sg13g2_dfrbpq_(\d)$} $master -> drive]} {
+    set kind [$inst getMaster]
+    if {[$kind isSequential] && ![$kind isBlock] && ![string match sg13g2_slgcp_* $master]} {
+      lappend others "[$inst getName] ($master)"
+    }
+    continue
+  }
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+
+  set scan_flop [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbpq_$drive] $name]
+  foreach {pin net} $connections {
+    [$scan_flop findITerm $pin] connect $net
+  }
+  [$scan_flop findITerm SCE] connect $scan_enable
+  incr swapped
+}
+global_connect
+
+puts "scan swap: $swapped flops now scan flops"
+if {[llength $others] > 0} {
+  puts "scan swap: [llength $others] registers without a scan twin: [lrange $others 0 19]"
+  error "scan swap: registers left without scan"
+}
+
+save_stage 3_scan

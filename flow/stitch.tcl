@@ -1,0 +1,193 @@
+set stage_input 3_scan.odb
+source flow/load.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# first placement, only to give the flops places to chain by
+global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# clock port behind a pin, through clock gates and buffers
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc remove_dangling {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set driver [driver_of $net]
+  odb::dbNet_destroy $net
+  if {$driver ne ""} {
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dangling $input
+    }
+  }
+}
+
+# scan flops by clock domain
+set domains [dict create]
+set domain_of [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  if {$root eq ""} {
+    error "stitch: no clock port found behind [$inst getName]"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $root [list $inst $x $y]
+  dict set domain_of [$inst getName] $root
+}
+
+# A chain must not end on the first stage of a synchronizer: a flop whose
+# data comes straight from another clock domain, a port or a tie cell.
+proc first_stage {inst domain} {
+  global domain_of
+  if {[string match -nocase *sync*stage1* [$inst getName]]} {
+    return 1
+  }
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return 1
+  }
+  set source [$driver getInst]
+  set master [[$source getMaster] getName]
+  if {[string match sg13g2_tie* $master]} {
+    return 1
+  }
+  if {[dict exists $domain_of [$source getName]]} {
+    return [expr {[dict get $domain_of [$source getName]] ne $domain}]
+  }
+  return 0
+}
+
+# the last scan port carries the ring clock, the others the core clock
+set chain_count $::env(SCAN_CHAINS)
+set core_ports {}
+for {set port 0} {$port < $chain_count - 1} {incr port} {
+  lappend core_ports $port
+}
+set chain_ports [dict create clk $core_ports ring_clk [list [expr {$chain_count - 1}]]]
+foreach root [dict keys $domains] {
+  if {![dict exists $chain_ports $root]} {
+    error "stitch: flops on clock port $root, which has no chain"
+  }
+}
+
+set report {}
+dict for {root flops} $domains {
+  set ports [dict get $chain_ports $root]
+  set count [llength $ports]
+  set per_chain [expr {int(ceil([llength $flops] / double($count)))}]
+  # the plan asks for chains of about SCAN_MAX_CHAIN flops: 5% over is reported, more stops the flow
+  if {$per_chain > 1.05 * $::env(SCAN_MAX_CHAIN)} {
+    error "stitch: $root needs chains of $per_chain flops, over $::env(SCAN_MAX_CHAIN)"
+  } elseif {$per_chain > $::env(SCAN_MAX_CHAIN)} {
+    puts "stitch: chains on $root hold $per_chain flops, over $::env(SCAN_MAX_CHAIN)"
+  }
+
+  # strips of equal count from west to east, each walked up its west half and down its east half
+  set by_x [lsort -integer -index 1 $flops]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set strip [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    set up [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+    set order [concat $up $down]
+
+    set last [expr {[llength $order] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+      if {![first_stage [lindex $order $index 0] $root]} {
+        break
+      }
+    }
+    if {$index < 0} {
+      error "stitch: chain on $root has only synchronizer first stages"
+    }
+    if {$index != $last} {
+      set moved [lindex $order $index]
+      set order [concat [lreplace $order $index $index] [list $moved]]
+    }
+
+    set port [lindex $ports $chain]
+    set scan_in [$block findBTerm "scan_in\[$port\]"]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in\[$port\]"]
+      $scan_in connect $previous
+    }
+    foreach flop $order {
+      set inst [lindex $flop 0]
+      [$inst findITerm SCD] connect $previous
+      set q [$inst findITerm Q]
+      if {[$q getNet] eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan"]
+        $q connect $net
+      }
+      set previous [$q getNet]
+    }
+
+    set scan_out [$block findBTerm "scan_out\[$port\]"]
+    set old [$scan_out getNet]
+    if {$old ne "NULL"} {
+      $scan_out disconnect
+      remove_dangling $old
+    }
+    $scan_out connect $previous
+    lappend report [list $port $root [llength $order] [[lindex $order end 0] getName]]
+  }
+}
+
+foreach line [lsort -integer -index 0 $report] {
+  lassign $line port root length last
+  puts "scan chain $port: clock $root, $length flops, last $last"
+}
+
+save_stage 4_stitch

@@ -22,7 +22,6 @@ module sram_port #(
   logic          we_q;
   logic [AW-1:0] addr_q;
   logic [DW-1:0] din_q;
-  logic          read_done;
 
   // request registers
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -46,16 +45,14 @@ module sram_port #(
   assign mem_addr = addr_q;
   assign mem_din  = din_q;
 
-  // read capture at the macro pins
+  // read capture at the macro pins with no logic ahead of it, since the read
+  // leaves only about 0.3 ns of the cycle; the macro holds its output between
+  // reads, so capturing on every gated edge keeps the last read
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      read_done <= 1'b0;
-      dout      <= '0;
+      dout <= '0;
     end else begin
-      read_done <= mem_men & ~we_q;
-      if (read_done) begin
-        dout <= mem_dout;
-      end
+      dout <= mem_dout;
     end
   end
 

@@ -26,9 +26,9 @@ module spol (
   output logic [34:0] scan_out
 );
 
-  // a word leaves the solve 22 cycles after its issue, so five earlier bins
-  // hold places at every issue slot and a sixth keeps one bin every four cycles
-  localparam int STOKES_DEPTH = 6;
+  // a word leaves the solve 27 cycles after its issue, so six earlier bins
+  // hold places at every issue slot and two more keep one bin every four cycles
+  localparam int STOKES_DEPTH = 8;
 
   logic core_rst_n;
   logic ring_rst_n_sync;

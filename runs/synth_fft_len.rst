@@ -44,3 +44,17 @@ The 64 and 128 figures came from the RTL as it stood when they were run; the
 256 figures are from the latest synthesis. The die figures at 64 and 128 are
 estimates from the partition outline alone, with the strip kept at the same
 width, and no layout was built at those lengths.
+
+Decision
+--------
+
+``FFT_LEN`` is set to 128, the largest permitted length whose die fits the
+7.0 mm2 budget at 62% partition utilization (design review C2 and R7). 256
+keeps the cell count nearest the requirements' 136,000 but needs 7.59 mm2, and
+the recovery steps that the plan names (removing registers that timing does not
+need, narrowing the strip and channels) cannot take back 8% of the die: the
+partition is dominated by the FFT's delay flip-flops, which the function needs.
+At 128 the whole block counts about 105,000 cells, and each partition keeps its
+full-size SRAMs. The rerun at 128 (``make chan spol``, record chan_place_128)
+gives the partition 17,834 counted cells at 16.77 um2 each and an outline of
+1,065.1 x 986.6 um.

@@ -1180,7 +1180,12 @@ module spol_tb;
     load_memories();
     set_partitions(0, 1'b1);
     set_integration(0);
-    wait_frames(4);
+
+    // the starts reach the two partitions of a sub-band in different frames,
+    // so clear the counts once both deliver valid spectra
+    wait_frames(6);
+    reg_write(0, TOP_MISMATCH0, 32'd0);
+    reg_write(0, TOP_MISMATCH1, 32'd0);
     unblanked_edges = 0;
     counts_sum = 0;
     arm(0);

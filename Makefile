@@ -13,26 +13,28 @@ spol_SDC ?= constraints/spol.sdc
 
 STAMP = $(PYTHON) flow/stamp.py
 
-.PHONY: all synth floorplan place views pictures clean FORCE
+.PHONY: all synth floorplan place route views pictures clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: chan spol
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_floorplan.odb)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_place.odb)
+route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
 views: $(BUILD)/chan/chan.lef
-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_place.png)
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_place.png $(BUILD)/$(level)/6_final.png)
 
 .PHONY: chan spol
-chan: $(BUILD)/chan/5_place.odb $(BUILD)/chan/5_place.png $(BUILD)/chan/chan.lef
-spol: $(BUILD)/spol/5_place.odb $(BUILD)/spol/5_place.png
+chan: $(BUILD)/chan/6_final.gds $(BUILD)/chan/5_place.png $(BUILD)/chan/6_final.png $(BUILD)/chan/chan.lef
+spol: $(BUILD)/spol/6_final.gds $(BUILD)/spol/5_place.png $(BUILD)/spol/6_final.png
 
 # the hardened partition as the top sees it
 block_lefs_spol = $(BUILD)/chan/chan.lef
 block_libs_spol_slow = $(BUILD)/chan/chan_slow.lib
 block_libs_spol_typ = $(BUILD)/chan/chan_typ.lib
 block_libs_spol_fast = $(BUILD)/chan/chan_fast.lib
+block_gds_spol = $(BUILD)/chan/6_final.gds
 
 lefs = $(TECH_LEF) $(SC_LEF) $(call macro_lefs,$(1)) $(block_lefs_$(1))
 libs = $(SC_LIB_$(2)) $(call macro_libs_$(2),$(1)) $(block_libs_$(1)_$(2))
@@ -42,9 +44,16 @@ flow_env = LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) MODE=$(MODE) THREADS=$(THREADS) 
   LIB_FILES="$(call libs,$(1),slow)" SETRC_TCL=$(SETRC_TCL) \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) \
   MACRO_HALO=$(MACRO_HALO) SCAN_CHAINS=$($(1)_SCAN_CHAINS) SCAN_MAX_CHAIN=$(SCAN_MAX_CHAIN) \
-  PLACE_DENSITY=$(PLACE_DENSITY) PLACE_SEED=$(PLACE_SEED) \
+  PLACE_DENSITY=$(PLACE_DENSITY) PLACE_SEED=$(PLACE_SEED) PORT_BUFFER=$(PORT_BUFFER) \
   SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
   SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN)
+
+route_env = $(call flow_env,$(1)) FAST_LIB_FILES="$(call libs,$(1),fast)" RCX_RULES=$(RCX_RULES) \
+  CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
+  SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
+  GRT_ADJUST_METAL2=$(GRT_ADJUST_METAL2) GRT_ADJUST_METAL3=$(GRT_ADJUST_METAL3) \
+  GRT_ADJUST_UPPER=$(GRT_ADJUST_UPPER) ANTENNA_CELL=$(ANTENNA_CELL) ANTENNA_MARGIN=$(ANTENNA_MARGIN) \
+  FILL_CELLS="$(FILL_CELLS)" DRT_END_ITER=$(DRT_END_ITER) DRT_SEED=$(DRT_SEED)
 
 plan_settings = CORE_UTILIZATION=$(CORE_UTILIZATION) SCAN_FLOP_AREA=$(SCAN_FLOP_AREA) \
   LAYOUT_GROWTH=$(LAYOUT_GROWTH) DIE_ASPECT=$(DIE_ASPECT) STRIP_WIDTH=$(STRIP_WIDTH) \
@@ -93,18 +102,48 @@ $(BUILD)/$(1)/5_place.sig: FORCE $(BUILD)/$(1)/4_stitch.sig
 $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/5_place.sig $(BUILD)/$(1)/4_stitch.odb
 	$(call flow_env,$(1)) nice $(PNR_RUN) flow/place.tcl > $(BUILD)/$(1)/5_place.log 2>&1
 
-$(BUILD)/$(1)/5_place.png: $(BUILD)/$(1)/5_place.odb flow/picture.tcl
-	LEF_FILES="$(call lefs,$(1))" DEF_FILE=$(BUILD)/$(1)/5_place.def IMAGE=$$@ \
-	  $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$(1)/5_place_picture.log 2>&1
+$(BUILD)/$(1)/6_1_cts.sig: FORCE $(BUILD)/$(1)/5_place.sig
+	@$(STAMP) $$@ $(BUILD)/$(1)/5_place.sig flow/cts.tcl flow/load.tcl flow/report.tcl \
+	  $(call libs,$(1),fast) -- "$(call route_env,$(1))"
+
+$(BUILD)/$(1)/6_1_cts.odb: $(BUILD)/$(1)/6_1_cts.sig $(BUILD)/$(1)/5_place.odb
+	$(call route_env,$(1)) nice $(PNR_RUN) flow/cts.tcl > $(BUILD)/$(1)/6_1_cts.log 2>&1
+
+$(BUILD)/$(1)/6_2_grt.sig: FORCE $(BUILD)/$(1)/6_1_cts.sig
+	@$(STAMP) $$@ $(BUILD)/$(1)/6_1_cts.sig flow/groute.tcl flow/block_antennas.tcl
+
+$(BUILD)/$(1)/6_2_grt.odb: $(BUILD)/$(1)/6_2_grt.sig $(BUILD)/$(1)/6_1_cts.odb
+	$(call route_env,$(1)) nice $(PNR_RUN) flow/groute.tcl > $(BUILD)/$(1)/6_2_grt.log 2>&1
+
+$(BUILD)/$(1)/6_3_route.sig: FORCE $(BUILD)/$(1)/6_2_grt.sig
+	@$(STAMP) $$@ $(BUILD)/$(1)/6_2_grt.sig flow/droute.tcl
+
+$(BUILD)/$(1)/6_3_route.odb: $(BUILD)/$(1)/6_3_route.sig $(BUILD)/$(1)/6_2_grt.odb
+	$(call route_env,$(1)) nice $(PNR_RUN) flow/droute.tcl > $(BUILD)/$(1)/6_3_route.log 2>&1
+
+$(BUILD)/$(1)/6_final.sig: FORCE $(BUILD)/$(1)/6_3_route.sig
+	@$(STAMP) $$@ $(BUILD)/$(1)/6_3_route.sig flow/final.tcl
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.sig $(BUILD)/$(1)/6_3_route.odb
+	$(call route_env,$(1)) nice $(PNR_RUN) flow/final.tcl > $(BUILD)/$(1)/6_final.log 2>&1
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb flow/gds.py $(block_gds_$(1))
+	$(PYTHON) flow/gds.py --def $(BUILD)/$(1)/6_final.def --map $(STREAM_MAP) --lef $(call lefs,$(1)) \
+	  --gds $(SC_GDS) $(call macro_gds,$(1)) $(block_gds_$(1)) --top $($(1)_TOP) --out $$@ \
+	  > $(BUILD)/$(1)/6_final_gds.log 2>&1
+
+$(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb flow/picture.tcl
+	LEF_FILES="$(call lefs,$(1))" DEF_FILE=$(BUILD)/$(1)/$$*.def IMAGE=$$@ \
+	  $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$(1)/$$*_picture.log 2>&1
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # partition views, one corner a session so that each keeps its own delays
-$(BUILD)/chan/views.sig: FORCE $(BUILD)/chan/5_place.sig
-	@$(STAMP) $@ $(BUILD)/chan/5_place.sig flow/views.tcl flow/load.tcl flow/abstract.py $(chan_SDC)
+$(BUILD)/chan/views.sig: FORCE $(BUILD)/chan/6_final.sig
+	@$(STAMP) $@ $(BUILD)/chan/6_final.sig flow/views.tcl flow/load.tcl flow/abstract.py $(chan_SDC)
 
-$(BUILD)/chan/chan.lef: $(BUILD)/chan/views.sig $(BUILD)/chan/5_place.odb
+$(BUILD)/chan/chan.lef: $(BUILD)/chan/views.sig $(BUILD)/chan/6_final.odb
 	$(foreach corner,slow typ fast,$(call flow_env,chan) LIB_FILES="$(call libs,chan,$(corner))" \
 	  VIEW_CORNER=$(corner) nice $(PNR_RUN) flow/views.tcl > $(BUILD)/chan/views_$(corner).log 2>&1 &&) true
 	$(PYTHON) flow/abstract.py $(BUILD)/chan/chan_blocked.lef $(BUILD)/chan/chan_shapes.lef $@
@@ -117,3 +156,17 @@ clean:
 FORCE:
 
 include ci.mk
+
+# testbenches and the project's own checks
+include tools/sim.mk
+include tests/unit/fft/fft.mk
+include tests/unit/chan_units/chan_units.mk
+include tests/unit/ring/ring.mk
+include tests/unit/topdp/topdp.mk
+include tests/unit/topctl/topctl.mk
+include tests/checks.mk
+
+.PHONY: cases
+cases:
+	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_chan_cases.py

@@ -190,3 +190,212 @@ What is not checked
 - The reset cases move the reset point in whole ring cycles with a random fraction of a cycle. Every ``clk`` cycle of a crossing is covered by the ring unit testbench.
 - Scan shift and the shift mode are not exercised. ``scan_en`` and ``test_mode`` are held at 0.
 - The ``r4`` run starts from the zero state that the simulator gives. It is also passed with ``+verilator+rand+reset+2``, which starts every register and memory from random values.
+
+Partition testbench and project checks
+--------------------------------------
+
+The partition ``chan`` has its own testbench, ``tb/chan_tb.sv``, which the sign-off command runs at the level ``chan`` for its bench, coverage, mutant and gate-level checks. It is written from :doc:`interface` and :doc:`partition_datapath` and looks only at the ports of ``chan``. It drives the stream and feedthrough inputs, acts as the ring master with ``ring_clk`` at 32.0 ns, and compares every bin whose value the specification defines with the frame-level model ``model/chan_model.py``. The expected values are written beforehand into ``tests/cases/chan/`` by ``model/gen_chan_cases.py`` (``make chan-cases``). The same eight runs also pass in the project's simulator, which runs them in four states (``make chan-bench``). That target first regenerates the cases into the build folder and fails when they differ from the committed ones.
+
+Schedules
+~~~~~~~~~
+
+A run is a list of records. A frame record is one input frame, with its *N* samples and ``s_valid`` flags and the spectrum that the partition must return for it. A hold record stands for filler frames with random samples, all present, which the testbench sends while it does a longer piece of ring work such as a coefficient load or a reset sweep. A hold sends at least three fillers and ends at the second frame boundary after the work is done, so that the next record's start is known a frame ahead. A damaged hold leaves one sample of every filler out and lasts at least 260 fillers. After every core reset the stream starts again with a frame boundary 16 edges after the release, as the top does at E0.
+
+The generator follows the records as the specification defines the partition. ``CTRL.run`` and ``CTRL.shift`` written during frame *j* apply from frame *j* + 1, and a spectrum is valid when its frame and the three before it are good. The bins of a spectrum are compared whenever its frame runs, the coefficients have been loaded and the three running frames before it carry samples that the model knows, valid or not, because the filter and the FFT process every sample. The first three spectra after a core reset or after a running hold are therefore not compared, because the history memories hold samples that the model does not have. A core reset in mid-frame cuts that frame and the two spectra that are still leaving the partition.
+
+An access inside a frame record is placed so that its effect is known. Its last byte is sampled at least four edges after the input register took the frame's ``s_sync``, and its response must begin at least two edges before the next ``s_sync`` is taken. The core side performs the access between these two times, so neither the sampling of ``CTRL`` at the frame boundary nor the change of ``STATUS.running`` one cycle later can fall inside the access. A run in which an access crosses a boundary fails. At ``FFT_LEN`` = 64 the window leaves 57 edges, and the ring node answers 30 edges after the last byte.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - port
+     - check at every falling ``clk`` edge outside a core reset
+   * - ``b_first``
+     - high exactly *F* + 6 edges after the input register took ``s_sync``, for every frame since the last core reset (*F* from the latency table of :doc:`partition_datapath`), and low at every other edge
+   * - ``b_valid``
+     - the spectrum's validity at all *N* output positions, and low outside spectrum periods
+   * - ``b_data``
+     - the model's bin at every output position of a compared spectrum, and unchanged from the last bin of a running spectrum to the first edge of the next running frame while the partition is stopped
+   * - ``ft_s_out``, ``ft_b_out``
+     - ``ft_s_in`` and ``ft_b_in`` of the edge before, with random inputs in every cycle, from the third edge after a core reset
+   * - ``b_valid``, ``b_first``
+     - 0 from the second edge of a core reset
+   * - ``ring_tx_data``, ``ring_tx_frame``
+     - eight consecutive bytes a packet, no packet that no request asked for, and ``ring_tx_frame`` low from the second ``ring_clk`` edge of a ring reset
+   * - responses
+     - byte 0 is 8'h80, with the request's write bit, address and data (the read data for a completed read), and status reset only for a request whose first byte came at most 4 ``ring_clk`` cycles after ``rst_n`` rose
+
+Busy answers are repeated. After every reset of a sweep the written word is read back, and the outcome must match the answer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - answer
+     - word read back
+   * - done
+     - the new word, or the new data below a cleared ``COEF_HI`` when the write was performed after the core reset
+   * - reset, or none after a ring reset
+     - the old word, or the new word whole when the request reached the core side before the reset
+   * - busy
+     - the old word
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - sequence
+   * - ``workload``
+     - Coefficient set A loaded while stopped, then 42 running frames of random, low-level, tone and full-scale samples, with the requantizer shift written while running (3, then 1, 6, 0 and 7) and a ``STATUS`` read. Every spectrum after the first three is compared. Prints ``FIGURE cycles``.
+   * - ``runstop``
+     - Starts, stops and restarts written in mid-frame, stops of two frames, ``STATUS.running`` read while running and while stopped, and coefficient set B loaded while stopped and checked through the spectra after the restart. The three spectra after each restart are compared although they are invalid.
+   * - ``missing``
+     - Frames with one and with two missing samples (positions 0, 5, *N*/2 and *N* - 1), each of which invalidates its spectrum and the next three. Missing samples in stopped frames and in the first frame of a start. The damaged count in ``STATUS`` is read, cleared, and saturated at 255 by a damaged hold.
+   * - ``registers``
+     - A register battery while stopped after reset, while running and while stopped again: ``ID``, ``CTRL`` with every bit written, ``STATUS`` and its clear, ``COEF_HI``, writes to ``ID`` and to seven unmapped addresses ignored and read as 0, and two ``COEF_HI`` writes back to back. Requests with hop counts 1 and 127 come back with the count reduced by 1, responses come back unchanged, all four with one forwarding delay, and the ``CTRL`` write addressed to the next node is not performed.
+   * - ``refused``
+     - A ``COEF`` write and a ``COEF`` read while running are refused and counted, 256 more refusals saturate the count at 255, a ``STATUS`` write clears it, and after a stop every coefficient reads back unchanged. The spectra before and after are compared.
+   * - ``core_reset``
+     - ``rst_n`` for 16 cycles in a running frame with a ``STATUS`` read in flight, which must be answered done or reset. The registers then read their reset values, and after a restart without a new load the spectra match the model, so the coefficient memory kept its words. Then, stopped, ``rst_n`` for 16 cycles at each of 117 cycles of a write to the last ``COEF`` word, from 20 cycles before its first byte, so that the request also starts in the first ring cycle after the release, to past its response. The word is restored afterwards.
+   * - ``ring_reset``
+     - ``ring_rst_n`` for 8 ring cycles while running, with a ``STATUS`` read in flight that gets no response. Every spectrum is still compared. A packet started at the release is ignored whole, and an access 3 ring cycles after the release is done. Then ``ring_rst_n`` at each of 97 cycles of a ``COEF_HI`` write while running.
+   * - ``both_resets``
+     - Both resets together for 8 ring cycles in a running frame, followed by the reset values, a restart without a new load and compared spectra. Then, stopped, both resets at each of 145 cycles of a write to the last ``COEF`` word, from 48 cycles before its first byte.
+
+Every case of a sweep starts at a falling ``ring_clk`` edge, so the offsets step through the request, the crossing and the response one ``clk`` cycle at a time. The runs take 0.04 to 0.3 s each under Verilator and 11 s together in four states at ``FFT_LEN`` = 128.
+
+Case files
+~~~~~~~~~~
+
+``tests/cases/chan/`` holds one folder per run and two coefficient tables, generated for the ``FFT_LEN`` of ``rtl/common/spol_pkg.sv``. The testbench stops with an error when they were made for another length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - file
+     - content
+   * - ``records.hex``
+     - 128-bit words. Word 0 is {4348_414E\ :sub:`16`, *N*, records, seed}. Then one word per record: [127:96] the expected ``STATUS`` of a read or battery, [95:64] the argument, [63:56] the action, [55:40] the spectrum's place in ``expect.hex``, [39:24] the frame's place in ``stream.hex``, and the flags [0] hold, [1] running, [2] valid, [3] compared, [4] damaged fillers, [5] cut by a reset
+   * - ``stream.hex``
+     - {``s_valid``, ``s_data``} of each sample, *N* per frame record
+   * - ``expect.hex``
+     - ``b_data`` of each output position, *N* per compared spectrum
+   * - ``coef_a.hex``, ``coef_b.hex``
+     - the count, then {branch, 48-bit word} grouped by the upper 16 bits. Set A has random taps whose upper 16 bits take four values, set B replaces the branches *p* mod 4 = 2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 64
+
+   * - action
+     - name
+     - argument
+   * - 01
+     - ``CTRL`` write
+     - the value
+   * - 02, 03
+     - ``STATUS`` read, ``STATUS`` write
+     -
+   * - 04, 05
+     - refused ``COEF`` write, read
+     - the branch
+   * - 06, 07, 08
+     - ``rst_n``, ``ring_rst_n``, both in mid-frame
+     - edges from the last byte of the read in flight to the reset
+   * - 10
+     - hold: coefficient load
+     - 0 for set A, 1 for set B
+   * - 11
+     - hold: register battery
+     - the expected ``CTRL``, with [31] set when ``COEF_HI`` must read 0
+   * - 12, 13
+     - hold: 256 refusals, damaged fillers
+     -
+   * - 14, 15, 16
+     - hold: ring, core and both-reset sweep
+     - the branch that a core sweep writes
+   * - 17
+     - hold: every coefficient read back
+     -
+
+Leg latency test
+~~~~~~~~~~~~~~~~
+
+``tests/legs/leg_tb.sv`` (``make legs``) simulates the whole ``spol`` and measures all eight legs from inside. It loads random coefficients into every partition, starts all four, and records at every edge the ADC pins, each partition's input register, each partition's output registers and each correlator input register (``u_correlator_input0`` to ``u_correlator_input3``). The latency of a leg is the one delay at which its far end repeats its near end over 3·*N* edges, counted in registers, so a stream leg counts the pins as the start of its first register. The legs are measured once with all partitions running and once with ``u_chan0`` stopped, whose feedthrough carries ``u_chan1``'s legs. The test also checks that every partition input register holds ``s_sync`` with sample 0 of each frame, on the same edge in all four, and that ``b_valid`` is high on running partitions and low on the stopped one. It passes when all sixteen measurements read 3 cycles. The probes are named once at the top of the file after ``rtl/spol/spol.sv`` and ``rtl/chan/chan.sv``.
+
+Four-state reset simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/four_state_sim`` (``make four-state``) runs ``tests/four_state/four_state_tb.sv``, a short simulation of ``spol`` in four states, in which every register and memory starts unknown. Both resets are asserted at their minimum lengths. Then all four partitions are started and one integration (``DIODE_HALF`` 6, ``CYCLES`` 1) runs to its dump. The coefficient and leakage memories are never written, so the datapath carries unknown values throughout. From the first edge of the reset on, ``stokes_valid``, ``fe_diode_on``, ``fe_blank``, ``ring_tx_frame`` and each partition's ``b_valid`` and ``b_first`` must be 0 or 1 at every edge, and the dump must send its 2·*N* words.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/scan_shift`` (``make scan-shift-chan`` and ``make scan-shift-spol``) reads the chain list from the stitch stage's log, one line ``scan chain P: clock ROOT, L flops`` a chain, and writes the latest stitched layout of the level as Verilog with OpenROAD. It simulates that netlist in four states with the kit's cell and SRAM models in shift mode, with ``scan_en`` and ``test_mode`` at 1, both resets inactive and both clocks at 40 ns. Every chain is fed its own random pattern on its own clock, and it passes when its ``scan_out`` repeats the pattern after exactly the number of flops that the log gives, over 256 bits. At the top, the partition's netlist and chain list are read as well, and the seven chains of each copy take the scan ports from 7 on in the order of :doc:`interface`. A chain that is cut, shorter, longer or unknown therefore fails.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - testbench, sign-off command
+     - ``signoff run signoff/chan.toml --only design,bench,coverage,mutants`` at ``FFT_LEN`` = 128: all eight runs pass and coverage passes. The mutants check catches 19 of 20 mutants in control logic and 25 of 30 over all modules, one short of its bar (see below)
+   * - testbench, four states
+     - ``make chan-bench``: all eight runs pass
+   * - testbench on netlists
+     - ``signoff run signoff/chan.toml --only gatesim``: on the synthesized netlist all eight runs pass from three random starts and from all ones. On the final netlist every run fails with wrong low bits of ``b_data`` (see below)
+   * - testbench, other lengths
+     - all eight runs pass at ``FFT_LEN`` = 64 and 256, with cases generated for each length and ``spol_pkg`` changed in a copy, and at 128 from random register and memory contents (Verilator, two seeds)
+   * - leg latency
+     - ``make legs``: all sixteen measurements read 3 cycles
+   * - four-state
+     - ``make four-state``: 3,915 edges judged, no unknown control output, 256 words in the dump
+   * - scan shift, ``chan``
+     - ``make scan-shift-chan`` on ``6_final.def``: chains 1 to 6 pass and chain 0 fails (see below)
+   * - scan shift, ``spol``
+     - ``make scan-shift-spol`` on the top's ``5_place.def`` with the partition's ``6_final.def``: 30 of 35 chains pass, and the top's chain 0 and chain 0 of every copy (ports 7, 14, 21 and 28) fail for the same reason
+
+The five mutants that survive over all modules change no port value in a run that keeps the minimum reset lengths. Three are lost resets of registers that the next clock edge inside the 16-cycle reset clears anyway (``u_ring.u_core.req_valid``, ``u_core_reset.stage1`` and the coefficient memory's gate request ``request_d1``), one is the history memory's clock-gate enable stuck at 1, which costs only power, and one is the lost reset of the filter's product registers, whose values reach only the spectra that are not compared after a reset. A test that kills them would need a reset shorter than its specified minimum, so the shortfall stays listed.
+
+The failures of chain 0 and of the final netlist have one cause in the layout. In the DEF the pin ``scan_out[0]`` is on the net of the chain's last flop, but the tie-low net that synthesis gave ``scan_out[0]`` keeps that name after stitching, because it still feeds other tied inputs, among them the SRAMs' BIST pins and datapath constants. Written out as Verilog, that net is the port, so the tie cell and the chain both drive ``scan_out[0]``, the chain returns no pattern, and every tied input that the net feeds follows the chain's last flop. With that net renamed in a copy of ``6_final.def``, all seven chains pass and all eight runs of the testbench pass on the final netlist in four states. The checks stay failing until the stitch stage renames the net that it leaves behind.
+
+Each check was seen to fail once on a deliberately altered copy in the build folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - failure
+   * - requantizer rounding removed
+     - ``workload`` fails from record 5, output position 0, expected e7ec, seen e7eb
+   * - one more ``leg_station`` in ``u_chan1``'s bin leg
+     - the bin leg of ``u_chan1`` reads 4 cycles in both measurements
+   * - reset of ``stokes_valid`` removed
+     - ``stokes_valid`` is unknown from the first edge on
+   * - chain 3 cut after 200 flops
+     - chain 3 returns the pattern after 332 flops, not 532
+   * - ``ring_core_side`` without the reset of ``req_valid``, so that it holds through the reset
+     - the core and both-reset sweeps see the write performed after the release with ``COEF_HI`` cleared, although it was answered reset or lost
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+- The partition testbench holds ``scan_en`` and ``test_mode`` at 0. Shift mode is covered by the scan shift simulation, which checks shifting and not capture.
+- A packet shorter than eight bytes is never sent, because the specification gives no outcome for one. This is the one line of ``ring_link`` that coverage reports.
+- ``ring_clk`` is exactly four ``clk`` periods at one phase in every run, so the node's synchronizers always sample the other clock at the same point. No busy answer occurred, because a single ring master cannot reach the node inside its handshake. Both are covered by the ring unit testbench.
+- A ``COEF`` access in the one cycle in which a start takes effect is not made.
+- The four-state simulation covers one reset from power-up and judges only the control outputs.

@@ -230,6 +230,8 @@ module calib #(
           on_word  <= {sums[63], sums[63:32]};
           off_word <= {sums[31], sums[31:0]};
         end
+        default: begin
+        end
       endcase
       // threshold times n_on times n_off, in two passes of the same multipliers
       if (setup_pipe[3]) begin
@@ -734,6 +736,8 @@ module calib #(
           wide_u              <= converted_b;
           // 26: V field
           word[15:0]          <= valid_pipe[18] ? field_v : INVALID;
+        end
+        default: begin
         end
       endcase
       unique case (1'b1)

@@ -44,7 +44,7 @@ module stokes_port #(
     end else if (output_free) begin
       stokes_valid <= load_stored | load_word;
       if (load_stored) begin
-        stokes_data <= store[read_pointer];
+        stokes_data <= (read_pointer < POINTER_BITS'(STORE_DEPTH)) ? store[read_pointer] : '0;
       end else if (load_word) begin
         stokes_data <= word;
       end

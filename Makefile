@@ -170,3 +170,5 @@ include tests/checks.mk
 cases:
 	$(PYTHON) model/gen_cases.py
 	$(PYTHON) model/gen_chan_cases.py
+include tools/equiv/equiv.mk
+include scripts/checks.mk

@@ -37,7 +37,7 @@ endef
 $(foreach level,chan spol,$(eval $(call ci_level_rules,$(level))))
 
 ci-floorplan:
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)
+	$(MAKE) --no-print-directory check-floorplan
 
 ci-equiv:
 	$(MAKE) --no-print-directory equiv

@@ -14,3 +14,7 @@ SYNTH_RUN = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 # place and route
 PNR_RUN = $(PNR_EXE) -exit -no_splash -threads $(THREADS)
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_splash -threads 2
+
+# The tree builder spends skew on data paths unless it is bounded. 0.15 ns
+# stays under the 2% of the clk period that sign-off allows at port registers.
+CTS_TOOL_ARGS = -max_skew 0.15

@@ -177,10 +177,21 @@ dict for {root flops} $domains {
     set scan_out [$block findBTerm "scan_out\[$port\]"]
     set old [$scan_out getNet]
     if {$old ne "NULL"} {
+      set old_name [$old getName]
       $scan_out disconnect
       remove_dangling $old
     }
     $scan_out connect $previous
+
+    # A tie net that synthesis shared with the port, and that still feeds
+    # constant inputs, keeps the port's name. A netlist written from the
+    # layout would then join it to the port, so it gets a name of its own.
+    if {$old ne "NULL"} {
+      set kept [$block findNet $old_name]
+      if {$kept ne "NULL" && $kept ne $previous} {
+        $kept rename "[regsub -all {\W} $old_name _]tie"
+      }
+    }
     lappend report [list $port $root [llength $order] [[lindex $order end 0] getName]]
   }
 }

@@ -1,11 +1,13 @@
 # the timing views are written without the ports' driving cells
 set ::env(SDC_VIEWS) 1
-set stage_input 5_place.odb
+set ::clock_tree_built 1
+set stage_input 6_final.odb
 source flow/load.tcl
 
 set corner $::env(VIEW_CORNER)
-estimate_parasitics -placement
+read_spef $results/6_final.spef
 write_timing_model -library_name chan_$corner -cell_name chan $results/chan_$corner.lib
+report_clock_latency -digits 3 > $results/chan_$corner.latency.rpt
 
 # the outline blocked on every layer in use, and each shape alone, to be merged
 if {$corner eq "slow"} {

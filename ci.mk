@@ -3,7 +3,7 @@ CI_OUT = $(BUILD)/ci
 SIGNOFF ?= signoff
 
 CI_STEPS = function-chan function-spol mutants-chan mutants-spol flow-chan flow-spol \
-  early-chan early-spol layout-chan layout-spol floorplan equiv
+  early-chan early-spol layout-chan layout-spol routed-chan routed-spol floorplan equiv
 
 .PHONY: ci ci-floorplan ci-equiv
 
@@ -15,7 +15,7 @@ ci_layout = $(or $(lastword $(sort $(wildcard $(BUILD)/$(1)/[2-9]_*.def))),$(BUI
 ci_placed = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[5-9]_*.def)))
 
 define ci_level_rules
-.PHONY: ci-function-$(1) ci-mutants-$(1) ci-flow-$(1) ci-early-$(1) ci-layout-$(1)
+.PHONY: ci-function-$(1) ci-mutants-$(1) ci-flow-$(1) ci-early-$(1) ci-layout-$(1) ci-routed-$(1)
 
 ci-function-$(1):
 	$(SIGNOFF) run signoff/$(1).toml -j $(CI_THREADS) -D build=$(BUILD) --only lock,design,bench --out $(CI_OUT)/function-$(1)
@@ -33,6 +33,12 @@ ci-layout-$(1):
 	@test -n "$$(call ci_placed,$(1))" || { echo "$(1) has no placed layout under $(BUILD)/$(1)"; exit 1; }
 	$(SIGNOFF) run signoff/$(1).toml -j $(CI_THREADS) -D build=$(BUILD) --only placement,macros,grid \
 	  -D layout=$$(basename $$(notdir $$(call ci_placed,$(1)))) --out $(CI_OUT)/layout-$(1)
+
+# router violations, opens and shorts, and slack on the extracted layout; signoff/pending holds the known misses
+ci-routed-$(1):
+	@test -f $(BUILD)/$(1)/6_final.def || { echo "$(1) has no routed layout under $(BUILD)/$(1)"; exit 1; }
+	$(SIGNOFF) run signoff/$(1).toml -j $(CI_THREADS) -D build=$(BUILD) --only routing,slack \
+	  -D layout=6_final --out $(CI_OUT)/routed-$(1)
 endef
 $(foreach level,chan spol,$(eval $(call ci_level_rules,$(level))))
 

@@ -3,7 +3,7 @@ Verification plan
 
 The top level ``spol`` is verified by one self-checking testbench, ``tb/spol_tb.sv``, written from :doc:`interface` and the sections it refers to. The testbench plays the three outside parties of the block: the receiver's front end with its four ADC streams and noise diode, the readout that takes the Stokes words, and the ring master that configures the nodes. It compares every Stokes word of every dump with the word that the reference model gives. The expected words are computed beforehand by ``model/gen_cases.py`` from the frame-level model ``model/spol_model.py``, which takes the partitions from ``model/chan_model.py``, the correlators and accumulators from ``model/correlate.py`` and the solve from ``model/calib.py``. The testbench reads them from ``tests/cases/spol/`` with ``$readmemh``.
 
-The testbench runs under Verilator (``--binary --timing``) with the kit's cell and SRAM models, as the sign-off command builds it. It has eight runs, each selected by ``+test=NAME``. It looks only at the ports of ``spol``, overrides no parameter and writes no file. Every check prints what was expected and what was seen and calls ``$error`` on a mismatch. A run ends with ``BENCH PASS`` only when no check failed, and a watchdog ends it with ``BENCH FAIL`` after 60 ms of simulated time.
+The testbench runs under Verilator (``--binary --timing``) with the kit's cell and SRAM models, as the sign-off command builds it. It has eight runs, each selected by ``+test=NAME``. Every run starts from zeros in the RTL. Random starts come from the sign-off command's gate-level runs, which start each run three times from random values and once from all ones, and from the extra seeds described under `Mutants`_, which were run by hand with ``+verilator+rand+reset+2``. It looks only at the ports of ``spol``, overrides no parameter and writes no file. Every check prints what was expected and what was seen and calls ``$error`` on a mismatch. A run ends with ``BENCH PASS`` only when no check failed, and a watchdog ends it with ``BENCH FAIL`` after 60 ms of simulated time.
 
 Front end
 ---------
@@ -105,8 +105,8 @@ Runs
      - All partitions run, two integrations back to back (``DIODE_HALF`` 8, ``CYCLES`` 1) with ``stokes_ready`` high, both dumps compared. ``MISMATCH0`` and ``MISMATCH1`` must stay 0. The words of a dump must come one every four cycles, and ten frames must separate the last frame of one integration from the first of the next (:doc:`top_control`). Prints the figures below.
      - throughput, activity for power, R5
    * - ``ring``
-     - Reset value of every top and partition register, ``ID`` of all five nodes, write and read back of every writable register (``BLANK`` below 4 reads 4, widths masked), writes to ``ID`` and to unmapped addresses ignored, requests to hops 5, 6 and 7 returned with status 0, back-to-back writes to one node. A ``COEF`` write and read while ``u_chan0`` runs are refused and counted in its ``STATUS``, the word is unchanged and a ``STATUS`` write clears the count. A dump, a load of leakage set B between dumps, then a dump with set B, during which a ``LEAK`` write is refused and counted and leaves the word unchanged.
-     - R1, contention rules
+     - Reset value of every top and partition register, ``ID`` of all five nodes, write and read back of every writable register (``BLANK`` below 4 reads 4, widths masked), writes to ``ID`` and to unmapped addresses ignored, requests to hops 5, 6 and 7 returned with status 0, back-to-back writes to one node. A read of ``ID`` from each node, followed 9 to 26 ring cycles after its first byte by a request to hop 7: the second packet must leave ``ring_tx`` whole at its forwarding time, except where it would overlap the node's own response or follow its last byte with no gap, in which case it must be dropped whole (:doc:`ring`, Packets outside the protocol). Where it would follow after a gap of one cycle, either outcome is accepted. The sweep must reach the case with no gap at every node. A ``COEF`` write and read while each partition runs are refused and counted in its ``STATUS``, the word is unchanged and a ``STATUS`` write clears the count. A dump, a load of leakage set B between dumps, then a dump with set B, during which a ``LEAK`` write is refused and counted and leaves the word unchanged.
+     - R1, contention rules, packets outside the protocol
    * - ``r1``
      - A dump after a known integration. Sub-band 0's partitions stopped, coefficient set B loaded and read back, restarted, and a dump compared through the filter response. ``u_chan0`` stopped while ``u_chan1`` runs: a dump in which sub-band 0 is invalid (counts 0) and sub-band 1 is exact, ``MISMATCH1`` 0, ``MISMATCH0`` counting every cycle between its clearing and its read, ``u_chan1`` running without damaged frames. ``u_chan0`` restarted: a dump with both sub-bands exact and ``MISMATCH0`` 0.
      - R1
@@ -126,7 +126,7 @@ Runs
      - All partitions stopped and an integration started, sub-band 0 started in the first frames and sub-band 1 at least one frame later: each sub-band's counts fit its own start and its words the model. One missing sample on stream 2 at *q* = 5: spectra 5 to 8 are excluded whole from sub-band 1, ``u_chan2`` counts one damaged frame, the other partitions none, ``MISMATCH1`` is 4·*N* and ``MISMATCH0`` 0. ``BLANK`` written as 1 reads 4 and blanks four spectra per half (``CYCLES`` 2, ``FE_DELAY`` = *N* - 1). A ring reset at every second ring cycle of a ``COEF`` write to a stopped ``u_chan3``: the word is old or new whole.
      - C1, C3, C4, C5
 
-The runs take 1.3 to 3.6 s of processor time each and 15 to 23 s together at ``FFT_LEN`` = 256.
+At ``FFT_LEN`` = 128 the runs take 1.1 to 2.2 s each and 11 to 13 s together, and the sign-off command's bench check takes 21 to 26 s with the build.
 
 Figures
 -------
@@ -177,9 +177,48 @@ Test cases
 Results
 -------
 
-All eight runs were run at ``FFT_LEN`` = 256 on the RTL of the top, the partitions and the ring node, with the sign-off command and on their own. Seven pass. The ``workload`` run fails: its dumps are exact and ``bins_per_cycle`` reads 1.000, but the Stokes words of a dump come less often than one every four cycles with ``stokes_ready`` high (``dump_cycles_per_word`` 4.67 to 5.33 in the runs so far), so more than ten frames separate two integrations. This stays listed until the solve meets its rate.
+``signoff run signoff/spol.toml --only design,bench`` at ``FFT_LEN`` = 128 passes all eight runs on the RTL. The workload run reads ``bins_per_cycle`` 1.000, ``dump_cycles_per_word`` 4.016 (one word every four cycles and the second sub-band's threshold slot) and ``dump_pause_cycles`` 1,280, which is ten frames. In the ``ring`` run 50 of the 90 packets sent behind a read pass and 40 are dropped, eight at every node.
 
 To see the comparison fail, one expected word of the workload run (sub-band 0, bin 0) was changed by hand. The run then failed with that bin's expected and seen words, and the file was regenerated.
+
+Mutants
+-------
+
+The sign-off command's mutant check (``signoff run signoff/spol.toml --only mutants``) catches 23 of the 30 mutants drawn over all modules, three short of its bar of 26, and 19 of the 20 in control logic, which meets its bar. The collision sweep of the ``ring`` run catches ``tx_free`` without its ``tx_own`` term in ``u_chan0``'s ring node, whose glued packet leaves ``ring_tx`` as one frame of 16 bytes, and the refused accesses to every partition catch ``coef_refused`` held at 0 in ``u_chan2``. The eight survivors change no port value in any sequence that the specification allows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - place
+     - change
+     - why no port shows it
+   * - ``rtl/chan/fft_bf2ii.sv:47``, closing radix-2 stage of ``u_chan1``
+     - the negative limit of the halved sum becomes 0
+     - both operands of the closing stage are 12-bit values (:doc:`fft`, Widths in the pipeline), so the halved sum is never below -2048 and the limit is never selected
+   * - ``rtl/spol/calib_round.sv:12``, ``u_round_v``
+     - bit 5 of the value compared with 32,767 is inverted
+     - the comparison holds exactly when the value is at least 32,768, a multiple of 64, which bit 5 cannot change
+   * - ``rtl/spol/calib.sv:587``
+     - ``gain_xy_shift`` without reset
+     - it is loaded for every bin one cycle before that bin uses it, so no bin sees the value that a reset gives
+   * - ``rtl/spol/leg_station.sv:10``, ``u_bin3_station2``
+     - ``q`` without reset
+     - its input, ``u_chan2``'s feedthrough register, is 0 during a core reset, so the first edge of the reset clears it, and the correlator input register behind it is held in reset until both load the same value
+   * - ``rtl/chan/fft_delay.sv:13``, first stage of ``u_chan1``
+     - the delay flip-flops without reset
+     - their contents leave the FFT before bin 0 of the first frame after a reset or a start (:doc:`fft`, Frame alignment), and the partition holds ``b_valid`` low for three frames plus its latency after both
+   * - ``rtl/common/sram_gate.sv:25``, FFT delay memory of ``u_chan3``
+     - the gate opens only on the third edge of a request
+     - the delay memory is accessed in every cycle while the datapath clock runs, so only the first two accesses after a start are lost, and they change only the spectrum of the first running frame, which is invalid
+   * - ``rtl/common/sram_2p_256x16.sv:35``, tap 3 history of ``u_chan3``
+     - the gate request ignores the write port
+     - the gate then closes before the last history writes of a stop reach the memory, so tap 3 of the last branches keeps older samples, which only the three invalid spectra after the next start read
+   * - ``rtl/common/sram_gate.sv:25``, Re XY accumulator of sub-band 0 (control)
+     - the gate is always open
+     - at the extra edges the request registers load idle requests and the capture register reloads the output that the macro holds, so only the power changes
+
+The first two mutants are equivalent to the design, and so is the clamp of 55 in ``rtl/spol/calib_convert.sv:17`` raised to 63, which the check set aside by its own rule and redrew. The shifted value there is 55 bits wide, so a shift by 55 and a shift by 63 both leave only copies of the sign bit. Each of the three changed modules was proved equal to the original for every input with the SAT solver of Yosys (the closing radix-2 stage by induction from a zero start), and each proof was seen to fail on a change that is not equivalent. The check's own proof settled none of them in its time. The other six were also simulated in all eight runs from random starts with two more seeds, and every run passed. A random start cannot reveal the three lost resets, because each of those registers is cleared, overwritten or masked before any output depends on it, and the two gate mutants of the partitions change only spectra that the partition marks invalid. The shortfall stays listed in ``signoff/pending``.
 
 What is not checked
 -------------------
@@ -189,7 +228,7 @@ What is not checked
 - No busy answer occurred in any run, because a single ring master cannot reach a node inside its handshake. Busy answers are covered by the ring unit testbench.
 - The reset cases move the reset point in whole ring cycles with a random fraction of a cycle. Every ``clk`` cycle of a crossing is covered by the ring unit testbench.
 - Scan shift and the shift mode are not exercised. ``scan_en`` and ``test_mode`` are held at 0.
-- The ``r4`` run starts from the zero state that the simulator gives. It is also passed with ``+verilator+rand+reset+2``, which starts every register and memory from random values.
+- The RTL runs start from zeros. A random start was run by hand (see `Mutants`_), and is not part of the committed runs, since the plusarg would take the place of the gate-level runs' all-ones start. A random start cannot show a missing reset on a register that is cleared, overwritten or masked before any output depends on it (see `Mutants`_).
 
 Partition testbench and project checks
 --------------------------------------

@@ -519,6 +519,8 @@ module spol_tb;
   logic [63:0] tx_packet = 64'd0;
   logic [63:0] ring_packets [$];
   longint ring_packet_cycle [$];
+  longint ring_packet_start [$];
+  longint tx_start = 0;
 
   always @(negedge ring_clk) begin
     ring_cycle++;
@@ -535,11 +537,13 @@ module spol_tb;
           fail("ring_tx_frame stays high after eight bytes");
           tx_count = 0;
         end
+        if (tx_count == 0) tx_start = ring_cycle;
         tx_packet = {tx_packet[55:0], ring_tx_data};
         tx_count++;
         if (tx_count == 8) begin
           ring_packets.push_back(tx_packet);
           ring_packet_cycle.push_back(cycle);
+          ring_packet_start.push_back(tx_start);
         end
       end else begin
         if (tx_count != 0 && tx_count != 8) begin
@@ -588,6 +592,7 @@ module spol_tb;
       fail($sformatf("ring_tx carried %0d packets that no request asked for", ring_packets.size()));
       ring_packets.delete();
       ring_packet_cycle.delete();
+      ring_packet_start.delete();
     end
     request = {1'b0, 7'(hop), write, 4'b0000, 3'b000, address, data};
     started = ring_cycle;
@@ -604,6 +609,7 @@ module spol_tb;
     end
     response = ring_packets.pop_front();
     transfer_done_cycle = ring_packet_cycle.pop_front();
+    void'(ring_packet_start.pop_front());
     transfer_done_frame = frame_in_integration;
     if (ring_round_trip == 0) begin
       ring_round_trip = int'(ring_cycle - started);
@@ -1129,6 +1135,7 @@ module spol_tb;
                      ring_packets[0]));
       ring_packets.delete();
       ring_packet_cycle.delete();
+      ring_packet_start.delete();
     end
   endtask
 
@@ -1169,7 +1176,159 @@ module spol_tb;
       ring_abort = 1'b0;
       ring_packets.delete();
       ring_packet_cycle.delete();
+      ring_packet_start.delete();
     end
+  endtask
+
+  // a second packet close behind a request, to meet the node while it sends its response
+
+  int pass_cycles = -1;
+  int collisions_dropped = 0;
+  int collisions_passed = 0;
+
+  task automatic send_pair(input logic [63:0] first, input logic [63:0] second, input int gap,
+                           output longint first_cycle, output longint second_cycle);
+    for (int i = 0; i < 16 + gap; i++) begin
+      @(negedge ring_clk);
+      if (i == 0) first_cycle = ring_cycle;
+      if (i == 8 + gap) second_cycle = ring_cycle;
+      if (i < 8) begin
+        ring_rx_data = first[63 - 8 * i -: 8];
+        ring_rx_frame = 1'b1;
+      end else if (i >= 8 + gap) begin
+        ring_rx_data = second[63 - 8 * (i - 8 - gap) -: 8];
+        ring_rx_frame = 1'b1;
+      end else begin
+        ring_rx_data = 8'h00;
+        ring_rx_frame = 1'b0;
+      end
+    end
+    @(negedge ring_clk);
+    ring_rx_frame = 1'b0;
+    ring_rx_data = 8'h00;
+  endtask
+
+  // requests beyond the last node pass every node, so their delay to ring_tx is fixed
+  function automatic logic [63:0] passing_packet(input int tag);
+    return {1'b0, 7'd7, 1'b0, 7'd0, 16'hC000 | 16'(tag), mix(run_seed, 44, tag, 0)};
+  endfunction
+
+  function automatic logic [63:0] passed_packet(input logic [63:0] packet);
+    return {8'd2, packet[55:0]};
+  endfunction
+
+  task automatic measure_pass();
+    logic [63:0] first;
+    logic [63:0] second;
+    longint first_cycle;
+    longint second_cycle;
+    int waited;
+    first = passing_packet(0);
+    second = passing_packet(1);
+    send_pair(first, second, 3, first_cycle, second_cycle);
+    waited = 0;
+    while (ring_packets.size() < 2 && waited < 200) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    checks++;
+    if (ring_packets.size() != 2) begin
+      fail($sformatf("%0d of two requests beyond the ring came back", ring_packets.size()));
+      pass_cycles = 10;
+    end else begin
+      pass_cycles = int'(ring_packet_start[0] - first_cycle);
+      expect_equal("first request beyond the ring", ring_packets[0], passed_packet(first));
+      expect_equal("second request beyond the ring", ring_packets[1], passed_packet(second));
+      expect_number("ring cycles between two passing packets at ring_tx", ring_packet_start[1] - ring_packet_start[0],
+                    second_cycle - first_cycle);
+      $display("%0.1f ns: a request beyond the ring reaches ring_tx %0d ring cycles after it was sent", $realtime,
+               pass_cycles);
+    end
+    ring_packets.delete();
+    ring_packet_cycle.delete();
+    ring_packet_start.delete();
+  endtask
+
+  // a packet that would overlap the node's own response, or follow its last byte with no gap, must be
+  // dropped whole. After a gap of one cycle either outcome is accepted.
+  task automatic collision_case(input int hop, input int gap, inout int met_last);
+    logic [63:0] request;
+    logic [63:0] other;
+    logic [63:0] packet;
+    logic [31:0] id;
+    longint request_cycle;
+    longint other_cycle;
+    longint response_start;
+    longint other_start;
+    longint expected_start;
+    longint at;
+    int responses;
+    int distance;
+    int waited;
+    id = hop == 0 ? {16'h5350, 16'(N)} : {16'h4348, 16'(N)};
+    request = {1'b0, 7'(hop), 1'b0, 7'd0, 16'h0000, 32'h0};
+    other = passing_packet(16 * hop + gap);
+    send_pair(request, other, gap, request_cycle, other_cycle);
+    expected_start = other_cycle + pass_cycles;
+    waited = 0;
+    while (ring_cycle < expected_start + 12 + 2 * ring_round_trip && waited < 400) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    responses = 0;
+    response_start = -1;
+    other_start = -1;
+    while (ring_packets.size() != 0) begin
+      packet = ring_packets.pop_front();
+      void'(ring_packet_cycle.pop_front());
+      at = ring_packet_start.pop_front();
+      if (packet === passed_packet(other)) begin
+        other_start = at;
+      end else if (packet === {8'h80, 8'h01, 16'h0000, id}) begin
+        responses++;
+        response_start = at;
+      end else begin
+        fail($sformatf("%s read of ID with a packet %0d ring cycles behind: unexpected packet %h", node_name(hop),
+                       8 + gap, packet));
+      end
+    end
+    checks++;
+    if (responses != 1) begin
+      fail($sformatf("%s read of ID with a packet %0d ring cycles behind: %0d responses", node_name(hop), 8 + gap,
+                     responses));
+      return;
+    end
+
+    // where the second packet stands against the response at ring_tx, had it been passed
+    distance = int'(expected_start - response_start);
+    checks++;
+    if (other_start >= 0) begin
+      collisions_passed++;
+      if (other_start != expected_start || (distance >= 1 && distance <= 8)) begin
+        fail($sformatf("%s: a packet %0d ring cycles behind the read left %0d ring cycles after the response, expected %0d",
+                       node_name(hop), 8 + gap, other_start - response_start, distance));
+      end
+    end else begin
+      collisions_dropped++;
+      if (distance < 1 || distance > 9) begin
+        fail($sformatf("%s: a packet %0d ring cycles behind the read was lost, due %0d ring cycles after the response",
+                       node_name(hop), 8 + gap, distance));
+      end
+    end
+    if (distance == 8) met_last++;
+  endtask
+
+  task automatic collision_sweep();
+    int met_last;
+    measure_pass();
+    for (int hop = 0; hop <= 4; hop++) begin
+      met_last = 0;
+      for (int gap = 1; gap <= 18; gap++) collision_case(hop, gap, met_last);
+      checks++;
+      if (met_last == 0) fail($sformatf("%s: no packet reached the response's last byte with no gap", node_name(hop)));
+    end
+    $display("%0.1f ns: packets behind a request: %0d passed, %0d dropped", $realtime, collisions_passed,
+             collisions_dropped);
   endtask
 
   // runs
@@ -1280,19 +1439,24 @@ module spol_tb;
     reg_check(4, CH_COEF_HI, 32'h0000_0B0B, 32'hFFFF_FFFF, "COEF_HI after back-to-back writes");
     forget_staging();
 
-    // memories, then a refused coefficient access while running
+    // packets that meet a node's own response
+    collision_sweep();
+
+    // memories, then refused coefficient accesses while each partition runs
     load_memories();
-    reg_write(1, CH_CTRL, 32'h0000_0011);
-    wait_running(1, 1'b1);
-    reg_write(1, CH_STATUS, 32'd0);
-    reg_access(1, 1'b1, CH_COEF + 16'd5, 32'h1234_5678, ST_REFUSED, data);
-    reg_access(1, 1'b0, CH_COEF + 16'd5, 32'h0, ST_REFUSED, data);
-    reg_check(1, CH_STATUS, 32'h0000_0201, 32'h0000_FF01, "STATUS refused count and running");
-    reg_write(1, CH_STATUS, 32'd0);
-    reg_check(1, CH_STATUS, 32'h0000_0001, 32'h00FF_FF01, "STATUS after the clearing write");
-    reg_write(1, CH_CTRL, 32'h0000_0010);
-    wait_running(1, 1'b0);
-    check_coef(1, 5, coef_word(5, 1'b0));
+    for (int hop = 1; hop <= 4; hop++) begin
+      reg_write(hop, CH_CTRL, 32'h0000_0011);
+      wait_running(hop, 1'b1);
+      reg_write(hop, CH_STATUS, 32'd0);
+      reg_access(hop, 1'b1, CH_COEF + 16'(4 + hop), 32'h1234_5678, ST_REFUSED, data);
+      reg_access(hop, 1'b0, CH_COEF + 16'(4 + hop), 32'h0, ST_REFUSED, data);
+      reg_check(hop, CH_STATUS, 32'h0000_0201, 32'h0000_FF01, "STATUS refused count and running");
+      reg_write(hop, CH_STATUS, 32'd0);
+      reg_check(hop, CH_STATUS, 32'h0000_0001, 32'h00FF_FF01, "STATUS after the clearing write");
+      reg_write(hop, CH_CTRL, 32'h0000_0010);
+      wait_running(hop, 1'b0);
+      check_coef(hop, 4 + hop, coef_word(4 + hop, 1'b0));
+    end
 
     // a dump, a leakage load between dumps, a refused leakage write during the next dump
     integrate(0);

@@ -127,6 +127,8 @@ Frame control
 
 ``chan_ctrl`` runs on the ungated clock. It numbers the sample in the input register with a branch counter that is set to 0 by ``s_sync`` and otherwise counts modulo *N*. The partition relies on ``s_sync`` arriving every *N* cycles, as the top generates it.
 
+After a core reset the partition's core logic leaves reset at the second rising ``clk`` edge after ``rst_n`` rises, where the edge at which ``rst_n`` is first seen high counts as the first. An ``s_sync`` sampled at the first or second edge is ignored, and the first frame starts at the first ``s_sync`` sampled at the third edge or later.
+
 Run and stop
 ~~~~~~~~~~~~
 

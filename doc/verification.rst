@@ -238,7 +238,7 @@ The partition ``chan`` has its own testbench, ``tb/chan_tb.sv``, which the sign-
 Schedules
 ~~~~~~~~~
 
-A run is a list of records. A frame record is one input frame, with its *N* samples and ``s_valid`` flags and the spectrum that the partition must return for it. A hold record stands for filler frames with random samples, all present, which the testbench sends while it does a longer piece of ring work such as a coefficient load or a reset sweep. A hold sends at least three fillers and ends at the second frame boundary after the work is done, so that the next record's start is known a frame ahead. A damaged hold leaves one sample of every filler out and lasts at least 260 fillers. After every core reset the stream starts again with a frame boundary 16 edges after the release, as the top does at E0.
+A run is a list of records. A frame record is one input frame, with its *N* samples and ``s_valid`` flags and the spectrum that the partition must return for it. A hold record stands for filler frames with random samples, all present, which the testbench sends while it does a longer piece of ring work such as a coefficient load or a reset sweep. A hold sends at least three fillers and ends at the second frame boundary after the work is done, so that the next record's start is known a frame ahead. A damaged hold leaves one sample of every filler out and lasts at least 260 fillers. After every core reset the stream starts again with a frame boundary 16 edges after the release, as the top does at E0. The exception is the mid-frame core reset of the ``core_reset`` run, after which ``s_sync`` is sent at the second edge after the release, which the partition must ignore (:doc:`partition_datapath`, Frame control), and the first frame starts *N* edges later.
 
 The generator follows the records as the specification defines the partition. ``CTRL.run`` and ``CTRL.shift`` written during frame *j* apply from frame *j* + 1, and a spectrum is valid when its frame and the three before it are good. The bins of a spectrum are compared whenever its frame runs, the coefficients have been loaded and the three running frames before it carry samples that the model knows, valid or not, because the filter and the FFT process every sample. The first three spectra after a core reset or after a running hold are therefore not compared, because the history memories hold samples that the model does not have. A core reset in mid-frame cuts that frame and the two spectra that are still leaving the partition.
 
@@ -303,7 +303,7 @@ Runs
    * - ``refused``
      - A ``COEF`` write and a ``COEF`` read while running are refused and counted, 256 more refusals saturate the count at 255, a ``STATUS`` write clears it, and after a stop every coefficient reads back unchanged. The spectra before and after are compared.
    * - ``core_reset``
-     - ``rst_n`` for 16 cycles in a running frame with a ``STATUS`` read in flight, which must be answered done or reset. The registers then read their reset values, and after a restart without a new load the spectra match the model, so the coefficient memory kept its words. Then, stopped, ``rst_n`` for 16 cycles at each of 117 cycles of a write to the last ``COEF`` word, from 20 cycles before its first byte, so that the request also starts in the first ring cycle after the release, to past its response. The word is restored afterwards.
+     - ``rst_n`` for 16 cycles in a running frame with a ``STATUS`` read in flight, which must be answered done or reset. ``s_sync`` comes at the second edge after the release and every *N* edges from then on, and ``b_first`` must not answer the first of these. The registers then read their reset values, and after a restart without a new load the spectra match the model, so the coefficient memory kept its words. Then, stopped, ``rst_n`` for 16 cycles at each of 117 cycles of a write to the last ``COEF`` word, from 20 cycles before its first byte, so that the request also starts in the first ring cycle after the release, to past its response. The word is restored afterwards.
    * - ``ring_reset``
      - ``ring_rst_n`` for 8 ring cycles while running, with a ``STATUS`` read in flight that gets no response. Every spectrum is still compared. A packet started at the release is ignored whole, and an access 3 ring cycles after the release is done. Then ``ring_rst_n`` at each of 97 cycles of a ``COEF_HI`` write while running.
    * - ``both_resets``
@@ -391,7 +391,7 @@ Results
    * - check
      - result
    * - testbench, sign-off command
-     - ``signoff run signoff/chan.toml --only design,bench,coverage,mutants`` at ``FFT_LEN`` = 128: all eight runs pass and coverage passes. The mutants check catches 19 of 20 mutants in control logic and 25 of 30 over all modules, one short of its bar (see below)
+     - ``signoff run signoff/chan.toml --only design,bench,coverage,mutants`` at ``FFT_LEN`` = 128: all eight runs pass and coverage passes. The mutants check catches 19 of 20 mutants in control logic and 26 of 30 over all modules, which meets both bars (see below)
    * - testbench, four states
      - ``make chan-bench``: all eight runs pass
    * - testbench on netlists
@@ -407,7 +407,7 @@ Results
    * - scan shift, ``spol``
      - ``make scan-shift-spol`` on the top's ``5_place.def`` with the partition's ``6_final.def``: 30 of 35 chains pass, and the top's chain 0 and chain 0 of every copy (ports 7, 14, 21 and 28) fail for the same reason
 
-The five mutants that survive over all modules change no port value in a run that keeps the minimum reset lengths. Three are lost resets of registers that the next clock edge inside the 16-cycle reset clears anyway (``u_ring.u_core.req_valid``, ``u_core_reset.stage1`` and the coefficient memory's gate request ``request_d1``), one is the history memory's clock-gate enable stuck at 1, which costs only power, and one is the lost reset of the filter's product registers, whose values reach only the spectra that are not compared after a reset. A test that kills them would need a reset shorter than its specified minimum, so the shortfall stays listed.
+The lost reset of ``u_core_reset.stage1`` lets the core leave reset one edge early, so the partition takes an ``s_sync`` at the second edge after the release. The ``core_reset`` run catches it with the ``s_sync`` that it sends at that edge. The four mutants that still survive over all modules change no port value in any sequence that the specification allows. Two are lost resets of registers whose inputs are 0 while the core is in reset, so the first edge of the reset clears them (``u_ring.u_core.req_valid``, whose request synchronizer is held in reset, and the coefficient memory's gate request ``request_d1``). One is the tap 3 history memory's clock-gate enable stuck at 1, at whose extra edges the request registers load idle requests and the capture register reloads the word that the macro holds, so only the power changes. The last is the lost reset of the filter's product registers (``product_q``), which are clocked only while the datapath clock runs. Their first value after a start enters the FFT before sample 0 of the first running frame, so it reaches only the spectrum of the frame before the start, which leaves with ``b_valid`` low. Copies of the design with each of the four changes pass all eight runs from zeros and from random register and memory contents (Verilator, three seeds).
 
 The failures of chain 0 and of the final netlist have one cause in the layout. In the DEF the pin ``scan_out[0]`` is on the net of the chain's last flop, but the tie-low net that synthesis gave ``scan_out[0]`` keeps that name after stitching, because it still feeds other tied inputs, among them the SRAMs' BIST pins and datapath constants. Written out as Verilog, that net is the port, so the tie cell and the chain both drive ``scan_out[0]``, the chain returns no pattern, and every tied input that the net feeds follows the chain's last flop. With that net renamed in a copy of ``6_final.def``, all seven chains pass and all eight runs of the testbench pass on the final netlist in four states. The checks stay failing until the stitch stage renames the net that it leaves behind.
 
@@ -429,6 +429,8 @@ Each check was seen to fail once on a deliberately altered copy in the build fol
      - chain 3 returns the pattern after 332 flops, not 532
    * - ``ring_core_side`` without the reset of ``req_valid``, so that it holds through the reset
      - the core and both-reset sweeps see the write performed after the release with ``COEF_HI`` cleared, although it was answered reset or lost
+   * - ``reset_sync`` without the reset of ``stage1``
+     - ``core_reset`` fails with ``b_first`` high 146 edges after the ``s_sync`` at the second edge after the release
 
 What is not checked
 ~~~~~~~~~~~~~~~~~~~

@@ -6,6 +6,7 @@ module chan_tb;
 
   // figures of the specification
   localparam int FRAME_START_EDGE = 16;
+  localparam int RELEASE_EDGE = 2;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int RING_RESET_CYCLES = 8;
   localparam int RING_QUIET_CYCLES = 3;
@@ -286,6 +287,8 @@ module chan_tb;
   bit frame_running = 1'b0;
   int damage_position = 0;
   bit stream_started = 1'b0;
+  int first_sync_edge = FRAME_START_EDGE;
+  longint ignored_sync = -1;
   longint frames_sent = 0;
 
   function automatic bit frame_record(input int r);
@@ -348,6 +351,7 @@ module chan_tb;
     if (!rst_n) begin
       high_edges = 0;
       sample_now = 0;
+      first_sync_edge = FRAME_START_EDGE;
       if (frame_record(record_now)) begin
         if (!record_flag(record_now, FLAG_CUT)) begin
           fail($sformatf("a core reset cut record %0d, which the schedule does not cut", record_now));
@@ -359,12 +363,18 @@ module chan_tb;
       s_data = 16'(random_word());
     end else begin
       high_edges++;
-      if (stream_started && (high_edges + 1 == FRAME_START_EDGE || (high_edges + 1 > FRAME_START_EDGE && sample_now == N))) begin
+      if (stream_started && (high_edges + 1 == first_sync_edge || (high_edges + 1 > first_sync_edge && sample_now == N))) begin
         sample_now = 0;
-        if (high_edges + 1 == FRAME_START_EDGE) phase_origin = cycle + 1;
-        begin_frame(cycle + 1);
+        if (high_edges + 1 == first_sync_edge) phase_origin = cycle + 1;
+        if (high_edges + 1 == RELEASE_EDGE) begin
+          // the core is still in reset at this edge, so this s_sync starts no frame
+          ignored_sync = cycle + 1;
+          frame_is_filler = 1'b1;
+        end else begin
+          begin_frame(cycle + 1);
+        end
       end
-      if (stream_started && high_edges + 1 >= FRAME_START_EDGE) begin
+      if (stream_started && high_edges + 1 >= first_sync_edge) begin
         s_sync = sample_now == 0;
         if (frame_is_filler) begin
           s_data = 16'(random_word());
@@ -426,6 +436,8 @@ module chan_tb;
         position = 0;
         valid_reported = 1'b0;
         bin_errors = 0;
+      end else if (b_first !== 1'b0 && cycle == ignored_sync + PORT_LATENCY) begin
+        fail($sformatf("b_first is %b for the s_sync at the second edge after the core reset", b_first));
       end else if (b_first !== 1'b0) begin
         fail($sformatf("b_first is %b outside bin 0 of a spectrum", b_first));
       end
@@ -751,6 +763,8 @@ module chan_tb;
       if (got) fail($sformatf("a response %h came through a ring reset", answer));
     end else begin
       core_reset_pulse();
+      // the first s_sync at the release edge, one frame ahead of the first frame
+      first_sync_edge = RELEASE_EDGE;
       ring_receive(answer, got, RING_TIMEOUT, ring_low_edge);
       checks++;
       if (!got) begin

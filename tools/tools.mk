@@ -18,3 +18,8 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_splash -threads
 # The tree builder spends skew on data paths unless it is bounded. 0.15 ns
 # stays under the 2% of the clk period that sign-off allows at port registers.
 CTS_TOOL_ARGS = -max_skew 0.15
+chan_CTS_TOOL_ARGS = $(CTS_TOOL_ARGS)
+# Sign-off allows 150 ps of clock slew at the typical corner, about 230 ps at
+# the slow one that the tree is built at. Two register clock pins of the
+# top's first routed layout reached 180 ps.
+spol_CTS_TOOL_ARGS = $(CTS_TOOL_ARGS) -max_sink_slew 0.2

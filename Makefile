@@ -45,18 +45,18 @@ flow_env = LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) MODE=$(MODE) THREADS=$(THREADS) 
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) \
   MACRO_HALO=$(MACRO_HALO) SCAN_CHAINS=$($(1)_SCAN_CHAINS) SCAN_MAX_CHAIN=$(SCAN_MAX_CHAIN) \
   PLACE_DENSITY=$(PLACE_DENSITY) PLACE_SEED=$(PLACE_SEED) PORT_BUFFER=$(PORT_BUFFER) \
-  SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
+  SETUP_SLACK_MARGIN=$($(1)_SETUP_SLACK_MARGIN) \
   SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN)
 
 route_env = $(call flow_env,$(1)) FAST_LIB_FILES="$(call libs,$(1),fast)" RCX_RULES=$(RCX_RULES) \
-  CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
+  CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) CTS_TOOL_ARGS="$($(1)_CTS_TOOL_ARGS)" \
   SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
-  GRT_ADJUST_METAL2=$(GRT_ADJUST_METAL2) GRT_ADJUST_METAL3=$(GRT_ADJUST_METAL3) \
+  GRT_ADJUST_METAL2=$(GRT_ADJUST_METAL2) GRT_ADJUST_METAL3=$($(1)_GRT_ADJUST_METAL3) \
   GRT_ADJUST_UPPER=$(GRT_ADJUST_UPPER) ANTENNA_CELL=$(ANTENNA_CELL) ANTENNA_MARGIN=$(ANTENNA_MARGIN) \
   FILL_CELLS="$(FILL_CELLS)" DRT_END_ITER=$(DRT_END_ITER) DRT_SEED=$(DRT_SEED)
 
 plan_settings = CORE_UTILIZATION=$(CORE_UTILIZATION) SCAN_FLOP_AREA=$(SCAN_FLOP_AREA) \
-  LAYOUT_GROWTH=$(LAYOUT_GROWTH) DIE_ASPECT=$(DIE_ASPECT) STRIP_WIDTH=$(STRIP_WIDTH) \
+  LAYOUT_GROWTH=$($(1)_LAYOUT_GROWTH) DIE_ASPECT=$(DIE_ASPECT) STRIP_WIDTH=$(STRIP_WIDTH) \
   ARRAY_CHANNEL=$(ARRAY_CHANNEL) CHAN_PAIR_CHANNEL=$(CHAN_PAIR_CHANNEL) \
   ACCUM_PAIR_CHANNEL=$(ACCUM_PAIR_CHANNEL) MACRO_HALO=$(MACRO_HALO)
 
@@ -78,10 +78,10 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sig
 
 $(BUILD)/$(1)/2_floorplan.sig: FORCE $(BUILD)/$(1)/1_synth.sig
 	@$(STAMP) $$@ $(BUILD)/$(1)/1_synth.sig flow/plan_$(1).py flow/floorplan.tcl flow/pdn_$(1).tcl \
-	  flow/load.tcl flow/check_macros.tcl $(TECH_LEF) -- "$(plan_settings)" "$(call flow_env,$(1))"
+	  flow/load.tcl flow/check_macros.tcl $(TECH_LEF) -- "$(call plan_settings,$(1))" "$(call flow_env,$(1))"
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.sig $(BUILD)/$(1)/1_synth.v $(block_lefs_$(1))
-	$(plan_settings) $(PYTHON) flow/plan_$(1).py $(BUILD)/$(1) $(call lefs,$(1))
+	$(call plan_settings,$(1)) $(PYTHON) flow/plan_$(1).py $(BUILD)/$(1) $(call lefs,$(1))
 	$(call flow_env,$(1)) nice $(PNR_RUN) flow/floorplan.tcl > $(BUILD)/$(1)/2_floorplan.log 2>&1
 
 $(BUILD)/$(1)/3_scan.sig: FORCE $(BUILD)/$(1)/2_floorplan.sig
@@ -172,3 +172,11 @@ cases:
 	$(PYTHON) model/gen_chan_cases.py
 include tools/equiv/equiv.mk
 include scripts/checks.mk
+
+# small pictures of the routed levels for the documents, committed with this rule as their generator
+.PHONY: doc-pictures
+doc-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
+	mkdir -p doc/images
+	$(foreach level,$(LEVELS),LEF_FILES="$(call lefs,$(level))" DEF_FILE=$(BUILD)/$(level)/6_final.def \
+	  IMAGE=doc/images/$(level)_route.png IMAGE_WIDTH=640 $(PICTURE_RUN) flow/picture.tcl \
+	  > $(BUILD)/$(level)/doc_picture.log 2>&1 &&) true

@@ -84,9 +84,9 @@ Every stream leg and every bin leg takes exactly three cycles for all four insta
 Floorplan
 ---------
 
-The outline is a 1.6:1 rectangle, long east to west, of at most 7.0 mm² (3,346 um by 2,091 um). The top region is a full-height strip on the west edge. Its north block holds sub-band 0's four accumulator SRAMs and its south block sub-band 1's, each as two facing pairs of rotated macros: the west macro R90 with its pins east, a 60 um channel, and the east macro R270 with its pins west. Rotation is needed because nine SRAMs 220 um high and pinned on one long side cannot be stacked with pin channels in the strip's height. The hub between the two blocks holds the west-edge pins and their registers, ``frame_ctrl``, both correlators, ``calib`` with the unrotated leakage SRAM, ``stokes_port``, the top's ring node and the leg stations beside the partitions.
+The outline is a 1.6:1 rectangle, long east to west, of at most 7.0 mm² (3,346 um by 2,091 um). The top region is a full-height strip on the west edge. Its north block holds sub-band 0's four accumulator SRAMs and its south block sub-band 1's, each as two facing pairs of rotated macros: the west macro R90 with its pins east, a 60 um channel, and the east macro R270 with its pins west. Rotation is needed because nine SRAMs 220 um high and pinned on one long side cannot be stacked with pin channels in the strip's height. The hub between the two blocks holds the west-edge pins and their registers, ``frame_ctrl``, both correlators, ``calib`` with the unrotated leakage SRAM, ``stokes_port``, the top's ring node and the leg stations beside the partitions. At ``FFT_LEN`` 128 the strip is 1,182 um wide, which makes the partitions 1,009 um by 1,002 um and the die 3,296 um by 2,060 um (6.79 mm²).
 
-The four partitions form a 2 by 2 array east of the strip, sub-band 0 in the north row and sub-band 1 in the south row, X in the near column and Y in the far column. The south row is mirrored so that every partition's port end faces the channel between the rows and the hub. The channels between partitions are 20 um wide and may widen to 40 um if global routing needs it. No SRAM faces a channel. Inside a partition the four SRAMs form two facing pairs stacked at the face away from the centre channel, so the feedthrough runs through logic rows at the port end.
+The four partitions form a 2 by 2 array east of the strip, sub-band 0 in the north row and sub-band 1 in the south row, X in the near column and Y in the far column. The south row is mirrored so that every partition's port end faces the channel between the rows and the hub. The channels between partitions are 40 um wide, the most allowed, because the top's global routing failed at 20 um. They hold no rows. No SRAM faces a channel. Inside a partition the four SRAMs form two facing pairs stacked at the face away from the centre channel, so the feedthrough runs through logic rows at the port end.
 
 Partition utilization is the area of placed standard cells (fill and decap aside) over the core area less the SRAM outlines and their halos, and must read 62% on the final routed database.
 

@@ -20,6 +20,11 @@ write_reports 6_2_grt_before_repair
 repair_design -match_cell_footprint -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -match_cell_footprint
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+
+# Hold repair puts its smallest buffers in front of SRAM data pins, and one
+# sg13g2_buf_1 left A_DIN over the macro's slew limit, so slew is repaired
+# again behind it.
+repair_design -match_cell_footprint -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -18,9 +18,10 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# partitions: their TopMetal1 pins meet the block's TopMetal2 straps
+# The partitions' TopMetal1 pins take vias from the core's TopMetal2 straps.
+# Straps of this grid would be counted from each partition's origin and miss
+# the core's pitch, so the grid lays none.
 define_pdn_grid -name partition -macro -cells {^chan$} -grid_over_boundary
-add_pdn_stripe -grid partition -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 20.0
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 # The accumulators are turned, so their Metal4 supply bars run east and

@@ -7,5 +7,9 @@ set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set width_um [expr {[$die dx] / double($dbu)}]
 
-save_image -resolution [expr {$width_um / 1200.0}] \
+set pixels 1200
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set pixels $::env(IMAGE_WIDTH)
+}
+save_image -resolution [expr {$width_um / double($pixels)}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

@@ -64,14 +64,15 @@ def main(results, lef_files):
     channels = []
 
     # partitions east of the strip
-    near_x = snap(strip_east + channel - MARGIN_X, SITE_WIDTH, up=True) + MARGIN_X
-    far_x = snap(near_x + partition.width + channel - MARGIN_X, SITE_WIDTH, up=True) + MARGIN_X
+    # the channels are snapped down, so that they stay within the widest allowed
+    near_x = snap(strip_east + channel - MARGIN_X, SITE_WIDTH) + MARGIN_X
+    far_x = snap(near_x + partition.width + channel - MARGIN_X, SITE_WIDTH) + MARGIN_X
     core_width = snap(far_x + partition.width - MARGIN_X, SITE_WIDTH, up=True)
     die_width = round(core_width + 2 * MARGIN_X, 3)
     die_height = round(die_height, 3)
     core = (MARGIN_X, MARGIN_Y, round(die_width - MARGIN_X, 3), round(die_height - MARGIN_Y, 3))
     south_y = MARGIN_Y
-    north_y = snap(south_y + partition.height + channel - MARGIN_Y, ROW_HEIGHT, up=True) + MARGIN_Y
+    north_y = snap(south_y + partition.height + channel - MARGIN_Y, ROW_HEIGHT) + MARGIN_Y
     for name, row, column in PARTITIONS:
         find_instance(instances, name)
         x = near_x if column == "near" else far_x
@@ -195,8 +196,9 @@ def main(results, lef_files):
         ("macros", placements),
         ("pair_channels", channels),
         ("pins", pins),
-        # no rows in the narrow channels beside the partitions, which carry only wires
-        ("row_halo", f"{{{channel / 2} {halo}}}"),
+        # No rows in the channels beside and between the partitions, which carry
+        # only wires. A halo of half the channel leaves less than a row there.
+        ("row_halo", f"{{{channel / 2} {channel / 2}}}"),
     ])
 
 

@@ -4,10 +4,12 @@ FFT_LEN ?=
 # floorplan
 CORE_UTILIZATION = 62
 SCAN_FLOP_AREA = 63.504
-LAYOUT_GROWTH = 0.18
+# growth of the standard-cell area from scan swap to the routed layout, as measured
+chan_LAYOUT_GROWTH = 0.109
+spol_LAYOUT_GROWTH = 0.165
 DIE_ASPECT = 1.6
-STRIP_WIDTH = 1030
-ARRAY_CHANNEL = 20
+STRIP_WIDTH = 1200
+ARRAY_CHANNEL = 40
 CHAN_PAIR_CHANNEL = 40
 ACCUM_PAIR_CHANNEL = 60
 MACRO_HALO = 5
@@ -26,7 +28,10 @@ PLACE_DENSITY = 0.68
 PLACE_SEED = 1
 SLEW_MARGIN = 20
 CAP_MARGIN = 20
-SETUP_SLACK_MARGIN = 0.0
+chan_SETUP_SLACK_MARGIN = 0.0
+# The top's routed slack read 0.15 ns lower in sign-off than in the flow,
+# and a margin of 0.2 ns still left one multiplier path 2 ps short there.
+spol_SETUP_SLACK_MARGIN = 0.3
 
 # clock tree
 CTS_BUFFER_DISTANCE = 160
@@ -35,7 +40,10 @@ HOLD_SLACK_MARGIN = 0.1
 
 # global route
 GRT_ADJUST_METAL2 = 0.65
-GRT_ADJUST_METAL3 = 0.5
+chan_GRT_ADJUST_METAL3 = 0.5
+# The channel between the partition rows takes the scan, ring, clock and reset
+# nets of all four partitions, and overflowed on Metal3 at 0.5.
+spol_GRT_ADJUST_METAL3 = 0.3
 GRT_ADJUST_UPPER = 0.15
 ANTENNA_CELL = sg13g2_antennanp
 ANTENNA_MARGIN = 10

@@ -11,3 +11,12 @@ chan-route-1,chan,routed,0.735,0.000,0.053,299,0,389114
 chan-route-2,chan,routed,0.604,0.000,0.065,541,0,387940
 spol-strip-1250,spol,floorplan (power grid failed),,,,,,
 spol-strip-1250-grid,spol,routed (trial grid script),0.015,0.000,0.020,862,0,688677
+chan-route-3,chan,routed (growth 0.109 and strip 1030),0.306,0.000,0.032,,,394262
+chan-route-4,chan,routed (strip 1230),0.721,0.000,0.067,516,0,388706
+chan-route-5,chan,routed (strip 1200 and channels 40),0.504,0.000,0.068,570,0,389840
+chan-route-6,chan,routed (slew repair after hold repair),0.502,0.000,0.067,570,0,389856
+spol-route-1,spol,global route failed (strip 1230),,,,1596,,
+spol-route-2,spol,global route failed (no rows in channels),,,,11784,,
+spol-route-3,spol,routed (channels 40),-0.239,-0.637,0.042,5965,0,680342
+spol-route-4,spol,global route failed (channels snapped within 40),,,,6740,,
+spol-route-5,spol,routed (Metal3 adjustment 0.3),-1.898,-149.784,-0.047,4144,0,688180

@@ -91,7 +91,7 @@ Partition
 
 Every partition input other than clocks, resets and test controls goes straight into a register, and every output leaves a register. The partition's share of a top-level net is therefore one flip-flop and a short wire to the pin, and the rest of the cycle belongs to the top. Of the 8.0 ns ``clk`` period, 0.25 ns is uncertainty and 7.75 ns is left for the path from one register to the next. Each partition keeps 2.75 ns of it for its own side, which is several times a clock-to-output delay and the setup of a flip-flop at the slow corner, so the budget seen from inside is 5.0 ns.
 
-For a net between the top and a partition the two sides add up to the period less uncertainty: the top has 5.0 ns from its register to the partition pin, and the partition 2.75 ns from the pin to its register. Between two partitions (the feedthrough legs and the ring), each side keeps 2.75 ns and 2.25 ns remains for the wire across the 20 um channel. The ring ports follow the same rule on 32.0 ns: 32.0 ns less 0.25 ns uncertainty less 2.75 ns inside gives 29.0 ns outside.
+For a net between the top and a partition the two sides add up to the period less uncertainty: the top has 5.0 ns from its register to the partition pin, and the partition 2.75 ns from the pin to its register. Between two partitions (the feedthrough legs and the ring), each side keeps 2.75 ns and 2.25 ns remains for the wire across the 40 um channel. The ring ports follow the same rule on 32.0 ns: 32.0 ns less 0.25 ns uncertainty less 2.75 ns inside gives 29.0 ns outside.
 
 The scan ports of the partitions connect to the top's scan pins with no register between, so a partition's scan budget is the top's 40% plus 10% of the period for the top's wire from the north edge to the partition pin. In ``shift`` the top's 16.0 ns and 4.0 ns of wire make the partition's 20.0 ns, which leaves 19.75 ns inside the partition.
 

@@ -90,6 +90,38 @@ The four partitions form a 2 by 2 array east of the strip, sub-band 0 in the nor
 
 Partition utilization is the area of placed standard cells (fill and decap aside) over the core area less the SRAM outlines and their halos, and must read 62% on the final routed database.
 
+Sizes
+-----
+
+The first synthesis set ``FFT_LEN``. At 256 points a partition counted 20,430 cells (logic cells and flip-flops, without buffers and ties) at 19.16 um² each, and the outline derived from it at 62% utilization gave a die of 7.59 mm², over the 7.0 mm² budget. The recovery steps available (removing registers that timing does not need, narrowing the strip) could not take back 8% of the die, because the FFT's delay flip-flops dominate the partition. ``FFT_LEN`` is therefore 128, the largest permitted length whose die fits (runs/synth_fft_len.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - counted cells after synthesis
+     - 17,834
+     - 32,895
+   * - standard-cell area after synthesis
+     - 302,377 um²
+     - 518,094 um²
+   * - growth from scan swap to the routed layout
+     - 10.9%
+     - 16.5%
+   * - standard-cell area, routed
+     - 389,840 um²
+     - 688,180 um²
+   * - SRAM outlines with 5 um halos
+     - 346,615 um²
+     - in the strip
+   * - outline
+     - 1,009 x 1,002 um
+     - 3,296 x 2,060 um
+
+The block counts 104,231 cells (four partitions and the top). The partition's core is its routed standard-cell area at 62% plus the SRAM outlines and halos, 389,840 / 0.62 + 346,615 = 975,400 um², which the outline rounds to the row and site grid (980,739 um², read as 61.6% because the halos at the core edge are clipped). Two partition heights, the 40 um channel and the core margins set the die height, 2,060 um, the 1.6:1 aspect sets its width, 3,296 um, and the strip takes what is left west of the array, 1,182 um, in which the top's cells fill 60% of the area free of SRAMs. The die is 6.79 mm² against the 7.0 mm² budget.
+
 Layers and power
 ----------------
 

@@ -180,3 +180,4 @@ doc-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
 	$(foreach level,$(LEVELS),LEF_FILES="$(call lefs,$(level))" DEF_FILE=$(BUILD)/$(level)/6_final.def \
 	  IMAGE=doc/images/$(level)_route.png IMAGE_WIDTH=640 $(PICTURE_RUN) flow/picture.tcl \
 	  > $(BUILD)/$(level)/doc_picture.log 2>&1 &&) true
+include scripts/flat.mk

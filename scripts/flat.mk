@@ -1,0 +1,41 @@
+# flat timing of both routed levels, one corner and mode a session
+FLAT_DIR = $(BUILD)/flat
+FLAT_TOP ?= $(BUILD)/spol
+FLAT_CHAN ?= $(BUILD)/chan
+FLAT_CORNERS = slow fast
+FLAT_MODES = func shift
+
+flat_libs = $(SC_LIB_$(1)) $(call macro_libs_$(1),chan) $(call macro_libs_$(1),spol)
+flat_env = FLAT_CORNER=$(1) SIGNOFF_MODE=$(2) FLAT_TOP=$(FLAT_TOP) FLAT_CHAN=$(FLAT_CHAN) \
+  FLAT_OUT=$(3) FLAT_SDC=$(spol_SDC) FLAT_LIBS="$(call flat_libs,$(1))"
+flat_session = $(call flat_env,$(1),$(2),$(3)) nice $(PNR_RUN) scripts/flat_constraints.tcl \
+  > $(3)/$(1)_$(2).log 2>&1 && \
+  $(call flat_env,$(1),$(2),$(3)) nice $(PNR_RUN) scripts/flat_timing.tcl >> $(3)/$(1)_$(2).log 2>&1
+
+.PHONY: flat-timing flat-timing-bad bus-layers
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
+	  $(call flat_session,$(corner),$(mode),$(FLAT_DIR)) || status=1; \
+	  grep "^flat \(timing\|constraints\)" $(FLAT_DIR)/$(corner)_$(mode).log | tail -n 1 || \
+	  echo "flat timing $(corner)_$(mode): FAIL no verdict, see $(FLAT_DIR)/$(corner)_$(mode).log";)) \
+	exit $$status
+
+# the check must reject a run in which one partition copy has no parasitics
+flat-timing-bad:
+	@mkdir -p $(FLAT_DIR)/bad
+	@export FLAT_SPEF_INSTANCES="u_chan0 u_chan1 u_chan3"; \
+	if $(call flat_session,slow,func,$(FLAT_DIR)/bad); then \
+	  echo "flat timing without the SPEF of u_chan2: passed, which it must not"; exit 1; \
+	elif grep -q "drivers without parasitics" $(FLAT_DIR)/bad/slow_func.log; then \
+	  grep "^flat timing" $(FLAT_DIR)/bad/slow_func.log | tail -n 1; \
+	else \
+	  echo "flat timing without the SPEF of u_chan2: failed for another reason, see $(FLAT_DIR)/bad/slow_func.log"; exit 1; \
+	fi
+
+bus-layers:
+	@mkdir -p $(FLAT_DIR)
+	$(PYTHON) scripts/bus_layers.py --top $(FLAT_TOP)/6_final.def --chan $(FLAT_CHAN)/6_final.def \
+	  > $(FLAT_DIR)/bus_layers.txt
+	@cat $(FLAT_DIR)/bus_layers.txt

@@ -20,3 +20,5 @@ spol-route-2,spol,global route failed (no rows in channels),,,,11784,,
 spol-route-3,spol,routed (channels 40),-0.239,-0.637,0.042,5965,0,680342
 spol-route-4,spol,global route failed (channels snapped within 40),,,,6740,,
 spol-route-5,spol,routed (Metal3 adjustment 0.3),-1.898,-149.784,-0.047,4144,0,688180
+signoff-chan-1,chan,sign-off PASS,0.493,0.000,0.062,,0,389856
+signoff-spol-1,spol,sign-off (rtl fails; mutants open; drc not recorded),0.251,0.000,0.049,,0,688180

@@ -47,8 +47,9 @@ module calib #(
   logic                     setup;
   logic                     last_bin;
   logic [4:0]               drain;
-  logic                     bin_pipe   [1:WORD_CYCLE];
-  logic                     setup_pipe [1:SETUP_CYCLES];
+  // packed, so that every tool names the stages by the same index
+  logic [WORD_CYCLE:1]      bin_pipe;
+  logic [SETUP_CYCLES:1]    setup_pipe;
   logic                     busy;
   logic                     gclk;
 
@@ -299,7 +300,7 @@ module calib #(
   // threshold test on dXX then dYY
   logic above;
   logic above_held;
-  logic valid_pipe [0:18];
+  logic [18:0] valid_pipe;
 
   assign above = difference > signed'({2'b00, threshold_product});
 

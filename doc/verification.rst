@@ -369,7 +369,7 @@ Case files
 Leg latency test
 ~~~~~~~~~~~~~~~~
 
-``tests/legs/leg_tb.sv`` (``make legs``) simulates the whole ``spol`` and measures all eight legs from inside. It loads random coefficients into every partition, starts all four, and records at every edge the ADC pins, each partition's input register, each partition's output registers and each correlator input register (``u_correlator_input0`` to ``u_correlator_input3``). The latency of a leg is the one delay at which its far end repeats its near end over 3·*N* edges, counted in registers, so a stream leg counts the pins as the start of its first register. The legs are measured once with all partitions running and once with ``u_chan0`` stopped, whose feedthrough carries ``u_chan1``'s legs. The test also checks that every partition input register holds ``s_sync`` with sample 0 of each frame, on the same edge in all four, and that ``b_valid`` is high on running partitions and low on the stopped one. It passes when all sixteen measurements read 3 cycles. The probes are named once at the top of the file after ``rtl/spol/spol.sv`` and ``rtl/chan/chan.sv``.
+``tests/legs/leg_tb.sv`` (``make legs``) simulates the whole ``spol`` and measures all eight legs from inside. It loads random coefficients into every partition, starts all four, and records at every edge the ADC pins, each partition's input register, each partition's output registers and each correlator input register (``u_correlator_input0`` to ``u_correlator_input3``). The latency of a leg is the one delay at which its far end repeats its near end over 3·*N* edges, counted in registers, so a stream leg counts the pins as the start of its first register. The legs are measured once with all partitions running and once with ``u_chan0`` stopped, whose feedthrough carries ``u_chan1``'s legs. The test also checks that every partition input register holds ``s_sync`` with sample 0 of each frame, on the same edge in all four, and that ``b_valid`` is high on running partitions and low on the stopped one. It passes when all sixteen measurements read 3 cycles. The probes are named once at the top of the file after ``rtl/spol/spol.sv`` and ``rtl/chan/chan.sv``. The same testbench runs on the final netlists of both levels by ``make legs-netlist``. There ``scripts/leg_probes`` finds every probed bit as the flip-flop whose instance name is the register bit followed by the cell's kind, writes the flip-flops' Q pins as the probes into a header that is read ahead of the testbench, and stops when a bit has no such flip-flop.
 
 Four-state reset simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

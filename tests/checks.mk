@@ -24,9 +24,9 @@ stitched = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[4-9]_*.def)))
 
 CHAN_BENCH_RUNS = $(notdir $(patsubst %/,%,$(wildcard tests/cases/chan/*/)))
 
-.PHONY: checks chan-cases chan-bench legs four-state scan-shift scan-shift-chan scan-shift-spol
+.PHONY: checks chan-cases chan-bench legs legs-netlist four-state scan-shift scan-shift-chan scan-shift-spol
 
-checks: chan-bench legs four-state scan-shift
+checks: chan-bench legs legs-netlist four-state scan-shift
 
 $(CHECKS_BUILD)/models.f: $(MAKEFILE_LIST)
 	mkdir -p $(@D)
@@ -58,6 +58,19 @@ legs: $(CHECKS_BUILD)/models.f
 	  || { grep '^legs\|ERROR\|LEGS' $(CHECKS_BUILD)/legs/legs.log; exit 1; }
 	grep '^legs\|^LEGS' $(CHECKS_BUILD)/legs/legs.log
 	grep -q '^LEGS PASS' $(CHECKS_BUILD)/legs/legs.log
+
+# the leg test on both final netlists, with the one package that the bench takes from the sources
+legs_netlist_dir = $(CHECKS_BUILD)/legs_netlist
+legs-netlist: $(CHECKS_BUILD)/models.f
+	mkdir -p $(legs_netlist_dir)
+	$(PYTHON) scripts/leg_probes --top $(BUILD)/spol/6_final.v --block $(BUILD)/chan/6_final.v \
+	  --out $(legs_netlist_dir)/leg_probes.svh
+	printf '%s\n' "-f $(CHECKS_BUILD)/models.f" $(filter %_pkg.sv,$(common_SOURCES)) $(legs_netlist_dir)/leg_probes.svh \
+	  $(BUILD)/spol/6_final.v $(BUILD)/chan/6_final.v tests/legs/leg_tb.sv > $(legs_netlist_dir)/files.f
+	nice $(call sim_run,$(legs_netlist_dir)/files.f,leg_tb,$(CHECKS_SEED),,$(sim_netlist)) > $(legs_netlist_dir)/legs.log 2>&1 \
+	  || { grep '^legs\|ERROR\|LEGS' $(legs_netlist_dir)/legs.log; exit 1; }
+	grep '^legs\|^LEGS' $(legs_netlist_dir)/legs.log
+	grep -q '^LEGS PASS' $(legs_netlist_dir)/legs.log
 
 four-state: $(CHECKS_BUILD)/models.f
 	nice $(PYTHON) scripts/four_state_sim --out $(CHECKS_BUILD)/four_state --simulate '$(checks_simulate)' \

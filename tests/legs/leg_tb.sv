@@ -1,10 +1,19 @@
 `timescale 1ns / 1ps
 
-// registers at both ends of each leg, named as in rtl/spol/spol.sv and rtl/chan/chan.sv
+// registers at both ends of each leg, named as in rtl/spol/spol.sv and rtl/chan/chan.sv,
+// unless a header given ahead of this file names them in a netlist
+`ifndef STREAM_END
 `define STREAM_END(k) {dut.u_chan``k.s_valid_q, dut.u_chan``k.s_data_q}
+`endif
+`ifndef STREAM_SYNC
 `define STREAM_SYNC(k) dut.u_chan``k.s_sync_q
+`endif
+`ifndef BIN_START
 `define BIN_START(k) {dut.u_chan``k.b_first, dut.u_chan``k.b_valid, dut.u_chan``k.b_data}
+`endif
+`ifndef BIN_END
 `define BIN_END(k) dut.u_correlator_input``k.q
+`endif
 
 module leg_tb;
 

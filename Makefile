@@ -150,8 +150,43 @@ $(BUILD)/chan/chan.lef: $(BUILD)/chan/views.sig $(BUILD)/chan/6_final.odb
 
 $(BUILD)/chan/chan_slow.lib $(BUILD)/chan/chan_typ.lib $(BUILD)/chan/chan_fast.lib: $(BUILD)/chan/chan.lef
 
+# hand-off views: each level's GDS, netlist, parasitics and constraints, and the
+# partition's abstract and its timing view for each corner
+HANDOFF = $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: chan spol
+	rm -rf $(HANDOFF)
+	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF)/$(level) && \
+	  cp $(BUILD)/$(level)/6_final.gds $(HANDOFF)/$(level)/$(level).gds && \
+	  cp $(BUILD)/$(level)/6_final.v $(HANDOFF)/$(level)/$(level).v && \
+	  cp $(BUILD)/$(level)/6_final.spef $(HANDOFF)/$(level)/$(level).spef && \
+	  cp $($(level)_SDC) $(HANDOFF)/$(level)/$(level).sdc &&) true
+	cp $(BUILD)/chan/chan.lef $(foreach corner,slow typ fast,$(BUILD)/chan/chan_$(corner).lib) $(HANDOFF)/chan/
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
+	@cat $(HANDOFF)/MANIFEST
+
+# every level from its sources to GDS, the sign-off command on each, partition first, and
+# the project's own checks; a failing step does not stop the later ones
+SIGNOFF ?= signoff
+SIGNOFF_THREADS ?= 8
+SIGNOFF_STEPS = signoff-chan signoff-spol equiv check-floorplan flat-timing bus-layers \
+  chan-bench legs legs-netlist four-state scan-shift
+
+.PHONY: signoff signoff-chan signoff-spol
+signoff: handoff
+	@failed=; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step ran; the verdicts are in $(BUILD)/signoff/*/report.json"
+
+$(foreach level,$(LEVELS),signoff-$(level)):
+	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) \
+	  --out $(BUILD)/signoff/$(@:signoff-%=%)
+
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(HANDOFF)
 
 FORCE:
 

@@ -2,8 +2,8 @@ CI_THREADS ?= 2
 CI_OUT = $(BUILD)/ci
 SIGNOFF ?= signoff
 
-CI_STEPS = function-chan function-spol mutants-chan mutants-spol flow-chan flow-spol \
-  early-chan early-spol layout-chan layout-spol routed-chan routed-spol floorplan equiv
+CI_STEPS = function-chan function-spol coverage-chan coverage-spol mutants-chan mutants-spol \
+  flow-chan flow-spol early-chan early-spol layout-chan layout-spol routed-chan routed-spol floorplan equiv
 
 .PHONY: ci ci-floorplan ci-equiv
 
@@ -15,10 +15,14 @@ ci_layout = $(or $(lastword $(sort $(wildcard $(BUILD)/$(1)/[2-9]_*.def))),$(BUI
 ci_placed = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[5-9]_*.def)))
 
 define ci_level_rules
-.PHONY: ci-function-$(1) ci-mutants-$(1) ci-flow-$(1) ci-early-$(1) ci-layout-$(1) ci-routed-$(1)
+.PHONY: ci-function-$(1) ci-coverage-$(1) ci-mutants-$(1) ci-flow-$(1) ci-early-$(1) ci-layout-$(1) ci-routed-$(1)
 
 ci-function-$(1):
 	$(SIGNOFF) run signoff/$(1).toml -j $(CI_THREADS) -D build=$(BUILD) --only lock,design,bench --out $(CI_OUT)/function-$(1)
+
+# from RTL freeze on
+ci-coverage-$(1):
+	$(SIGNOFF) run signoff/$(1).toml -j $(CI_THREADS) -D build=$(BUILD) --only coverage --out $(CI_OUT)/coverage-$(1)
 
 ci-mutants-$(1):
 	$(SIGNOFF) run signoff/$(1).toml -j $(CI_THREADS) -D build=$(BUILD) --only mutants --out $(CI_OUT)/mutants-$(1)

@@ -115,6 +115,12 @@ set_output_delay {*}$ring_reference -min 0.0 [get_ports $ring_scan_out]
 if {$sdc_mode eq "flow"} {
   set_input_delay {*}$clk_reference -max [expr {0.4 * $clk_period}] [get_ports {scan_en test_mode}]
   set_input_delay {*}$clk_reference -min 0.0 [get_ports {scan_en test_mode}]
+
+  # Both are constant in each sign-off mode. The tester changes scan_en only between
+  # shift and capture, and test_mode never within a test, both at the 40 ns shift period,
+  # so their paths are bounded to that period here. At 8 ns the paths into the far
+  # partitions missed by 1.2 ns, and the repair gave up on the functional paths behind them.
+  set_max_delay 40.0 -from [get_ports {scan_en test_mode}]
 }
 
 # resets

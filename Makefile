@@ -121,10 +121,16 @@ $(BUILD)/$(1)/6_3_route.sig: FORCE $(BUILD)/$(1)/6_2_grt.sig
 $(BUILD)/$(1)/6_3_route.odb: $(BUILD)/$(1)/6_3_route.sig $(BUILD)/$(1)/6_2_grt.odb
 	$(call route_env,$(1)) nice $(PNR_RUN) flow/droute.tcl > $(BUILD)/$(1)/6_3_route.log 2>&1
 
-$(BUILD)/$(1)/6_final.sig: FORCE $(BUILD)/$(1)/6_3_route.sig
-	@$(STAMP) $$@ $(BUILD)/$(1)/6_3_route.sig flow/final.tcl
+$(BUILD)/$(1)/6_4_eco.sig: FORCE $(BUILD)/$(1)/6_3_route.sig
+	@$(STAMP) $$@ $(BUILD)/$(1)/6_3_route.sig flow/eco.tcl flow/report.tcl flow/rc_corners.tcl
 
-$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.sig $(BUILD)/$(1)/6_3_route.odb
+$(BUILD)/$(1)/6_4_eco.odb: $(BUILD)/$(1)/6_4_eco.sig $(BUILD)/$(1)/6_3_route.odb
+	$(call route_env,$(1)) nice $(PNR_RUN) flow/eco.tcl > $(BUILD)/$(1)/6_4_eco.log 2>&1
+
+$(BUILD)/$(1)/6_final.sig: FORCE $(BUILD)/$(1)/6_4_eco.sig
+	@$(STAMP) $$@ $(BUILD)/$(1)/6_4_eco.sig flow/final.tcl flow/rc_corners.tcl
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.sig $(BUILD)/$(1)/6_4_eco.odb
 	$(call route_env,$(1)) nice $(PNR_RUN) flow/final.tcl > $(BUILD)/$(1)/6_final.log 2>&1
 
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb flow/gds.py $(block_gds_$(1))
@@ -150,8 +156,8 @@ $(BUILD)/chan/chan.lef: $(BUILD)/chan/views.sig $(BUILD)/chan/6_final.odb
 
 $(BUILD)/chan/chan_slow.lib $(BUILD)/chan/chan_typ.lib $(BUILD)/chan/chan_fast.lib: $(BUILD)/chan/chan.lef
 
-# hand-off views: each level's GDS, netlist, parasitics and constraints, and the
-# partition's abstract and its timing view for each corner
+# hand-off views: each level's GDS, netlist, constraints and parasitics for each corner,
+# and the partition's abstract and its timing view for each corner
 HANDOFF = $(BUILD)/handoff
 
 .PHONY: handoff
@@ -160,7 +166,7 @@ handoff: chan spol
 	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF)/$(level) && \
 	  cp $(BUILD)/$(level)/6_final.gds $(HANDOFF)/$(level)/$(level).gds && \
 	  cp $(BUILD)/$(level)/6_final.v $(HANDOFF)/$(level)/$(level).v && \
-	  cp $(BUILD)/$(level)/6_final.spef $(HANDOFF)/$(level)/$(level).spef && \
+	  $(foreach corner,slow typ fast,cp $(BUILD)/$(level)/6_final_$(corner).spef $(HANDOFF)/$(level)/$(level)_$(corner).spef &&) \
 	  cp $($(level)_SDC) $(HANDOFF)/$(level)/$(level).sdc &&) true
 	cp $(BUILD)/chan/chan.lef $(foreach corner,slow typ fast,$(BUILD)/chan/chan_$(corner).lib) $(HANDOFF)/chan/
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set stage_input 6_3_route.odb
+set stage_input 6_4_eco.odb
 source flow/load.tcl
 
 global_connect
@@ -15,7 +15,9 @@ write_sdc $results/6_final.sdc
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/6_final.spef
-read_spef $results/6_final.spef
+source flow/rc_corners.tcl
+write_corner_spefs $results/6_final.spef
+read_corner_spefs $results/6_final.spef
 
 source flow/report.tcl
 file delete $results/6_final.latency.rpt

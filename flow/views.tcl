@@ -5,7 +5,7 @@ set stage_input 6_final.odb
 source flow/load.tcl
 
 set corner $::env(VIEW_CORNER)
-read_spef $results/6_final.spef
+read_spef $results/6_final_$corner.spef
 write_timing_model -library_name chan_$corner -cell_name chan $results/chan_$corner.lib
 report_clock_latency -digits 3 > $results/chan_$corner.latency.rpt
 

@@ -8,7 +8,7 @@ file mkdir $out_dir
 file delete -force $resolved
 
 # inputs
-foreach file [list $top_dir/6_final.v $top_dir/6_final.spef $chan_dir/chan_$corner.lib $::env(FLAT_SDC) {*}$::env(FLAT_LIBS)] {
+foreach file [list $top_dir/6_final.v $top_dir/6_final_$corner.spef $chan_dir/chan_$corner.lib $::env(FLAT_SDC) {*}$::env(FLAT_LIBS)] {
   if {![file readable $file]} {
     puts "flat constraints ${corner}_$mode: FAIL missing $file"
     exit 1
@@ -21,7 +21,7 @@ foreach lib [concat $::env(FLAT_LIBS) $chan_dir/chan_$corner.lib] {
 }
 read_verilog $top_dir/6_final.v
 link_design spol
-read_spef $top_dir/6_final.spef
+read_spef $top_dir/6_final_$corner.spef
 
 # port budgets resolve to a reference register of the top here, not to one inside a partition
 set ::clock_tree_built 1

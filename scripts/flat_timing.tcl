@@ -22,7 +22,7 @@ proc fail {message} {
 
 # inputs
 set missing {}
-foreach file [list $top_dir/6_final.v $top_dir/6_final.spef $chan_dir/6_final.v $chan_dir/6_final.spef \
+foreach file [list $top_dir/6_final.v $top_dir/6_final_$corner.spef $chan_dir/6_final.v $chan_dir/6_final_$corner.spef \
     $constraints {*}$::env(FLAT_LIBS)] {
   if {![file readable $file]} {
     lappend missing $file
@@ -48,11 +48,11 @@ foreach instance $instances {
 }
 
 # parasitics, the partition's own at each copy
-if {[catch {read_spef $top_dir/6_final.spef} message]} {
+if {[catch {read_spef $top_dir/6_final_$corner.spef} message]} {
   fail "top SPEF: $message"
 }
 foreach instance $spef_instances {
-  if {[catch {read_spef -path $instance $chan_dir/6_final.spef} message]} {
+  if {[catch {read_spef -path $instance $chan_dir/6_final_$corner.spef} message]} {
     fail "SPEF of $instance: $message"
   }
 }

@@ -75,12 +75,14 @@ The other long buses have no pipeline stations on the way to the partitions.
    * - clocks
      - ``clk`` and ``ring_clk`` reach each partition's clock pins through the top's clock tree, and the partition's own tree continues from there
 
-The stations are placed by timing-driven placement and are not fixed by the floorplan. On the layouts measured below the bits of a stream station are spread over most of the strip's width (``u_stream0_station`` from x = 320 um to x = 1,187 um against the near partitions' west edge at x = 1,229 um), so the wire of a stream leg is split between its stations unevenly. The bin stations and correlator input registers sit within 135 um of that edge.
+The stations are placed by timing-driven placement and are not fixed by the floorplan, so the wire of a leg is split between its segments unevenly. On the layouts measured below, 1,373 um of stream 0's wire runs from ``u_adc_port`` to ``u_stream0_station`` and 12,784 um from the station to ``u_chan0``. For stream 2 the two segments carry 6,646 um and 15,098 um.
 
 Layers
 ------
 
-The wire length of each bus was measured in the routed DEF of each level with ``make bus-layers`` (``scripts/bus_layers.py``). Every segment is followed from its launching register or pin through buffers, inverters and delay cells to the next register or pin, and the routed length is summed per layer. The clock, reset and scan-control trunks are followed backwards from each partition's pin to the top's pin, so only the branch that feeds the partition is counted. Lengths are in um and cover all bits of a bus at the top level.
+The figures in this section come from the routed layouts of runs chan-route-9 (partition) and spol-route-10 (top).
+
+The wire length of each bus was measured in the routed DEF of each level with ``make bus-layers`` (``scripts/bus_layers.py``). Every segment is followed from its launching register or pin through buffers, inverters and delay cells to the next register or pin, and the routed length is summed per layer. The clock, reset and scan-control trunks are followed backwards from each partition's pin to the top's pin through repeaters, and every net on the way is counted whole. Lengths are in um and cover all bits of a bus at the top level. A row below is the sum of the segment rows of ``make bus-layers``, which are rounded to 1 um, so a total can differ from the sum of its layers by a few um. The single net from ``u_frame_ctrl.sync`` to the second stations (312 um) is not part of the stream rows.
 
 .. list-table::
    :header-rows: 1
@@ -94,93 +96,95 @@ The wire length of each bus was measured in the routed DEF of each level with ``
      - TopMetal1
      - total
    * - stream 0
-     - 1,967
-     - 5,728
-     - 3,514
-     - 17,749
-     - 273
-     - 29,232
+     - 1,972
+     - 11,213
+     - 2,896
+     - 10,292
+     - 0
+     - 26,375
    * - stream 1
-     - 1,339
-     - 11,726
-     - 12,919
-     - 29,473
-     - 1,559
-     - 57,018
+     - 791
+     - 13,692
+     - 4,873
+     - 18,658
+     - 0
+     - 38,015
    * - stream 2
-     - 1,171
-     - 5,227
-     - 4,183
-     - 16,934
-     - 139
-     - 27,653
+     - 1,630
+     - 9,985
+     - 5,822
+     - 16,846
+     - 308
+     - 34,591
    * - stream 3
-     - 1,232
-     - 12,974
-     - 16,217
-     - 27,696
-     - 2,259
-     - 60,381
+     - 1,256
+     - 13,338
+     - 5,890
+     - 14,692
+     - 842
+     - 36,018
    * - bin 0
-     - 1,081
-     - 2,472
-     - 1,662
+     - 1,047
+     - 2,255
+     - 2,575
+     - 444
      - 0
-     - 0
-     - 5,215
+     - 6,320
    * - bin 1
-     - 674
-     - 7,952
-     - 10,928
-     - 13,168
-     - 183
-     - 32,905
-   * - bin 2
-     - 961
-     - 1,904
-     - 2,008
-     - 65
+     - 894
+     - 2,985
+     - 1,739
+     - 272
      - 0
-     - 4,939
+     - 5,892
+   * - bin 2
+     - 1,182
+     - 2,663
+     - 2,711
+     - 535
+     - 0
+     - 7,090
    * - bin 3
-     - 1,983
-     - 16,328
-     - 42,473
-     - 24,036
-     - 2,995
-     - 87,815
+     - 780
+     - 2,393
+     - 1,992
+     - 486
+     - 0
+     - 5,652
    * - ring
-     - 2,582
-     - 22,813
-     - 22,585
-     - 50,208
-     - 3,116
-     - 101,304
+     - 5,237
+     - 19,065
+     - 14,344
+     - 38,304
+     - 858
+     - 77,809
    * - scan, four partitions
-     - 20,988
-     - 24,037
-     - 48,220
-     - 54,535
-     - 18,294
-     - 166,076
+     - 12,670
+     - 26,099
+     - 52,514
+     - 51,140
+     - 5,942
+     - 148,361
    * - resets, four partitions
-     - 696
-     - 7,920
-     - 5,824
-     - 13,676
-     - 896
-     - 29,012
+     - 952
+     - 9,864
+     - 6,012
+     - 11,388
+     - 0
+     - 28,212
    * - clocks, four partitions
-     - 188
-     - 244
-     - 5,494
-     - 19,408
-     - 4,443
-     - 29,776
+     - 73
+     - 202
+     - 1,973
+     - 18,184
+     - 3,588
+     - 24,017
 
-No bus has Metal1 wires, and none uses TopMetal2, which carries the supply. The stream legs run mostly on Metal5 and use TopMetal1 for a few long bits. The near copies' bin legs are short and stay on Metal2 to Metal4. The clock trunks run on Metal5, with TopMetal1 and Metal4 for the rest.
+No bus has Metal1 wires, and none uses TopMetal2, which carries the supply. The stream legs run mainly on Metal3 and Metal5, and only streams 2 and 3 use some TopMetal1. The four bin legs are between 5.6 mm and 7.1 mm long and run mostly on Metal3 and Metal4, with less than 600 um of Metal5 each. The clock trunks run on Metal5, with TopMetal1 and Metal4 for the rest.
 
-The links between a near and a far copy are about 40 um long in the floorplan, but they carry 30 to 85 mm of wire (``u_chan0`` to ``u_chan1`` 30.7 mm, ``u_chan2`` to ``u_chan3`` 35.6 mm, ``u_chan1`` to ``u_chan0`` 29.8 mm and ``u_chan3`` to ``u_chan2`` 84.7 mm). The antenna diode that the flow puts beside every partition input is legalized out of the channel between the copies, which has no rows, into the hub west of the near copy. All 36 diodes of the far copies' ``s_*`` inputs sit west of x = 1,229 um, so each bit of these links runs across the near partition and back. Every leg still meets timing, but the link from ``u_chan3`` to ``u_chan2`` received repeaters (65 nets for its 18 bits).
+A net that feeds more than one partition is counted in the trace of each, so the rows of the scan controls, resets and clocks count their shared nets more than once. The traces of the resets (16 nets, 7,053 um) and of ``scan_en`` and ``test_mode`` (29 nets, 7,607 um) are identical for the four partitions, and those rows hold them four times.
+
+The partition has an antenna diode at each of its input pins, placed in its own rows, and the top adds a diode only beside a top gate that a partition output drives. No diode is needed in the channel between a near and a far copy, which has no rows. The bin links from a far copy to its near copy (``u_chan1`` to ``u_chan0`` and ``u_chan3`` to ``u_chan2``) carry 734 um each for their 18 bits, all on Metal3, which is about the 40 um channel width per bit. The stream links are longer, 12,059 um from ``u_chan0`` to ``u_chan1`` and 5,199 um from ``u_chan2`` to ``u_chan3``. They hold 23 and 20 nets for their 18 bits, because repeaters were inserted on some of their bits at the top level (the hold buffer ``hold13515`` on bit 4 of stream 1, for example). A repeater cannot be placed in the channel, so a bit that passes through one leaves the channel and comes back. Every link meets timing, with at least 3.997 ns of setup slack and 0.559 ns of hold slack at slow.
 
 Inside every copy of ``chan`` the feedthrough crosses the partition from the west face to the east face on Metal5 (the partition's top signal layer), and the port-to-register wires of the own legs run almost entirely on Metal2 to Metal4.
 
@@ -195,50 +199,58 @@ Inside every copy of ``chan`` the feedthrough crosses the partition from the wes
      - Metal5
      - total
    * - ``s_*`` ports to input register
-     - 213
-     - 335
-     - 6,912
-     - 37
-     - 7,497
+     - 125
+     - 363
+     - 7,011
+     - 65
+     - 7,563
    * - output register to ``b_*`` ports
-     - 360
-     - 661
-     - 284
+     - 290
+     - 670
+     - 355
      - 0
-     - 1,305
+     - 1,315
    * - ``ft_s_in`` to feedthrough register
-     - 138
-     - 753
-     - 938
-     - 8,512
-     - 10,341
+     - 184
+     - 648
+     - 902
+     - 8,606
+     - 10,339
    * - feedthrough register to ``ft_s_out``
-     - 148
-     - 434
-     - 269
-     - 8,270
-     - 9,121
+     - 150
+     - 442
+     - 252
+     - 8,252
+     - 9,096
    * - ``ft_b_in`` to feedthrough register
-     - 138
-     - 1,440
-     - 978
-     - 7,452
-     - 10,009
+     - 150
+     - 1,227
+     - 982
+     - 7,653
+     - 10,012
    * - feedthrough register to ``ft_b_out``
-     - 110
-     - 836
-     - 322
-     - 8,573
-     - 9,841
+     - 140
+     - 962
+     - 294
+     - 8,440
+     - 9,836
 
 Flat timing
 -----------
 
-``make flat-timing`` times both levels flat in the layout tool, in one session for each corner and mode. A session reads the Liberty views of the standard cells and of all five SRAMs at its corner, links the routed netlists of ``spol`` and ``chan`` with the four copies expanded, reads the top's SPEF and the partition's SPEF at each copy (``read_spef -path u_chanK``), and reads ``constraints/spol.sdc`` in its mode. The constraints are first resolved in a session of the top alone, with the partition's timing view of the same corner, and written out. The flat session reads that file, so that the port budgets keep their reference register in the top as :doc:`constraints` (Port budgets) defines it. Resolved in the flat design itself, the mean clock arrival would fall on a partition register, whose clock arrives earlier than the top's, and the ADC inputs would show a false hold violation.
+The figures in this section were measured with ``make flat-timing`` on the routed layouts of runs chan-route-9 (partition) and spol-route-10 (top).
 
-The check fails on a missing input file, an unreadable SPEF, a driver with a load that has no parasitics or only part of them, a leg register that is not found under its name, and negative setup or hold slack anywhere in the flat design. ``make flat-timing-bad`` leaves out the SPEF of ``u_chan2`` and passes only if the check then fails on missing parasitics, which it did with 22,445 drivers without parasitics and 31 with parasitics in part.
+``make flat-timing`` times both levels flat in the layout tool, in one session for each corner and mode. A session reads the Liberty views of the standard cells and of all five SRAMs at its corner, links the routed netlists of ``spol`` and ``chan`` with the four copies expanded, reads the SPEF of its corner for the top and for the partition at each copy (``read_spef -path u_chanK``), and reads ``constraints/spol.sdc`` in its mode. The constraints are first resolved in a session of the top alone, with the partition's timing view of the same corner, and written out. The flat session reads that file, so that the port budgets keep their reference register in the top as :doc:`constraints` (Port budgets) defines it. Resolved in the flat design itself, the mean clock arrival would fall on a partition register, whose clock arrives earlier than the top's, and the ADC inputs would show a false hold violation.
 
-The corners are slow (``slow_1p08V_125C``) and fast (``fast_1p32V_m40C``, SRAMs at ``fast_1p32V_m55C``), each with 5% derate. The kit's extraction rules hold a single RC corner, so both corners read the same extracted parasitics. A maximum-RC and a minimum-RC extraction could not be made, and the figures carry that limitation.
+The check fails on a missing input file, an unreadable SPEF, a driver with a load that has no parasitics or only part of them, a leg register that is not found under its name, and negative setup or hold slack anywhere in the flat design. ``make flat-timing-bad`` leaves out the SPEF of ``u_chan2`` and passes only if the check then fails on missing parasitics. On the earlier layouts of runs chan-route-6 and spol-route-5 it failed as required, with 22,445 drivers without parasitics and 31 with parasitics in part, and it has not been repeated on the present layouts. In every session of the present layouts each driver with a load is fully annotated.
+
+The corners are slow (``slow_1p08V_125C``) and fast (``fast_1p32V_m40C``, SRAMs at ``fast_1p32V_m55C``), each with 5% derate. The kit's extraction rules hold a single RC corner, which is scaled as sign-off scales it. The final stage of each level writes the extracted parasitics three times, and only the capacitance is scaled:
+
+* ``6_final_slow.spef``, capacitance times 1.12, the maximum RC of the slow corner,
+* ``6_final_typ.spef``, unscaled,
+* ``6_final_fast.spef``, capacitance times 0.88, the minimum RC of the fast corner.
+
+The resistance is the extracted one in all three. A session reads the file of its own corner for both levels.
 
 In the functional mode the slack of each bus is the worst of its segments, in ns.
 
@@ -252,69 +264,71 @@ In the functional mode the slack of each bus is the worst of its segments, in ns
      - fast setup
      - fast hold
    * - stream 0
-     - 3.385
-     - 0.182
-     - 4.296
-     - 0.063
+     - 3.451
+     - 0.221
+     - 4.309
+     - 0.082
    * - stream 1
-     - 3.613
-     - 0.168
-     - 4.386
-     - 0.061
+     - 3.487
+     - 0.216
+     - 4.327
+     - 0.060
    * - stream 2
-     - 3.546
-     - 0.169
-     - 4.357
-     - 0.061
+     - 3.319
+     - 0.269
+     - 4.310
+     - 0.080
    * - stream 3
-     - 3.505
-     - 0.173
-     - 4.346
-     - 0.056
+     - 2.807
+     - 0.278
+     - 4.290
+     - 0.069
    * - bin 0
-     - 6.523
-     - 0.177
-     - 7.189
-     - 0.097
+     - 6.328
+     - 0.355
+     - 7.102
+     - 0.168
    * - bin 1
-     - 5.814
-     - 0.205
-     - 6.944
-     - 0.097
+     - 6.109
+     - 0.417
+     - 7.062
+     - 0.179
    * - bin 2
-     - 6.475
-     - 0.252
-     - 7.076
-     - 0.173
+     - 6.298
+     - 0.390
+     - 7.087
+     - 0.155
    * - bin 3
-     - 3.984
-     - 0.384
-     - 5.887
-     - 0.178
+     - 6.170
+     - 0.413
+     - 7.064
+     - 0.170
    * - ring
-     - 17.081
-     - 0.326
-     - 18.193
-     - 0.110
+     - 17.511
+     - 0.184
+     - 18.426
+     - 0.043
    * - scan ports
-     - 0.601
-     - 0.101
-     - 2.834
-     - 0.066
+     - 0.636
+     - 0.288
+     - 3.151
+     - 0.083
    * - resets
-     - 4.469
+     - 4.108
      - not timed
-     - 6.486
+     - 6.558
      - not timed
    * - whole design
-     - 0.601
-     - 0.101
-     - 2.615
-     - 0.056
+     - 0.121
+     - 0.174
+     - 2.521
+     - 0.040
 
-The worst setup segment of every stream leg is the pin segment into ``u_adc_port``, which has the 2.8 ns input budget. The worst setup segment of every bin leg is the one out of the partition output register. The reset trunks are bounded by a maximum delay of one ``clk`` period and have no hold check. The worst setup path of the whole design at slow runs from ``scan_in[19]`` into a scan input of ``u_chan1``, and the worst hold path at fast from ``adc3_data[0]`` into ``u_adc_port``. In the shift mode the whole design reads 1.475 ns setup and 0.101 ns hold at slow and 5.358 ns and 0.056 ns at fast. The worst shift setup path is the 8.0 ns bound on the crossing from ``ring_clk`` to ``clk`` in the top's ring node.
+The worst setup segment of a stream leg is the pin segment into ``u_adc_port``, which has the 2.8 ns input budget, except for stream 3 at slow. There the segment from ``u_adc_port`` to the feedthrough register of ``u_chan2`` is worse (2.807 ns against 3.288 ns), and it carries 18,977 um of wire in 24 nets. The worst setup segment of bin 0 and bin 2 is the one out of the partition output register, and that of bin 1 and bin 3 is the one from the near copy's feedthrough register to the second station. The reset trunks are bounded by a maximum delay of one ``clk`` period and have no hold check.
 
-The clock reaches the leg registers of every partition earlier than those of the top, and those of ``u_chan2`` about 0.3 ns later than those of ``u_chan0`` at slow. The range below is the earliest and latest arrival of ``clk`` at the leg registers of each level, derates included.
+The worst paths of the whole design lie on no bus. At slow the worst setup path runs from ``u_calib.phase[3]`` to ``u_calib.on_word[11]`` and the worst hold path from ``u_calib.on_low[0]`` to ``g_band[1].u_accum.n_on[7]``. At fast the worst setup path is the output ``fe_diode_on`` from its register in ``u_frame_ctrl``, and the worst hold path runs from ``g_band[1].u_accum.u_yy.u_port_b.din_q[12]`` into the SRAM ``g_band[1].u_accum.u_yy.u_mem``. In the shift mode the whole design reads 1.161 ns setup and 0.174 ns hold at slow and 5.403 ns and 0.043 ns at fast. The worst shift setup path at slow is the 8.0 ns bound on the crossing from ``ring_clk`` to ``clk`` (``u_ring.u_link.held_addr[5]`` to ``u_regs.leak_high[6]``), which has the same 1.161 ns in the functional mode. At fast it is the recovery of ``rst_n`` at a top register, and the worst hold path runs from ``ring_rx_data[7]`` into ``u_ring.u_link.rx_data_q[7]``.
+
+The clock reaches the leg registers of every partition earlier than those of the top. The two near copies see it within 3 ps of each other, and the far copies about 0.2 ns earlier than the near copies at slow. The range below is the earliest and latest arrival of ``clk`` at the leg registers of each level, derates included.
 
 .. list-table::
    :header-rows: 1
@@ -324,22 +338,22 @@ The clock reaches the leg registers of every partition earlier than those of the
      - slow (ns)
      - fast (ns)
    * - top stations and correlator inputs
-     - 3.808 to 4.338
-     - 1.555 to 1.763
+     - 3.721 to 4.256
+     - 1.434 to 1.651
    * - ``u_chan0``
-     - 3.298 to 3.712
-     - 1.390 to 1.567
+     - 2.991 to 3.374
+     - 1.212 to 1.364
    * - ``u_chan1``
-     - 3.022 to 3.407
-     - 1.316 to 1.485
+     - 2.792 to 3.154
+     - 1.149 to 1.295
    * - ``u_chan2``
-     - 3.603 to 4.049
-     - 1.604 to 1.804
+     - 2.994 to 3.377
+     - 1.213 to 1.365
    * - ``u_chan3``
-     - 3.024 to 3.409
-     - 1.317 to 1.486
+     - 2.806 to 3.169
+     - 1.158 to 1.305
 
 Figures
 -------
 
-The figures above come from the routed layouts of runs spol-route-5 and chan-route-6 at ``FFT_LEN`` 128, with ``make flat-timing``, ``make flat-timing-bad`` and ``make bus-layers`` run on them. They change with every new layout of either level. The first flat run, on the trial layouts of spol-strip-1250-grid, is recorded in runs (Flat timing of both levels).
+Every figure on this page changes with each new layout of either level and is measured again with ``make bus-layers`` and ``make flat-timing``. The first flat run, on the trial layouts of spol-strip-1250-grid, is recorded in runs (Flat timing of both levels).

@@ -22,3 +22,11 @@ spol-route-4,spol,global route failed (channels snapped within 40),,,,6740,,
 spol-route-5,spol,routed (Metal3 adjustment 0.3),-1.898,-149.784,-0.047,4144,0,688180
 signoff-chan-1,chan,sign-off PASS,0.493,0.000,0.062,,0,389856
 signoff-spol-1,spol,sign-off (rtl fails; mutants open; drc not recorded),0.251,0.000,0.049,,0,688180
+spol-route-6,spol,global route failed (packed solve pipes),,,,4319,,
+chan-route-7,chan,routed (diodes at the partition's inputs),0.395,0.000,0.076,,0,388042
+spol-route-7,spol,routed (top diodes only at top gates),-1.422,-79.103,0.038,43,0,691341
+spol-route-8,spol,routed (scan_en and test_mode bounded in flow mode),0.392,0.000,0.024,,0,679126
+chan-route-8,chan,routed (ECO stage),0.395,0.000,0.076,,0,388044
+spol-route-9,spol,routed (ECO stage),0.338,0.000,0.046,,0,686645
+chan-route-9,chan,routed (ECO stage at sign-off's RC corners),0.153,0.000,0.066,,0,388068
+spol-route-10,spol,routed (ECO stage at sign-off's RC corners),0.121,0.000,0.040,260,0,678165

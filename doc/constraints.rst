@@ -27,7 +27,7 @@ Clocks and modes
    * - ``flow``
      - 8.0 ns
      - 32.0 ns
-     - free, input delay 40% (top) or 50% (partition) of ``clk``
+     - free, input delay 40% (top) or 50% (partition) of ``clk``, bounded to 40 ns at the top
      - layout only
 
 Both clocks are created on their ports at both levels. Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns for both clocks in every mode. The derate is 0.95 early and 1.05 late on cell and net delays, for clock and data paths alike. Before the clock tree is built the clocks are ideal. After clock tree synthesis the flow must set ``clock_tree_built`` to 1 and read the file again ahead of timing repair. The clocks are then propagated, and every port budget is taken against a register near the mean clock arrival.
@@ -153,5 +153,17 @@ Exceptions
    * - ``set_max_delay -ignore_clock_latency`` 8.0 ns between ``clk`` and ``ring_clk`` both ways, with ``set_false_path -hold``
      - both, every mode
      - The clocks are asynchronous. The ring node passes its request and acknowledge through two-flop synchronizers and holds the command, address and data stable while they cross. One ``clk`` period is less than the shortest latency of either synchronizer, so the held data settles before the request or acknowledge that qualifies it is seen.
+
+The layout's ``flow`` mode adds one exception that no sign-off mode reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - level, mode
+     - reason
+   * - ``set_max_delay 40.0`` from ``scan_en`` and ``test_mode``
+     - top, ``flow``
+     - Both are constant in each sign-off mode. The tester changes ``scan_en`` only between shift and capture and ``test_mode`` never within a test, at the 40 ns shift period at most. Timed at 8 ns, their paths into the far partitions missed by 1.2 ns, and the repair stopped short on the functional paths behind them (``runs/spol_route_2.rst``).
 
 No other path is cut. Sign-off's crossing check holds the netlist to the schemes listed in ``signoff/chan.toml`` and ``signoff/spol.toml``: a synchronizer for the request and acknowledge, qualified data for the held words, and the reset scheme for both reset pins in ``func``. In ``shift`` the reset pins reach every flip-flop through the bypass, which is listed on its reason alone.

@@ -37,8 +37,6 @@ set before [net_pins]
 
 # Detailed routing lengthens a few nets past what the global route showed, mostly
 # around the SRAMs, so slew, setup and hold are repaired once more on real wires.
-# Slew is repaired within the flow's margin, since sign-off's extraction read one
-# such net 12% slower than this one did.
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 if {$setup_slack < 0} {

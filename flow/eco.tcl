@@ -4,9 +4,10 @@ source flow/load.tcl
 source flow/report.tcl
 
 # timing on the extracted wires, read back as the final stage reads them
+source flow/rc_corners.tcl
+restore_cut_resistances
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/6_4_eco_before.spef
-source flow/rc_corners.tcl
 write_corner_spefs $results/6_4_eco_before.spef
 read_corner_spefs $results/6_4_eco_before.spef
 write_reports 6_4_eco_before

@@ -13,9 +13,10 @@ save_stage 6_final
 write_verilog -remove_cells $::env(FILL_CELLS) $results/6_final.v
 write_sdc $results/6_final.sdc
 
+source flow/rc_corners.tcl
+restore_cut_resistances
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/6_final.spef
-source flow/rc_corners.tcl
 write_corner_spefs $results/6_final.spef
 read_corner_spefs $results/6_final.spef
 

@@ -75,14 +75,14 @@ The other long buses have no pipeline stations on the way to the partitions.
    * - clocks
      - ``clk`` and ``ring_clk`` reach each partition's clock pins through the top's clock tree, and the partition's own tree continues from there
 
-The stations are placed by timing-driven placement and are not fixed by the floorplan, so the wire of a leg is split between its segments unevenly. On the layouts measured below, 1,373 um of stream 0's wire runs from ``u_adc_port`` to ``u_stream0_station`` and 12,784 um from the station to ``u_chan0``. For stream 2 the two segments carry 6,646 um and 15,098 um.
+The stations are placed by timing-driven placement and are not fixed by the floorplan, so the wire of a leg is split between its segments unevenly. On the layouts measured below, 1,234 um of stream 0's wire runs from ``u_adc_port`` to ``u_stream0_station`` and 13,132 um from the station to ``u_chan0``. For stream 2 the two segments carry 4,145 um and 15,619 um.
 
 Layers
 ------
 
-The figures in this section come from the routed layouts of runs chan-route-9 (partition) and spol-route-10 (top).
+The figures in this section come from the routed layouts of runs chan-route-10 (partition) and spol-route-11 (top).
 
-The wire length of each bus was measured in the routed DEF of each level with ``make bus-layers`` (``scripts/bus_layers.py``). Every segment is followed from its launching register or pin through buffers, inverters and delay cells to the next register or pin, and the routed length is summed per layer. The clock, reset and scan-control trunks are followed backwards from each partition's pin to the top's pin through repeaters, and every net on the way is counted whole. Lengths are in um and cover all bits of a bus at the top level. A row below is the sum of the segment rows of ``make bus-layers``, which are rounded to 1 um, so a total can differ from the sum of its layers by a few um. The single net from ``u_frame_ctrl.sync`` to the second stations (312 um) is not part of the stream rows.
+The wire length of each bus was measured in the routed DEF of each level with ``make bus-layers`` (``scripts/bus_layers.py``). Every segment is followed from its launching register or pin through buffers, inverters and delay cells to the next register or pin, and the routed length is summed per layer. The clock, reset and scan-control trunks are followed backwards from each partition's pin to the top's pin through repeaters, and every net on the way is counted whole. Lengths are in um and cover all bits of a bus at the top level. A row below is the sum of the segment rows of ``make bus-layers``, which are rounded to 1 um, so a total can differ from the sum of its layers by a few um. The single net from ``u_frame_ctrl.sync`` to the second stations (323 um) is not part of the stream rows.
 
 .. list-table::
    :header-rows: 1
@@ -96,95 +96,95 @@ The wire length of each bus was measured in the routed DEF of each level with ``
      - TopMetal1
      - total
    * - stream 0
-     - 1,972
-     - 11,213
-     - 2,896
-     - 10,292
+     - 1,576
+     - 10,315
+     - 2,912
+     - 11,029
      - 0
-     - 26,375
+     - 25,831
    * - stream 1
-     - 791
-     - 13,692
-     - 4,873
-     - 18,658
-     - 0
-     - 38,015
+     - 692
+     - 9,212
+     - 5,121
+     - 19,875
+     - 561
+     - 35,462
    * - stream 2
-     - 1,630
-     - 9,985
-     - 5,822
-     - 16,846
-     - 308
-     - 34,591
+     - 997
+     - 8,737
+     - 4,785
+     - 16,417
+     - 1,093
+     - 32,029
    * - stream 3
-     - 1,256
-     - 13,338
-     - 5,890
-     - 14,692
-     - 842
-     - 36,018
+     - 1,381
+     - 11,116
+     - 6,498
+     - 16,972
+     - 181
+     - 36,147
    * - bin 0
-     - 1,047
-     - 2,255
-     - 2,575
-     - 444
+     - 1,145
+     - 2,437
+     - 2,494
+     - 390
      - 0
-     - 6,320
+     - 6,467
    * - bin 1
-     - 894
-     - 2,985
-     - 1,739
-     - 272
+     - 722
+     - 3,240
+     - 1,794
+     - 253
      - 0
-     - 5,892
+     - 6,010
    * - bin 2
-     - 1,182
-     - 2,663
-     - 2,711
-     - 535
+     - 1,170
+     - 2,673
+     - 2,935
+     - 799
      - 0
-     - 7,090
+     - 7,577
    * - bin 3
-     - 780
-     - 2,393
-     - 1,992
-     - 486
+     - 735
+     - 2,594
+     - 2,221
+     - 340
      - 0
-     - 5,652
+     - 5,890
    * - ring
-     - 5,237
-     - 19,065
-     - 14,344
-     - 38,304
-     - 858
-     - 77,809
+     - 3,710
+     - 18,629
+     - 14,563
+     - 36,726
+     - 1,739
+     - 75,365
    * - scan, four partitions
-     - 12,670
-     - 26,099
-     - 52,514
-     - 51,140
-     - 5,942
-     - 148,361
+     - 14,492
+     - 25,584
+     - 53,376
+     - 55,367
+     - 3,902
+     - 152,718
    * - resets, four partitions
-     - 952
-     - 9,864
-     - 6,012
-     - 11,388
-     - 0
-     - 28,212
+     - 396
+     - 6,244
+     - 5,788
+     - 15,968
+     - 512
+     - 28,904
    * - clocks, four partitions
-     - 73
-     - 202
-     - 1,973
-     - 18,184
-     - 3,588
-     - 24,017
+     - 143
+     - 158
+     - 1,393
+     - 17,863
+     - 4,046
+     - 23,604
 
-No bus has Metal1 wires, and none uses TopMetal2, which carries the supply. The stream legs run mainly on Metal3 and Metal5, and only streams 2 and 3 use some TopMetal1. The four bin legs are between 5.6 mm and 7.1 mm long and run mostly on Metal3 and Metal4, with less than 600 um of Metal5 each. The clock trunks run on Metal5, with TopMetal1 and Metal4 for the rest.
+No bus has Metal1 wires, and none uses TopMetal2, which carries the supply. The stream legs run mainly on Metal3 and Metal5, and streams 1 to 3 use some TopMetal1. The four bin legs are between 5.9 mm and 7.6 mm long and run mostly on Metal3 and Metal4, with 253 um to 799 um of Metal5 each. The clock trunks run on Metal5, with TopMetal1 and Metal4 for the rest.
 
-A net that feeds more than one partition is counted in the trace of each, so the rows of the scan controls, resets and clocks count their shared nets more than once. The traces of the resets (16 nets, 7,053 um) and of ``scan_en`` and ``test_mode`` (29 nets, 7,607 um) are identical for the four partitions, and those rows hold them four times.
+A net that feeds more than one partition is counted in the trace of each, so the rows of the scan controls, resets and clocks count their shared nets more than once. The traces of the resets (18 nets, 7,226 um) and of ``scan_en`` and ``test_mode`` (34 nets, 8,382 um) are identical for the four partitions, and those rows hold them four times.
 
-The partition has an antenna diode at each of its input pins, placed in its own rows, and the top adds a diode only beside a top gate that a partition output drives. No diode is needed in the channel between a near and a far copy, which has no rows. The bin links from a far copy to its near copy (``u_chan1`` to ``u_chan0`` and ``u_chan3`` to ``u_chan2``) carry 734 um each for their 18 bits, all on Metal3, which is about the 40 um channel width per bit. The stream links are longer, 12,059 um from ``u_chan0`` to ``u_chan1`` and 5,199 um from ``u_chan2`` to ``u_chan3``. They hold 23 and 20 nets for their 18 bits, because repeaters were inserted on some of their bits at the top level (the hold buffer ``hold13515`` on bit 4 of stream 1, for example). A repeater cannot be placed in the channel, so a bit that passes through one leaves the channel and comes back. Every link meets timing, with at least 3.997 ns of setup slack and 0.559 ns of hold slack at slow.
+The partition has an antenna diode at each of its input pins, placed in its own rows, and the top adds a diode only beside a top gate that a partition output drives. No diode is needed in the channel between a near and a far copy, which has no rows. The bin links from a far copy to its near copy (``u_chan1`` to ``u_chan0`` and ``u_chan3`` to ``u_chan2``) carry 734 um each for their 18 bits, all on Metal3, which is about the 40 um channel width per bit. The stream links are longer, 7,490 um from ``u_chan0`` to ``u_chan1`` and 5,258 um from ``u_chan2`` to ``u_chan3``. They hold 21 and 20 nets for their 18 bits, because repeaters were inserted on some of their bits at the top level (the hold buffer ``hold13894`` on bit 13 of stream 1, for example). A repeater cannot be placed in the channel, so a bit that passes through one leaves the channel and comes back. Every link meets timing, with at least 4.091 ns of setup slack and 0.544 ns of hold slack at slow.
 
 Inside every copy of ``chan`` the feedthrough crosses the partition from the west face to the east face on Metal5 (the partition's top signal layer), and the port-to-register wires of the own legs run almost entirely on Metal2 to Metal4.
 
@@ -238,7 +238,7 @@ Inside every copy of ``chan`` the feedthrough crosses the partition from the wes
 Flat timing
 -----------
 
-The figures in this section were measured with ``make flat-timing`` on the routed layouts of runs chan-route-9 (partition) and spol-route-10 (top).
+The figures in this section were measured with ``make flat-timing`` on the routed layouts of runs chan-route-10 (partition) and spol-route-11 (top).
 
 ``make flat-timing`` times both levels flat in the layout tool, in one session for each corner and mode. A session reads the Liberty views of the standard cells and of all five SRAMs at its corner, links the routed netlists of ``spol`` and ``chan`` with the four copies expanded, reads the SPEF of its corner for the top and for the partition at each copy (``read_spef -path u_chanK``), and reads ``constraints/spol.sdc`` in its mode. The constraints are first resolved in a session of the top alone, with the partition's timing view of the same corner, and written out. The flat session reads that file, so that the port budgets keep their reference register in the top as :doc:`constraints` (Port budgets) defines it. Resolved in the flat design itself, the mean clock arrival would fall on a partition register, whose clock arrives earlier than the top's, and the ADC inputs would show a false hold violation.
 
@@ -250,7 +250,7 @@ The corners are slow (``slow_1p08V_125C``) and fast (``fast_1p32V_m40C``, SRAMs 
 * ``6_final_typ.spef``, unscaled,
 * ``6_final_fast.spef``, capacitance times 0.88, the minimum RC of the fast corner.
 
-The resistance is the extracted one in all three. A session reads the file of its own corner for both levels.
+The resistance is the extracted one in all three, with the via resistances of the technology LEF. A session reads the file of its own corner for both levels.
 
 In the functional mode the slack of each bus is the worst of its segments, in ns.
 
@@ -264,71 +264,71 @@ In the functional mode the slack of each bus is the worst of its segments, in ns
      - fast setup
      - fast hold
    * - stream 0
-     - 3.451
-     - 0.221
-     - 4.309
-     - 0.082
+     - 3.138
+     - 0.231
+     - 4.242
+     - 0.094
    * - stream 1
-     - 3.487
-     - 0.216
-     - 4.327
-     - 0.060
-   * - stream 2
-     - 3.319
-     - 0.269
-     - 4.310
+     - 3.211
+     - 0.182
+     - 4.266
      - 0.080
+   * - stream 2
+     - 3.307
+     - 0.193
+     - 4.287
+     - 0.087
    * - stream 3
-     - 2.807
-     - 0.278
-     - 4.290
-     - 0.069
+     - 3.161
+     - 0.129
+     - 4.233
+     - 0.063
    * - bin 0
-     - 6.328
-     - 0.355
-     - 7.102
-     - 0.168
+     - 6.168
+     - 0.403
+     - 7.009
+     - 0.159
    * - bin 1
-     - 6.109
-     - 0.417
-     - 7.062
-     - 0.179
+     - 6.034
+     - 0.471
+     - 7.011
+     - 0.172
    * - bin 2
-     - 6.298
-     - 0.390
-     - 7.087
-     - 0.155
+     - 6.331
+     - 0.199
+     - 7.069
+     - 0.160
    * - bin 3
-     - 6.170
-     - 0.413
-     - 7.064
-     - 0.170
+     - 6.187
+     - 0.207
+     - 7.055
+     - 0.117
    * - ring
-     - 17.511
-     - 0.184
-     - 18.426
-     - 0.043
+     - 17.523
+     - 0.226
+     - 18.443
+     - 0.054
    * - scan ports
-     - 0.636
-     - 0.288
-     - 3.151
-     - 0.083
+     - 0.368
+     - 0.169
+     - 3.048
+     - 0.084
    * - resets
-     - 4.108
+     - 4.196
      - not timed
-     - 6.558
+     - 6.544
      - not timed
    * - whole design
-     - 0.121
-     - 0.174
-     - 2.521
-     - 0.040
+     - 0.061
+     - 0.073
+     - 2.487
+     - 0.054
 
-The worst setup segment of a stream leg is the pin segment into ``u_adc_port``, which has the 2.8 ns input budget, except for stream 3 at slow. There the segment from ``u_adc_port`` to the feedthrough register of ``u_chan2`` is worse (2.807 ns against 3.288 ns), and it carries 18,977 um of wire in 24 nets. The worst setup segment of bin 0 and bin 2 is the one out of the partition output register, and that of bin 1 and bin 3 is the one from the near copy's feedthrough register to the second station. The reset trunks are bounded by a maximum delay of one ``clk`` period and have no hold check.
+The worst setup segment of every stream leg is the pin segment into ``u_adc_port``, which has the 2.8 ns input budget. For stream 3 at slow the segment from ``u_adc_port`` to the feedthrough register of ``u_chan2`` comes close (3.190 ns against 3.161 ns), and it carries 18,600 um of wire in 31 nets. The worst setup segment of bin 0 and bin 2 is the one out of the partition output register, and that of bin 1 is the one from the near copy's feedthrough register to the second station. For bin 3 the link from ``u_chan3`` to the feedthrough register of ``u_chan2`` is the worst at slow (6.187 ns against 6.215 ns for the segment to the second station), and the segment to the second station is the worst at fast (7.055 ns against 7.101 ns). The reset trunks are bounded by a maximum delay of one ``clk`` period and have no hold check.
 
-The worst paths of the whole design lie on no bus. At slow the worst setup path runs from ``u_calib.phase[3]`` to ``u_calib.on_word[11]`` and the worst hold path from ``u_calib.on_low[0]`` to ``g_band[1].u_accum.n_on[7]``. At fast the worst setup path is the output ``fe_diode_on`` from its register in ``u_frame_ctrl``, and the worst hold path runs from ``g_band[1].u_accum.u_yy.u_port_b.din_q[12]`` into the SRAM ``g_band[1].u_accum.u_yy.u_mem``. In the shift mode the whole design reads 1.161 ns setup and 0.174 ns hold at slow and 5.403 ns and 0.043 ns at fast. The worst shift setup path at slow is the 8.0 ns bound on the crossing from ``ring_clk`` to ``clk`` (``u_ring.u_link.held_addr[5]`` to ``u_regs.leak_high[6]``), which has the same 1.161 ns in the functional mode. At fast it is the recovery of ``rst_n`` at a top register, and the worst hold path runs from ``ring_rx_data[7]`` into ``u_ring.u_link.rx_data_q[7]``.
+At slow the worst paths of the whole design lie on no bus. The worst setup path runs from ``u_calib.phase[0]`` to ``u_calib.on_word[11]`` and the worst hold path from ``u_calib.on_high[1]`` to ``g_band[1].u_accum.fresh[0]``. At fast the worst setup path is the output ``fe_blank`` from its register in ``u_frame_ctrl``. The worst hold path at fast is the ring's pin segment, from ``ring_rx_data[5]`` into ``u_ring.u_link.rx_data_q[5]``, and the worst one on ``clk`` runs from ``g_band[1].u_accum.u_yy.u_port_b.din_q[0]`` into the SRAM ``g_band[1].u_accum.u_yy.u_mem`` (0.061 ns). In the shift mode the whole design reads 1.287 ns setup and 0.073 ns hold at slow and 5.346 ns and 0.054 ns at fast. The worst shift setup path at both corners is the recovery of ``rst_n`` at a top register (``g_band[0].u_accum.u_xx.u_port_b.din_q[30]``). At slow it is followed by the 8.0 ns bound on the crossing from ``ring_clk`` to ``clk`` (``u_ring.u_link.held_addr[5]`` to ``u_regs.leak_high[9]``), with 1.292 ns in both modes. The worst shift hold paths are those of the functional mode.
 
-The clock reaches the leg registers of every partition earlier than those of the top. The two near copies see it within 3 ps of each other, and the far copies about 0.2 ns earlier than the near copies at slow. The range below is the earliest and latest arrival of ``clk`` at the leg registers of each level, derates included.
+The clock reaches the leg registers of every partition earlier than those of the top. The two near copies see it within 2 ps of each other, and the far copies about 0.2 ns earlier than the near copies at slow. The range below is the earliest and latest arrival of ``clk`` at the leg registers of each level, derates included.
 
 .. list-table::
    :header-rows: 1
@@ -338,20 +338,20 @@ The clock reaches the leg registers of every partition earlier than those of the
      - slow (ns)
      - fast (ns)
    * - top stations and correlator inputs
-     - 3.721 to 4.256
-     - 1.434 to 1.651
+     - 4.198 to 4.869
+     - 1.629 to 1.859
    * - ``u_chan0``
-     - 2.991 to 3.374
-     - 1.212 to 1.364
+     - 3.443 to 3.874
+     - 1.401 to 1.587
    * - ``u_chan1``
-     - 2.792 to 3.154
-     - 1.149 to 1.295
+     - 3.222 to 3.631
+     - 1.340 to 1.519
    * - ``u_chan2``
-     - 2.994 to 3.377
-     - 1.213 to 1.365
+     - 3.443 to 3.875
+     - 1.403 to 1.589
    * - ``u_chan3``
-     - 2.806 to 3.169
-     - 1.158 to 1.305
+     - 3.254 to 3.666
+     - 1.360 to 1.541
 
 Figures
 -------

@@ -395,17 +395,17 @@ Results
    * - testbench, four states
      - ``make chan-bench``: all eight runs pass
    * - testbench on netlists
-     - the whole sign-off run on chan-route-9 (``runs/signoff_2.rst``): gatesim passes all eight runs on the synthesized and the final netlist, from three random starts and from all ones
+     - the whole sign-off run on chan-route-10 (``runs/signoff_2.rst``): gatesim passes all eight runs on the synthesized and the final netlist, from three random starts and from all ones
    * - testbench, other lengths
      - all eight runs pass at ``FFT_LEN`` = 64 and 256, with cases generated for each length and ``spol_pkg`` changed in a copy, and at 128 from random register and memory contents (Verilator, two seeds)
    * - leg latency
-     - ``make legs`` and ``make legs-netlist`` (final netlists of chan-route-9 and spol-route-10): all sixteen measurements read 3 cycles
+     - ``make legs`` and ``make legs-netlist`` (final netlists of chan-route-10 and spol-route-11): all sixteen measurements read 3 cycles
    * - four-state
      - ``make four-state``: 3,915 edges judged, no unknown control output, 256 words in the dump
    * - scan shift, ``chan``
-     - ``make scan-shift-chan`` on the routed layout of chan-route-9: all seven chains pass (six of 527 to 532 flops on ``clk``, one of 92 on ``ring_clk``)
+     - ``make scan-shift-chan`` on the routed layout of chan-route-10: all seven chains pass (six of 527 to 532 flops on ``clk``, one of 92 on ``ring_clk``)
    * - scan shift, ``spol``
-     - ``make scan-shift-spol`` on the routed layouts of spol-route-10 and chan-route-9: all 35 chains pass (the top's six ``clk`` chains of 818 flops and its ``ring_clk`` chain of 101, and the seven chains of each copy)
+     - ``make scan-shift-spol`` on the routed layouts of spol-route-11 and chan-route-10: all 35 chains pass (the top's six ``clk`` chains of 818 flops and its ``ring_clk`` chain of 101, and the seven chains of each copy)
 
 The lost reset of ``u_core_reset.stage1`` lets the core leave reset one edge early, so the partition takes an ``s_sync`` at the second edge after the release. The ``core_reset`` run catches it with the ``s_sync`` that it sends at that edge. The four mutants that still survive over all modules change no port value in any sequence that the specification allows. Two are lost resets of registers whose inputs are 0 while the core is in reset, so the first edge of the reset clears them (``u_ring.u_core.req_valid``, whose request synchronizer is held in reset, and the coefficient memory's gate request ``request_d1``). One is the tap 3 history memory's clock-gate enable stuck at 1, at whose extra edges the request registers load idle requests and the capture register reloads the word that the macro holds, so only the power changes. The last is the lost reset of the filter's product registers (``product_q``), which are clocked only while the datapath clock runs. Their first value after a start enters the FFT before sample 0 of the first running frame, so it reaches only the spectrum of the frame before the start, which leaves with ``b_valid`` low. Copies of the design with each of the four changes pass all eight runs from zeros and from random register and memory contents (Verilator, three seeds).
 

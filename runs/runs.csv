@@ -30,3 +30,5 @@ chan-route-8,chan,routed (ECO stage),0.395,0.000,0.076,,0,388044
 spol-route-9,spol,routed (ECO stage),0.338,0.000,0.046,,0,686645
 chan-route-9,chan,routed (ECO stage at sign-off's RC corners),0.153,0.000,0.066,,0,388068
 spol-route-10,spol,routed (ECO stage at sign-off's RC corners),0.121,0.000,0.040,260,0,678165
+chan-route-10,chan,routed (extraction with the LEF's cut resistances),0.167,0.000,0.076,549,0,388097
+spol-route-11,spol,routed (extraction with the LEF's cut resistances),0.061,0.000,0.035,630,0,684842

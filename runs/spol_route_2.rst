@@ -97,22 +97,41 @@ sign-off's on every net (134 against 149 fF on ``_33674_/Y``), and sign-off's
 SPEFs showed why: the slow corner is written with ``*C_UNIT 1.12 PF`` and the
 fast corner with ``*C_UNIT 0.88 PF``. The flow now writes its SPEF at the same
 three scales (``flow/rc_corners.tcl``) and reads them by corner in the ECO and
-final stages, in the partition's views and in flat timing. chan-route-9 and
-spol-route-10 are the result.
+final stages, in the partition's views and in flat timing.
 
-==============================  ============  ============  ============  ============
-figure                          spol-route-7  spol-route-8  spol-route-9  spol-route-10
-==============================  ============  ============  ============  ============
-flow WNS, final (ns)            -1.422        0.392         0.338         0.121
-flow hold, final (ns)           0.038         0.024         0.046         0.040
-sign-off setup, slow (ns)       -0.306        0.283         -0.302        0.087
-sign-off hold (ns)              not run       0.049         0.070         0.049
-sign-off electrical             not run       fails         passes        passes
-standard cells (um²)            691,341       679,126       686,645       678,165
-==============================  ============  ============  ============  ============
+spol-route-10 passed slack (0.087 ns) and electrical, but the whole sign-off
+run then failed its clock check:
+
+::
+
+    fail slew/func/typ_1p20V_25C: 205.56 ps (at most 150), u_calib.u_leak.u_port_a.din_q[4]$_DFF_PP0_/CLK; 3 of 5009 pins over
+
+The leaf net ``clknet_leaf_16__00845_`` feeds five capture and request
+registers of the leakage SRAM's port, two below the SRAM and three above it,
+and is routed round it (1.4 mm). The flow read 0.180 ns of slew there at the
+slow corner and sign-off 0.251 ns. Both SPEFs held the same capacitance
+(0.205 and 0.203 pF), but the flow's resistances summed 704 ohm against
+sign-off's 1,424. The platform's RC script sets the cuts in the database to a
+tenth of the technology LEF's values (Via1 2 ohm in place of 20), and
+extraction takes the cuts from the database, while sign-off puts the LEF's
+values back first. The final and ECO stages now do the same. chan-route-10 and
+spol-route-11 are the result.
+
+==============================  =======  =======  =======  =======  =======
+figure, spol-route-             7        8        9        10       11
+==============================  =======  =======  =======  =======  =======
+flow WNS, final (ns)            -1.422   0.392    0.338    0.121    0.061
+flow hold, final (ns)           0.038    0.024    0.046    0.040    0.035
+sign-off setup, slow (ns)       -0.306   0.283    -0.302   0.087    0.197
+sign-off hold (ns)              not run  0.049    0.070    0.049    0.051
+sign-off electrical             not run  fails    passes   passes   passes
+sign-off clocks                 not run  not run  not run  fails    passes
+standard cells (um²)            691,341  679,126  686,645  678,165  684,842
+==============================  =======  =======  =======  =======  =======
 
 The flow's final figures are in its flow mode, which also times the shift
-paths, and sign-off's in its functional and shift modes. On spol-route-10 they
-now lie within 35 ps of each other. The partition passed the same way from
-chan-route-7 (sign-off setup 0.259 ns, hold 0.072 ns) and was run whole again
-on chan-route-9 (runs/signoff_2.rst).
+paths, and sign-off's in its functional and shift modes, so the flow's figure
+may read lower. The partition passed whole on chan-route-7 (setup 0.259 ns,
+hold 0.072 ns) and on chan-route-9 (setup 0.252 ns, hold 0.072 ns), and both
+levels were run whole on chan-route-10 and spol-route-11
+(``runs/signoff_2.rst``).

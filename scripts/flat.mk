@@ -12,7 +12,7 @@ flat_session = $(call flat_env,$(1),$(2),$(3)) nice $(PNR_RUN) scripts/flat_cons
   > $(3)/$(1)_$(2).log 2>&1 && \
   $(call flat_env,$(1),$(2),$(3)) nice $(PNR_RUN) scripts/flat_timing.tcl >> $(3)/$(1)_$(2).log 2>&1
 
-.PHONY: flat-timing flat-timing-bad bus-layers
+.PHONY: flat-timing flat-timing-bad bus-layers sram-clock-lead
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
@@ -39,3 +39,10 @@ bus-layers:
 	$(PYTHON) scripts/bus_layers.py --top $(FLAT_TOP)/6_final.def --chan $(FLAT_CHAN)/6_final.def \
 	  > $(FLAT_DIR)/bus_layers.txt
 	@cat $(FLAT_DIR)/bus_layers.txt
+
+# the SRAM clock pins' lead on their port registers, on each routed level at the slow corner
+sram-clock-lead:
+	@mkdir -p $(FLAT_DIR)
+	@$(foreach level,$(LEVELS),$(call route_env,$(level)) LIB_FILES="$(call libs,$(level),slow)" FAST_LIB_FILES= \
+	  $(PNR_RUN) scripts/sram_clock_lead.tcl > $(FLAT_DIR)/sram_clock_lead_$(level).log 2>&1 && \
+	  grep "^sram clock lead:" $(FLAT_DIR)/sram_clock_lead_$(level).log | sed "s/^/$(level) /" &&) true

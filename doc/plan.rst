@@ -103,16 +103,16 @@ The first synthesis set ``FFT_LEN``. At 256 points a partition counted 20,430 ce
      - top
    * - counted cells after synthesis
      - 17,834
-     - 32,895
+     - 32,645
    * - standard-cell area after synthesis
      - 302,377 um²
-     - 518,094 um²
+     - 517,217 um²
    * - growth from scan swap to the routed layout
      - 10.9%
      - 16.5%
    * - standard-cell area, routed
-     - 389,840 um²
-     - 688,180 um²
+     - 388,097 um²
+     - 684,842 um²
    * - SRAM outlines with 5 um halos
      - 346,615 um²
      - in the strip
@@ -120,7 +120,34 @@ The first synthesis set ``FFT_LEN``. At 256 points a partition counted 20,430 ce
      - 1,009 x 1,002 um
      - 3,296 x 2,060 um
 
-The block counts 104,231 cells (four partitions and the top). The partition's core is its routed standard-cell area at 62% plus the SRAM outlines and halos, 389,840 / 0.62 + 346,615 = 975,400 um², which the outline rounds to the row and site grid (980,739 um², read as 61.6% because the halos at the core edge are clipped). Two partition heights, the 40 um channel and the core margins set the die height, 2,060 um, the 1.6:1 aspect sets its width, 3,296 um, and the strip takes what is left west of the array, 1,182 um, in which the top's cells fill 60% of the area free of SRAMs. The die is 6.79 mm² against the 7.0 mm² budget.
+The table gives runs chan-route-10 and spol-route-11, in which the block counts 103,981 cells (four partitions and the top). The partition's core is its routed standard-cell area at 62% plus the SRAM outlines and halos, 388,097 / 0.62 + 346,615 = 972,578 um², which the outline rounds to the row and site grid (980,739 um², read as 61.3% because the halos at the core edge are clipped). Two partition heights, the 40 um channel and the core margins set the die height, 2,060 um, the 1.6:1 aspect sets its width, 3,296 um, and the strip takes what is left west of the array, 1,182 um, in which the top's cells fill 60% of the area free of SRAMs. The die is 6.79 mm² against the 7.0 mm² budget.
+
+RTL freeze
+----------
+
+The RTL is frozen. Its last change packed the solve's one-bit stage pipes, so that the sign-off command's comparison of the final netlist with the RTL pairs their registers (``runs/spol_route_2.rst``). From freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit names that reason.
+
+The outline at freeze is derived from the measured partition, as under `Sizes`_, and checked on the routed layouts by ``make check-floorplan`` (runs chan-route-10 and spol-route-11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - partition, standard cells routed
+     - 388,097 um²
+   * - partition core at 62% (cells / 0.62 + SRAM outlines and halos)
+     - 625,963 + 346,615 = 972,578 um²
+   * - partition outline, on the row and site grid
+     - 1,009.44 x 1,001.70 um (core 980,739 um², 61.3% by the plan's formula)
+   * - top strip
+     - 1,181.76 um wide, the top's routed cells at 59.8% of its area free of SRAMs
+   * - channels between partitions
+     - 37.80 um between the rows, 39.84 um between the columns
+   * - die
+     - 3,295.68 x 2,060.10 um, 1.600:1
+   * - die area
+     - 6.789 mm², against 7.0 mm²
 
 Layers and power
 ----------------
@@ -139,6 +166,13 @@ Layers and power
      - TopMetal2 straps over the whole block as its supply pins, TopMetal1 and Metal5 in the strip
 
 The static IR drop limit of 3% per rail is split into 2.0% inside a partition and 1.0% at the top, since the drops of the two levels add.
+
+A partition's abstract carries no antenna values, so each partition places an antenna diode beside every input pin in its own rows. The top adds a diode only beside its own gates that a partition output drives. The channels have no rows, and a top diode for a partition input would be legalized into the strip and pull its net there.
+
+Timing closure
+--------------
+
+The kit's extraction rules have one RC corner. As in sign-off, the slow corner is timed with 1.12 times the extracted capacitance and the fast corner with 0.88 times, in the flow's last stages, in the partition's timing views and in flat timing. Detailed routing lengthens a few nets beyond the global route, mostly around the SRAMs, so an ECO stage (``flow/eco.tcl``) repairs the routed database on extracted wires and reroutes only the nets it changed. The top repairs to a setup margin of 0.3 ns before detailed routing and the partition to 0.0 ns, and both to a hold margin of 0.1 ns.
 
 Test
 ----

@@ -199,7 +199,7 @@ The sign-off command's mutant check (``signoff run signoff/spol.toml --only muta
    * - ``rtl/spol/calib_round.sv:12``, ``u_round_v``
      - bit 5 of the value compared with 32,767 is inverted
      - the comparison holds exactly when the value is at least 32,768, a multiple of 64, which bit 5 cannot change
-   * - ``rtl/spol/calib.sv:587``
+   * - ``rtl/spol/calib.sv:588``
      - ``gain_xy_shift`` without reset
      - it is loaded for every bin one cycle before that bin uses it, so no bin sees the value that a reset gives
    * - ``rtl/spol/leg_station.sv:10``, ``u_bin3_station2``

@@ -176,6 +176,8 @@ handoff: chan spol
 # the project's own checks; a failing step does not stop the later ones
 SIGNOFF ?= signoff
 SIGNOFF_THREADS ?= 8
+# --record renews runs/signoff.csv from this run's figures
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = signoff-chan signoff-spol equiv check-floorplan flat-timing bus-layers \
   chan-bench legs legs-netlist four-state scan-shift
 
@@ -189,7 +191,7 @@ signoff: handoff
 
 $(foreach level,$(LEVELS),signoff-$(level)):
 	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) \
-	  --out $(BUILD)/signoff/$(@:signoff-%=%)
+	  --out $(BUILD)/signoff/$(@:signoff-%=%) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(HANDOFF)

@@ -32,3 +32,5 @@ chan-route-9,chan,routed (ECO stage at sign-off's RC corners),0.153,0.000,0.066,
 spol-route-10,spol,routed (ECO stage at sign-off's RC corners),0.121,0.000,0.040,260,0,678165
 chan-route-10,chan,routed (extraction with the LEF's cut resistances),0.167,0.000,0.076,549,0,388097
 spol-route-11,spol,routed (extraction with the LEF's cut resistances),0.061,0.000,0.035,630,0,684842
+signoff-chan-2,chan,sign-off PASS (chan-route-10 rebuilt from empty),0.259,0.000,0.072,,0,388097
+signoff-spol-2,spol,sign-off OPEN (spol-route-11 rebuilt from empty; mutants open),0.197,0.000,0.051,,0,684842

@@ -1,15 +1,34 @@
 name,figure,value
 chan,bench_cycles,19429
-chan,cell_area_um2,389856
+chan,cell_area_um2,388097
 chan,core_area_um2,980739
 chan,die_area_um2,1.01116e+06
-chan,excepted_endpoints,6906
+chan,excepted_endpoints,6914
 chan,exceptions,8
-chan,hold_slack_ns,0.061622
+chan,hold_slack_ns,0.072196
 chan,max_delays_ns,12
 chan,period_ns,8
-chan,power_mw,16.6634
-chan,setup_slack_ns,0.493059
+chan,power_mw,16.636
+chan,setup_slack_ns,0.258776
 chan,synth_cells,18205
-chan,timed_endpoints,19727
-chan,wire_length_um,1.00118e+06
+chan,timed_endpoints,19731
+chan,wire_length_um,988833
+spol,bench_bins_per_cycle,1
+spol,bench_cycles,120712
+spol,bench_dump_cycles_per_word,4.016
+spol,bench_dump_pause_cycles,1280
+spol,bench_workload_end_ns,961488
+spol,bench_workload_start_ns,908768
+spol,cell_area_um2,684842
+spol,core_area_um2,2.45692e+06
+spol,die_area_um2,6.78943e+06
+spol,excepted_endpoints,10994
+spol,exceptions,8
+spol,hold_slack_ns,0.051317
+spol,max_delays_ns,8
+spol,period_ns,8
+spol,power_mw,85.8511
+spol,setup_slack_ns,0.196525
+spol,synth_cells,33970
+spol,timed_endpoints,30794
+spol,wire_length_um,3.08663e+06

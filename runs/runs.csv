@@ -34,3 +34,5 @@ chan-route-10,chan,routed (extraction with the LEF's cut resistances),0.167,0.00
 spol-route-11,spol,routed (extraction with the LEF's cut resistances),0.061,0.000,0.035,630,0,684842
 signoff-chan-2,chan,sign-off PASS (chan-route-10 rebuilt from empty),0.259,0.000,0.072,,0,388097
 signoff-spol-2,spol,sign-off OPEN (spol-route-11 rebuilt from empty; mutants open),0.197,0.000,0.051,,0,684842
+signoff-chan-3,chan,sign-off PASS (record compared),0.259,0.000,0.072,,0,388097
+signoff-spol-3,spol,sign-off OPEN (record compared; mutants open),0.197,0.000,0.051,,0,684842

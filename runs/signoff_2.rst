@@ -122,6 +122,15 @@ and scan (40 and 52 items), flat timing in all four sessions, bus layers, the
 partition testbench, legs on RTL and on the final netlists, four-state and
 scan shift through all 7 and all 35 chains.
 
+Runs without recording
+----------------------
+
+Both levels were then run whole again without ``--record``, on the same build
+and in turn, at commit 3b1b079, whose run table is the one recorded above.
+The partition ended SIGNOFF PASS with 29 checks passed, ``record`` among them (16 of 16 items).
+The top ended ``SIGNOFF OPEN spol (not signed off): 30 passed; open:
+mutants``, with ``record`` passing 21 of 21 items and ``levels`` 1 of 1.
+
 Deck markers outside the count
 ------------------------------
 

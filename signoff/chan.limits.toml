@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# partition outline frozen at RTL freeze: 1,009.44 x 1,001.70 um, 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1011160

@@ -56,3 +56,8 @@ output_ns = [0.0, 12.8]
 [[goal]]
 figure = "bench_bins_per_cycle"
 min = 1.0
+
+# outline frozen at RTL freeze: 3,295.68 x 2,060.10 um, 1.6:1, from the partition at 62%
+[[goal]]
+figure = "die_area_um2"
+max = 6789440

@@ -151,16 +151,6 @@ from the partition's merged GDS, which holds no other off-grid Metal1 shape).
 Each copy holds one such SRAM, so the report's 768 items a copy stand for 192
 shapes. The partition's check leaves the SRAM's inside to the kit.
 
-Stricter antenna deck
----------------------
-
-The sign-off antenna check reads the partition through its abstract, and the
-kit's antenna deck counts a diode that only a higher metal joins. A copy of
-the kit's antenna.drc, changed at run time so that a diode counts only at the
-metals that already join it (not committed, run by hand), read the flow's
-merged GDS of spol-route-11 in 16 minutes and listed no marker in any of its
-categories (Ant.a to Ant.i).
-
 Earlier runs
 ------------
 

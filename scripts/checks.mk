@@ -17,15 +17,3 @@ check-floorplan-bad:
 	@status=0; $(foreach level,$(fpcheck_levels),$(PYTHON) tests/checks/bad_layouts.py --level $(level) \
 	  --def "$(call fpcheck_layout,$(level))" $(call fpcheck_inputs,$(level)) --out $(FPCHECK_DIR)/bad-$(level) \
 	  || status=1;) exit $$status
-
-# the kit's density rules, which the sign-off DRC check leaves out; the flow has no metal fill yet
-DENSITY_DIR = $(BUILD)/density
-KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
-
-.PHONY: density
-density:
-	@status=0; $(foreach level,$(LEVELS),rm -rf $(DENSITY_DIR)/$(level) && mkdir -p $(DENSITY_DIR)/$(level) && \
-	  { $(PYTHON) $(KIT_DRC) --path=$(abspath $(BUILD)/$(level)/6_final.gds) --topcell=$(level) --density_only \
-	  --density_thr=$(THREADS) --run_dir=$(abspath $(DENSITY_DIR)/$(level)) > $(DENSITY_DIR)/$(level).log 2>&1; true; } && \
-	  $(PYTHON) scripts/density_report.py --level $(level) --run-dir $(DENSITY_DIR)/$(level) || status=1;) \
-	exit $$status

@@ -77,3 +77,8 @@ The plan was reviewed against the requirements by working concrete cases through
      - medium
      - At least four spectra are blanked at the start of every half, a smaller ``BLANK`` is stored as 4, and the half and blank tags travel with each spectrum's first bin.
      - Testbench run ``cases`` (``BLANK`` written as 1) and the integration checks of every dump.
+   * - C6
+     - A core reset that falls while a ring request is still being loaded, and ends before the load does, is not seen by the ring side, which then hands the request to the core after the reset. The write is performed with cleared staging registers (``LEAK_HI`` or ``COEF_HI`` at 0) and answered done.
+     - high
+     - The ring side remembers a core reset seen during the load and answers reset without passing the request on, as :doc:`ring` (Resets) states.
+     - Reset tests from a random start (``rst_n`` at its minimum length in every ``clk`` cycle of a write, at hop 0 and hop 2), which failed in cycles 0 to 13 and 13 to 28 before the change.

@@ -37,6 +37,7 @@ module ring_link (
   logic        second;
   logic [2:0]  count;
   logic [2:0]  reply_status;
+  logic        core_reset_seen;
   logic        send;
   logic [2:0]  send_index;
   logic        tx_own;
@@ -165,19 +166,25 @@ module ring_link (
   // handshake, ring side
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      state        <= IDLE;
-      count        <= '0;
-      req          <= 1'b0;
-      reply_status <= '0;
+      state           <= IDLE;
+      count           <= '0;
+      req             <= 1'b0;
+      reply_status    <= '0;
+      core_reset_seen <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
+          core_reset_seen <= 1'b0;
           if (take) begin
             state <= LOAD;
             count <= 3'd1;
           end
         end
         LOAD: begin
+          // a core reset shorter than the load must still turn the request away
+          if (!core_active) begin
+            core_reset_seen <= 1'b1;
+          end
           if (!rx_frame_q) begin
             state <= IDLE;
           end else begin
@@ -192,7 +199,7 @@ module ring_link (
             req          <= 1'b0;
             reply_status <= held_refused ? STATUS_REFUSED : STATUS_DONE;
             state        <= REPLY;
-          end else if (!core_active) begin
+          end else if (!core_active || core_reset_seen) begin
             req          <= 1'b0;
             reply_status <= STATUS_RESET;
             state        <= REPLY;

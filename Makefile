@@ -22,7 +22,7 @@ synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_floorplan.odb)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_place.odb)
 route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
-views: $(BUILD)/chan/chan.lef
+views: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).lef)
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_place.png $(BUILD)/$(level)/6_final.png)
 
 .PHONY: chan spol
@@ -145,32 +145,123 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# partition views, one corner a session so that each keeps its own delays
-$(BUILD)/chan/views.sig: FORCE $(BUILD)/chan/6_final.sig
-	@$(STAMP) $@ $(BUILD)/chan/6_final.sig flow/views.tcl flow/load.tcl flow/abstract.py $(chan_SDC)
+# Each level's abstract and timing views, one corner a session so that each keeps
+# its own delays. A view whose content is unchanged keeps its file time, so that
+# the top, which reads the partition's views, is not laid out again for nothing.
+VIEW_CORNERS = slow typ fast
+view_files = $(BUILD)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
 
-$(BUILD)/chan/chan.lef: $(BUILD)/chan/views.sig $(BUILD)/chan/6_final.odb
-	$(foreach corner,slow typ fast,$(call flow_env,chan) LIB_FILES="$(call libs,chan,$(corner))" \
-	  VIEW_CORNER=$(corner) nice $(PNR_RUN) flow/views.tcl > $(BUILD)/chan/views_$(corner).log 2>&1 &&) true
-	$(PYTHON) flow/abstract.py $(BUILD)/chan/chan_blocked.lef $(BUILD)/chan/chan_shapes.lef $@
+define view_rules
+$(BUILD)/$(1)/views.sig: FORCE $(BUILD)/$(1)/6_final.sig
+	@$(STAMP) $$@ $(BUILD)/$(1)/6_final.sig flow/views.tcl flow/load.tcl flow/abstract.py $($(1)_SDC)
 
-$(BUILD)/chan/chan_slow.lib $(BUILD)/chan/chan_typ.lib $(BUILD)/chan/chan_fast.lib: $(BUILD)/chan/chan.lef
+$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.sig $(BUILD)/$(1)/6_final.odb
+	@for file in $(call view_files,$(1)); do if [ -f $$$$file ]; then cp -p $$$$file $$$$file.kept; fi; done
+	$(foreach corner,$(VIEW_CORNERS),$(call flow_env,$(1)) LIB_FILES="$(call libs,$(1),$(corner))" \
+	  VIEW_CORNER=$(corner) nice $(PNR_RUN) flow/views.tcl > $(BUILD)/$(1)/views_$(corner).log 2>&1 &&) true
+	$(PYTHON) flow/abstract.py $(BUILD)/$(1)/$(1)_blocked.lef $(BUILD)/$(1)/$(1)_shapes.lef \
+	  $(BUILD)/$(1)/$(1).lef $($(1)_MAX_ROUTING_LAYER)
+	@for file in $(call view_files,$(1)); do \
+	  if [ -f $$$$file.kept ] && cmp -s $$$$file $$$$file.kept; then mv $$$$file.kept $$$$file; else rm -f $$$$file.kept; fi; \
+	done
+	touch $$@
 
-# hand-off views: each level's GDS, netlist, constraints and parasitics for each corner,
-# and the partition's abstract and its timing view for each corner
+$(call view_files,$(1)): $(BUILD)/$(1)/views.done
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+# hand-off views: each level's GDS, abstract, netlist, constraints, and its timing
+# view, parasitics and port reference arrivals for each corner
 HANDOFF = $(BUILD)/handoff
 
 .PHONY: handoff
-handoff: chan spol
+handoff: chan spol views
 	rm -rf $(HANDOFF)
 	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF)/$(level) && \
 	  cp $(BUILD)/$(level)/6_final.gds $(HANDOFF)/$(level)/$(level).gds && \
 	  cp $(BUILD)/$(level)/6_final.v $(HANDOFF)/$(level)/$(level).v && \
-	  $(foreach corner,slow typ fast,cp $(BUILD)/$(level)/6_final_$(corner).spef $(HANDOFF)/$(level)/$(level)_$(corner).spef &&) \
+	  cp $(BUILD)/$(level)/$(level).lef $(HANDOFF)/$(level)/ && \
+	  $(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(level)/6_final_$(corner).spef $(HANDOFF)/$(level)/$(level)_$(corner).spef && \
+	    cp $(BUILD)/$(level)/$(level)_$(corner).lib $(BUILD)/$(level)/$(level)_$(corner).reference.rpt $(HANDOFF)/$(level)/ &&) \
 	  cp $($(level)_SDC) $(HANDOFF)/$(level)/$(level).sdc &&) true
-	cp $(BUILD)/chan/chan.lef $(foreach corner,slow typ fast,$(BUILD)/chan/chan_$(corner).lib) $(HANDOFF)/chan/
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 	@cat $(HANDOFF)/MANIFEST
+
+# The views against the routed layout and against sign-off's timing facts. Each
+# level's Liberty view is timed alone under its SDC in every mode and corner, and
+# its port slacks must agree with sign-off's within the tolerance that
+# doc/handoff.rst derives.
+VIEWCHECK_DIR = $(BUILD)/viewcheck
+VIEW_MODES = func shift
+VIEW_LATENCY_SHARE = 0.03
+VIEW_FLOOR = 0.01
+VIEW_DRIVE_SHARE = 0.5
+viewcheck_levels = $(or $(LEVEL),$(LEVELS))
+corner_name_slow = $(SLOW_CORNER)
+corner_name_typ = $(TYP_CORNER)
+corner_name_fast = $(FAST_CORNER)
+
+# level, corner, mode, Liberty view, output name
+view_timing = VIEW_LIBS="$(SC_LIB_$(2)) $(4)" VIEW_NETLIST=$(VIEWCHECK_DIR)/$(1)_$(2).v VIEW_TOP=$(1)_view \
+  VIEW_SDC=$($(1)_SDC) SIGNOFF_MODE=$(3) VIEW_REFERENCE=$(BUILD)/$(1)/$(1)_$(2).reference.rpt \
+  VIEW_OUT=$(VIEWCHECK_DIR)/$(5).tsv nice $(PNR_RUN) scripts/views_timing.tcl > $(VIEWCHECK_DIR)/$(5).log 2>&1 || \
+  { echo "$(1) $(3) $(2): FAIL the timing session stopped, see $(VIEWCHECK_DIR)/$(5).log"; false; } && \
+  $(PYTHON) scripts/check_views_timing.py compare --view $(VIEWCHECK_DIR)/$(5).tsv \
+  --signoff $(BUILD)/signoff/$(1)/timing/$(3)/$(corner_name_$(2))/sta.tsv \
+  --reference $(BUILD)/$(1)/$(1)_$(2).reference.rpt --latency-share $(VIEW_LATENCY_SHARE) \
+  --floor $(VIEW_FLOOR) --drive-share $(VIEW_DRIVE_SHARE) --label "$(1) $(3) $(2)"
+
+view_shell = $(PYTHON) scripts/check_views_timing.py shell $(BUILD)/$(1)/$(1)_$(2).lib $(VIEWCHECK_DIR)/$(1)_$(2).v
+
+.PHONY: check-views check-views-bad
+
+check-views: $(foreach level,$(viewcheck_levels),$(call view_files,$(level)))
+	@mkdir -p $(VIEWCHECK_DIR)
+	@status=0; $(foreach level,$(viewcheck_levels), \
+	  $(PYTHON) scripts/check_lef_pins.py --lef $(BUILD)/$(level)/$(level).lef --def $(BUILD)/$(level)/6_final.def \
+	    --label $(level) || status=1; \
+	  $(foreach corner,$(VIEW_CORNERS),$(call view_shell,$(level),$(corner)) || status=1; \
+	    $(foreach mode,$(VIEW_MODES),$(call view_timing,$(level),$(corner),$(mode),$(BUILD)/$(level)/$(level)_$(corner).lib,$(level)_$(mode)_$(corner)) \
+	      || status=1;))) \
+	exit $$status
+
+# Each check must pass the real view and fail a wrong one: the top's LEF with one
+# pin moved half a pitch along its edge, and its slow Liberty with one input's
+# setup arc 0.5 ns longer.
+BAD_VIEW_PIN = adc0_data[0]
+
+check-views-bad: $(call view_files,spol)
+	@mkdir -p $(VIEWCHECK_DIR)/bad
+	@$(PYTHON) tests/checks/wrong_views.py lef $(BUILD)/spol/spol.lef $(VIEWCHECK_DIR)/bad/spol.lef \
+	  --pin "$(BAD_VIEW_PIN)" --shift 1.68
+	@$(PYTHON) tests/checks/wrong_views.py liberty $(BUILD)/spol/spol_slow.lib $(VIEWCHECK_DIR)/bad/spol_slow.lib \
+	  --pin "$(BAD_VIEW_PIN)" --arc setup_rising --add 0.5
+	@status=0; \
+	if ! $(PYTHON) scripts/check_lef_pins.py --lef $(BUILD)/spol/spol.lef --def $(BUILD)/spol/6_final.def \
+	  --label "spol" > $(VIEWCHECK_DIR)/bad/lef_real.txt; then \
+	  echo "check-views-bad: not shown, the real LEF fails its check"; status=1; \
+	elif $(PYTHON) scripts/check_lef_pins.py --lef $(VIEWCHECK_DIR)/bad/spol.lef --def $(BUILD)/spol/6_final.def \
+	  --label "spol moved pin" > $(VIEWCHECK_DIR)/bad/lef.txt; then \
+	  echo "check-views-bad: the LEF with $(BAD_VIEW_PIN) moved passed, which it must not"; status=1; \
+	elif grep -qF "MISS $(BAD_VIEW_PIN) " $(VIEWCHECK_DIR)/bad/lef.txt; then \
+	  grep -F "MISS $(BAD_VIEW_PIN) " $(VIEWCHECK_DIR)/bad/lef.txt; \
+	else \
+	  echo "check-views-bad: the LEF check failed without naming $(BAD_VIEW_PIN), see $(VIEWCHECK_DIR)/bad/lef.txt"; status=1; \
+	fi; \
+	$(call view_shell,spol,slow) || status=1; \
+	if ! { $(call view_timing,spol,slow,func,$(BUILD)/spol/spol_slow.lib,bad/spol_func_slow_real) \
+	  > $(VIEWCHECK_DIR)/bad/lib_real.txt; }; then \
+	  echo "check-views-bad: not shown, the real slow Liberty fails its check"; status=1; \
+	elif $(call view_timing,spol,slow,func,$(VIEWCHECK_DIR)/bad/spol_slow.lib,bad/spol_func_slow) \
+	  > $(VIEWCHECK_DIR)/bad/lib.txt; then \
+	  echo "check-views-bad: the Liberty with a longer arc at $(BAD_VIEW_PIN) passed, which it must not"; status=1; \
+	elif grep -qF "MISS $(BAD_VIEW_PIN) max" $(VIEWCHECK_DIR)/bad/lib.txt; then \
+	  grep -F "MISS $(BAD_VIEW_PIN) max" $(VIEWCHECK_DIR)/bad/lib.txt; \
+	else \
+	  echo "check-views-bad: the timing check failed without naming $(BAD_VIEW_PIN), see $(VIEWCHECK_DIR)/bad/lib.txt"; status=1; \
+	fi; \
+	exit $$status
 
 # every level from its sources to GDS, the sign-off command on each, partition first, and
 # the project's own checks; a failing step does not stop the later ones

@@ -1,9 +1,6 @@
 #!/usr/bin/env python3
 import sys
 
-# layers that the partition's own routing will fill: blocked over the whole outline
-FULL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
-
 
 def obstruction_layers(lines):
     """Layer name to its OBS lines, from a LEF of one macro."""
@@ -25,15 +22,22 @@ def obstruction_layers(lines):
     return layers
 
 
-def main(full_path, detail_path, out_path):
+def main(full_path, detail_path, out_path, top_routing_layer):
     full = open(full_path).read().splitlines(keepends=True)
     detail = open(detail_path).read().splitlines(keepends=True)
     full_layers = obstruction_layers(full)
     detail_layers = obstruction_layers(detail)
 
+    # The level's own routing layers are blocked over the whole outline. The
+    # layers above keep their shapes, which are the supply straps.
+    names = list(full_layers)
+    if top_routing_layer not in names:
+        sys.exit(f"abstract: no obstruction on {top_routing_layer} in {full_path}")
+    routed = names[:names.index(top_routing_layer) + 1]
+
     merged = []
     for layer, lines in full_layers.items():
-        merged += lines if layer in FULL_LAYERS else detail_layers.get(layer, [])
+        merged += lines if layer in routed else detail_layers.get(layer, [])
 
     start = next(i for i, line in enumerate(full) if line.split()[:1] == ["OBS"])
     end = next(i for i in range(start + 1, len(full)) if full[i].split()[:1] == ["END"])
@@ -42,4 +46,6 @@ def main(full_path, detail_path, out_path):
 
 
 if __name__ == "__main__":
-    main(*sys.argv[1:4])
+    if len(sys.argv) != 5:
+        sys.exit("usage: abstract.py BLOCKED_LEF SHAPES_LEF OUT_LEF TOP_ROUTING_LAYER")
+    main(*sys.argv[1:5])

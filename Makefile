@@ -299,6 +299,7 @@ include tests/unit/ring/ring.mk
 include tests/unit/topdp/topdp.mk
 include tests/unit/topctl/topctl.mk
 include tests/checks.mk
+include tests/reset/reset.mk
 
 .PHONY: cases
 cases:

@@ -143,7 +143,7 @@ Both clocks must run while either reset is asserted. After power-up both resets 
    * - both low together
      - as ``ring_rst_n``, and the registers' own reset abandons any access in progress
 
-A ring master synchronous to ``ring_clk`` that waits the 3 cycles of :doc:`interface` is therefore always heard. A master whose reset rise can fall within one ``ring_clk`` setup window of an edge must wait 4 cycles.
+A ring master that waits the 4 cycles of :doc:`interface` is therefore always heard, also when its reset rise falls within one ``ring_clk`` setup window of an edge. A master synchronous to ``ring_clk`` would be heard after 3.
 
 Packets outside the protocol
 ----------------------------

@@ -51,12 +51,14 @@ flow_env = LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) MODE=$(MODE) THREADS=$(THREADS) 
 route_env = $(call flow_env,$(1)) FAST_LIB_FILES="$(call libs,$(1),fast)" RCX_RULES=$(RCX_RULES) \
   CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) CTS_TOOL_ARGS="$($(1)_CTS_TOOL_ARGS)" \
   SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
+  CTS_HOLD_REPAIR=$($(1)_CTS_HOLD_REPAIR) \
   GRT_ADJUST_METAL2=$(GRT_ADJUST_METAL2) GRT_ADJUST_METAL3=$($(1)_GRT_ADJUST_METAL3) \
   GRT_ADJUST_UPPER=$(GRT_ADJUST_UPPER) ANTENNA_CELL=$(ANTENNA_CELL) ANTENNA_MARGIN=$(ANTENNA_MARGIN) \
   FILL_CELLS="$(FILL_CELLS)" DRT_END_ITER=$(DRT_END_ITER) DRT_SEED=$(DRT_SEED)
 
 plan_settings = CORE_UTILIZATION=$(CORE_UTILIZATION) SCAN_FLOP_AREA=$(SCAN_FLOP_AREA) \
   LAYOUT_GROWTH=$($(1)_LAYOUT_GROWTH) DIE_ASPECT=$(DIE_ASPECT) STRIP_WIDTH=$(STRIP_WIDTH) \
+  DIE_WIDTH=$($(1)_DIE_WIDTH) DIE_HEIGHT=$($(1)_DIE_HEIGHT) \
   ARRAY_CHANNEL=$(ARRAY_CHANNEL) CHAN_PAIR_CHANNEL=$(CHAN_PAIR_CHANNEL) \
   ACCUM_PAIR_CHANNEL=$(ACCUM_PAIR_CHANNEL) MACRO_HALO=$(MACRO_HALO)
 
@@ -77,7 +79,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sig
 	$(PYTHON) flow/cell_count.py $(BUILD)/$(1)/1_synth_cells.rpt > $(BUILD)/$(1)/1_synth_count.rpt
 
 $(BUILD)/$(1)/2_floorplan.sig: FORCE $(BUILD)/$(1)/1_synth.sig
-	@$(STAMP) $$@ $(BUILD)/$(1)/1_synth.sig flow/plan_$(1).py flow/floorplan.tcl flow/pdn_$(1).tcl \
+	@$(STAMP) $$@ $(BUILD)/$(1)/1_synth.sig flow/plan_$(1).py flow/plan_common.py flow/floorplan.tcl flow/pdn_$(1).tcl \
 	  flow/load.tcl flow/check_macros.tcl $(TECH_LEF) -- "$(call plan_settings,$(1))" "$(call flow_env,$(1))"
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.sig $(BUILD)/$(1)/1_synth.v $(block_lefs_$(1))
@@ -125,7 +127,10 @@ $(BUILD)/$(1)/6_4_eco.sig: FORCE $(BUILD)/$(1)/6_3_route.sig
 	@$(STAMP) $$@ $(BUILD)/$(1)/6_3_route.sig flow/eco.tcl flow/report.tcl flow/rc_corners.tcl
 
 $(BUILD)/$(1)/6_4_eco.odb: $(BUILD)/$(1)/6_4_eco.sig $(BUILD)/$(1)/6_3_route.odb
-	$(call route_env,$(1)) nice $(PNR_RUN) flow/eco.tcl > $(BUILD)/$(1)/6_4_eco.log 2>&1
+	$(call route_env,$(1)) ECO_PASS=first nice $(PNR_RUN) flow/eco.tcl > $(BUILD)/$(1)/6_4_eco.log 2>&1
+	$(call route_env,$(1)) ECO_PASS=again nice $(PNR_RUN) flow/eco.tcl > $(BUILD)/$(1)/6_4_eco_again.log 2>&1
+	$(call route_env,$(1)) LIB_FILES="$(call libs,$(1),fast)" FAST_LIB_FILES= ECO_PASS=hold \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) nice $(PNR_RUN) flow/eco.tcl > $(BUILD)/$(1)/6_4_eco_hold.log 2>&1
 
 $(BUILD)/$(1)/6_final.sig: FORCE $(BUILD)/$(1)/6_4_eco.sig
 	@$(STAMP) $$@ $(BUILD)/$(1)/6_4_eco.sig flow/final.tcl flow/rc_corners.tcl

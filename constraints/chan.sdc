@@ -86,7 +86,11 @@ if {$sdc_mode eq "shift"} {
   set ring_budget 29.0
 }
 set_input_delay {*}$clk_reference -max $clk_budget $clk_inputs
-set_input_delay {*}$clk_reference -min 0.0 $clk_inputs
+# The stream and feedthrough inputs come from another copy's registers, whose
+# clock pin may lead this copy's by the top's skew between copies. Their data
+# may therefore change 0.2 ns ahead of the mean arrival, so that any hold
+# delay is built here, beside the input registers, in every copy alike.
+set_input_delay {*}$clk_reference -min -0.2 $clk_inputs
 set_output_delay {*}$clk_reference -max $clk_budget $clk_outputs
 set_output_delay {*}$clk_reference -min 0.0 $clk_outputs
 set_input_delay {*}$ring_reference -max $ring_budget $ring_inputs

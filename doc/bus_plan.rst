@@ -75,14 +75,49 @@ The other long buses have no pipeline stations on the way to the partitions.
    * - clocks
      - ``clk`` and ``ring_clk`` reach each partition's clock pins through the top's clock tree, and the partition's own tree continues from there
 
-The stations are placed by timing-driven placement and are not fixed by the floorplan, so the wire of a leg is split between its segments unevenly. On the layouts measured below, 1,234 um of stream 0's wire runs from ``u_adc_port`` to ``u_stream0_station`` and 13,132 um from the station to ``u_chan0``. For stream 2 the two segments carry 4,145 um and 15,619 um.
+The leg registers of the top are placed by the floorplan script (``flow/plan_spol.py``), which finds them by name in the synthesized netlist and the partition pins by query in the partition's LEF. They are fixed before the first placement, so every segment of a leg has a designed length:
+
+* ``u_adc_port`` stands at the strip's west edge, in two columns one flip-flop slot in from the edge, each stream's 17 registers centred on its pins.
+* ``u_stream0_station`` and ``u_stream2_station`` stand at the strip's east edge, in two columns, each register in the row that faces its ``s_*`` pin of the near copy across the 40 um channel.
+* ``u_bin0_station1`` and ``u_bin2_station1`` face the near copy's ``b_*`` pins in the same two columns, and ``u_bin0_station2`` and ``u_bin2_station2`` stand in the next two columns to the west, in the same rows.
+* ``u_bin1_station2`` and ``u_bin3_station2`` face the near copy's ``ft_b_out`` pins, which carry the far copy's bins.
+
+The correlator input registers are left to placement beside the correlators. Before this, the stations were placed by timing-driven placement, so a leg's wire was split between its segments unevenly and differently in each layout. The table gives the routed length of each segment for all its bits, in um, on the layouts of spol-route-11 (before) and spol-route-12 (after).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - segment
+     - before
+     - after
+   * - stream 0, ``u_adc_port`` to ``u_stream0_station``
+     - 1,234
+     - 26,191
+   * - stream 0, ``u_stream0_station`` to ``u_chan0``
+     - 13,132
+     - 1,545
+   * - stream 2, ``u_adc_port`` to ``u_stream2_station``
+     - 4,145
+     - 24,413
+   * - stream 2, ``u_stream2_station`` to ``u_chan2``
+     - 15,619
+     - 1,616
+   * - stream 1, ``u_chan0`` to ``u_chan1``
+     - 7,490
+     - 734
+   * - stream 3, ``u_chan2`` to ``u_chan3``
+     - 5,258
+     - 734
+
+The long segment of each stream leg now runs across the strip from the ADC registers to the station, where a whole cycle is available, and the segment into the partition is about one channel width per bit. The worst setup slack of the stream legs at slow moved from 3.138 ns to 3.063 ns (stream 1, whose segment from ``u_adc_port`` to the feedthrough register of ``u_chan0`` is now the longest), and their worst hold slack at fast rose from 0.063 ns to 0.136 ns (see `Flat timing`_ for every leg).
 
 Layers
 ------
 
-The figures in this section come from the routed layouts of runs chan-route-10 (partition) and spol-route-11 (top).
+The figures in this section come from the routed layouts of runs chan-route-11 (partition) and spol-route-12 (top).
 
-The wire length of each bus was measured in the routed DEF of each level with ``make bus-layers`` (``scripts/bus_layers.py``). Every segment is followed from its launching register or pin through buffers, inverters and delay cells to the next register or pin, and the routed length is summed per layer. The clock, reset and scan-control trunks are followed backwards from each partition's pin to the top's pin through repeaters, and every net on the way is counted whole. Lengths are in um and cover all bits of a bus at the top level. A row below is the sum of the segment rows of ``make bus-layers``, which are rounded to 1 um, so a total can differ from the sum of its layers by a few um. The single net from ``u_frame_ctrl.sync`` to the second stations (323 um) is not part of the stream rows.
+The wire length of each bus was measured in the routed DEF of each level with ``make bus-layers`` (``scripts/bus_layers.py``). Every segment is followed from its launching register or pin through buffers, inverters and delay cells to the next register or pin, and the routed length is summed per layer. The clock, reset and scan-control trunks are followed backwards from each partition's pin to the top's pin through repeaters, and every net on the way is counted whole. Lengths are in um and cover all bits of a bus at the top level. A row below is the sum of the segment rows of ``make bus-layers``, which are rounded to 1 um, so a total can differ from the sum of its layers by a few um. The single net from ``u_frame_ctrl.sync`` to the second stations (403 um) is not part of the stream rows.
 
 .. list-table::
    :header-rows: 1
@@ -96,97 +131,97 @@ The wire length of each bus was measured in the routed DEF of each level with ``
      - TopMetal1
      - total
    * - stream 0
-     - 1,576
-     - 10,315
-     - 2,912
-     - 11,029
-     - 0
-     - 25,831
+     - 1,622
+     - 13,015
+     - 4,799
+     - 10,048
+     - 3
+     - 29,486
    * - stream 1
-     - 692
-     - 9,212
-     - 5,121
-     - 19,875
-     - 561
-     - 35,462
+     - 493
+     - 3,643
+     - 414
+     - 18,484
+     - 13
+     - 23,047
    * - stream 2
-     - 997
-     - 8,737
-     - 4,785
-     - 16,417
-     - 1,093
-     - 32,029
+     - 1,546
+     - 9,176
+     - 3,614
+     - 13,118
+     - 249
+     - 27,703
    * - stream 3
-     - 1,381
-     - 11,116
-     - 6,498
-     - 16,972
-     - 181
-     - 36,147
+     - 886
+     - 8,081
+     - 3,846
+     - 14,691
+     - 0
+     - 27,506
    * - bin 0
-     - 1,145
-     - 2,437
-     - 2,494
-     - 390
+     - 1,095
+     - 3,358
+     - 3,018
+     - 196
      - 0
-     - 6,467
+     - 7,667
    * - bin 1
-     - 722
-     - 3,240
-     - 1,794
-     - 253
+     - 879
+     - 2,941
+     - 1,867
+     - 26
      - 0
-     - 6,010
+     - 5,714
    * - bin 2
-     - 1,170
-     - 2,673
-     - 2,935
-     - 799
+     - 865
+     - 3,540
+     - 3,128
+     - 74
      - 0
-     - 7,577
+     - 7,608
    * - bin 3
-     - 735
-     - 2,594
-     - 2,221
-     - 340
+     - 860
+     - 2,936
+     - 806
+     - 39
      - 0
-     - 5,890
+     - 4,641
    * - ring
-     - 3,710
-     - 18,629
-     - 14,563
-     - 36,726
-     - 1,739
-     - 75,365
+     - 2,614
+     - 23,707
+     - 14,371
+     - 51,037
+     - 2,698
+     - 94,425
    * - scan, four partitions
-     - 14,492
-     - 25,584
-     - 53,376
-     - 55,367
-     - 3,902
-     - 152,718
+     - 14,510
+     - 24,367
+     - 51,461
+     - 61,165
+     - 4,975
+     - 156,478
    * - resets, four partitions
-     - 396
-     - 6,244
-     - 5,788
-     - 15,968
-     - 512
-     - 28,904
+     - 1,392
+     - 12,704
+     - 4,448
+     - 11,756
+     - 0
+     - 30,300
    * - clocks, four partitions
-     - 143
-     - 158
-     - 1,393
-     - 17,863
-     - 4,046
-     - 23,604
+     - 96
+     - 183
+     - 2,450
+     - 21,357
+     - 4,732
+     - 28,815
 
-No bus has Metal1 wires, and none uses TopMetal2, which carries the supply. The stream legs run mainly on Metal3 and Metal5, and streams 1 to 3 use some TopMetal1. The four bin legs are between 5.9 mm and 7.6 mm long and run mostly on Metal3 and Metal4, with 253 um to 799 um of Metal5 each. The clock trunks run on Metal5, with TopMetal1 and Metal4 for the rest.
+No bus has Metal1 wires, and none uses TopMetal2, which carries the supply. The stream legs run mainly on Metal3 and Metal5. The four bin legs are between 4.6 mm and 7.7 mm long and run mostly on Metal3 and Metal4. The clock trunks run on Metal5, with TopMetal1 and Metal4 for the rest.
 
-A net that feeds more than one partition is counted in the trace of each, so the rows of the scan controls, resets and clocks count their shared nets more than once. The traces of the resets (18 nets, 7,226 um) and of ``scan_en`` and ``test_mode`` (34 nets, 8,382 um) are identical for the four partitions, and those rows hold them four times.
+A net that feeds more than one partition is counted in the trace of each, so the rows of the scan controls, resets and clocks count their shared nets more than once. The traces of the resets and of ``scan_en`` and ``test_mode`` are identical for the four partitions, and those rows hold them four times.
 
-The partition has an antenna diode at each of its input pins, placed in its own rows, and the top adds a diode only beside a top gate that a partition output drives. No diode is needed in the channel between a near and a far copy, which has no rows. The bin links from a far copy to its near copy (``u_chan1`` to ``u_chan0`` and ``u_chan3`` to ``u_chan2``) carry 734 um each for their 18 bits, all on Metal3, which is about the 40 um channel width per bit. The stream links are longer, 7,490 um from ``u_chan0`` to ``u_chan1`` and 5,258 um from ``u_chan2`` to ``u_chan3``. They hold 21 and 20 nets for their 18 bits, because repeaters were inserted on some of their bits at the top level (the hold buffer ``hold13894`` on bit 13 of stream 1, for example). A repeater cannot be placed in the channel, so a bit that passes through one leaves the channel and comes back. Every link meets timing, with at least 4.091 ns of setup slack and 0.544 ns of hold slack at slow.
+The partition has an antenna diode at each of its input pins, placed in its own rows, and the top adds a diode only beside a top gate that a partition output drives. No diode is needed in the channel between a near and a far copy, which has no rows. Each of the four links between a near and a far copy carries 734 um for its 18 bits in 18 nets, all on Metal3, which is about the 40 um channel width per bit. Before the partition took a minimum input budget between copies (:doc:`constraints`, Minimum budget between copies), the stream links carried hold buffers from the top, which could stand only outside the channel: 7,490 um in 21 nets from ``u_chan0`` to ``u_chan1`` and 5,258 um in 20 nets from ``u_chan2`` to ``u_chan3`` (spol-route-11). The hold delay is now built inside the partition, beside its input registers, and the links' hold slack at fast is 0.665 ns and 0.669 ns in flat timing, against 0.454 ns and 0.424 ns with the buffers.
 
-Inside every copy of ``chan`` the feedthrough crosses the partition from the west face to the east face on Metal5 (the partition's top signal layer), and the port-to-register wires of the own legs run almost entirely on Metal2 to Metal4.
+Inside every copy of ``chan`` the feedthrough crosses the partition on Metal5 (the partition's top signal layer) between the west face and the register, which the partition's placement puts near the east face for the stream and near the west face for the bins. The port-to-register wires of the own legs run almost entirely on Metal2 to Metal4. The partition's input segments hold more nets than bits, because the hold delay that the minimum input budget asks for is built there.
 
 .. list-table::
    :header-rows: 1
@@ -199,46 +234,46 @@ Inside every copy of ``chan`` the feedthrough crosses the partition from the wes
      - Metal5
      - total
    * - ``s_*`` ports to input register
-     - 125
-     - 363
-     - 7,011
-     - 65
-     - 7,563
+     - 285
+     - 417
+     - 6,380
+     - 5
+     - 7,087
    * - output register to ``b_*`` ports
-     - 290
-     - 670
-     - 355
+     - 747
+     - 1,306
+     - 504
      - 0
-     - 1,315
+     - 2,557
    * - ``ft_s_in`` to feedthrough register
-     - 184
-     - 648
-     - 902
-     - 8,606
-     - 10,339
+     - 240
+     - 568
+     - 1,001
+     - 14,898
+     - 16,707
    * - feedthrough register to ``ft_s_out``
-     - 150
-     - 442
-     - 252
-     - 8,252
-     - 9,096
+     - 425
+     - 2,531
+     - 133
+     - 433
+     - 3,523
    * - ``ft_b_in`` to feedthrough register
-     - 150
-     - 1,227
-     - 982
-     - 7,653
-     - 10,012
+     - 479
+     - 1,535
+     - 18
+     - 0
+     - 2,031
    * - feedthrough register to ``ft_b_out``
-     - 140
-     - 962
-     - 294
-     - 8,440
-     - 9,836
+     - 319
+     - 2,272
+     - 924
+     - 14,652
+     - 18,168
 
 Flat timing
 -----------
 
-The figures in this section were measured with ``make flat-timing`` on the routed layouts of runs chan-route-10 (partition) and spol-route-11 (top).
+The figures in this section were measured with ``make flat-timing`` on the routed layouts of runs chan-route-11 (partition) and spol-route-12 (top).
 
 ``make flat-timing`` times both levels flat in the layout tool, in one session for each corner and mode. A session reads the Liberty views of the standard cells and of all five SRAMs at its corner, links the routed netlists of ``spol`` and ``chan`` with the four copies expanded, reads the SPEF of its corner for the top and for the partition at each copy (``read_spef -path u_chanK``), and reads ``constraints/spol.sdc`` in its mode. The constraints are first resolved in a session of the top alone, with the partition's timing view of the same corner, and written out. The flat session reads that file, so that the port budgets keep their reference register in the top as :doc:`constraints` (Port budgets) defines it. Resolved in the flat design itself, the mean clock arrival would fall on a partition register, whose clock arrives earlier than the top's, and the ADC inputs would show a false hold violation.
 
@@ -264,71 +299,71 @@ In the functional mode the slack of each bus is the worst of its segments, in ns
      - fast setup
      - fast hold
    * - stream 0
-     - 3.138
-     - 0.231
-     - 4.242
-     - 0.094
+     - 3.645
+     - 0.273
+     - 4.394
+     - 0.137
    * - stream 1
-     - 3.211
-     - 0.182
-     - 4.266
-     - 0.080
+     - 3.063
+     - 0.273
+     - 4.390
+     - 0.136
    * - stream 2
-     - 3.307
-     - 0.193
-     - 4.287
-     - 0.087
+     - 3.639
+     - 0.280
+     - 4.391
+     - 0.140
    * - stream 3
-     - 3.161
-     - 0.129
-     - 4.233
-     - 0.063
+     - 3.552
+     - 0.297
+     - 4.392
+     - 0.144
    * - bin 0
-     - 6.168
-     - 0.403
-     - 7.009
-     - 0.159
+     - 6.080
+     - 0.344
+     - 6.983
+     - 0.168
    * - bin 1
-     - 6.034
-     - 0.471
-     - 7.011
-     - 0.172
+     - 4.901
+     - 0.511
+     - 6.532
+     - 0.179
    * - bin 2
-     - 6.331
-     - 0.199
-     - 7.069
-     - 0.160
+     - 6.177
+     - 0.518
+     - 7.043
+     - 0.176
    * - bin 3
-     - 6.187
-     - 0.207
-     - 7.055
-     - 0.117
+     - 4.906
+     - 0.514
+     - 6.537
+     - 0.179
    * - ring
-     - 17.523
-     - 0.226
-     - 18.443
-     - 0.054
+     - 17.476
+     - 0.370
+     - 18.384
+     - 0.133
    * - scan ports
-     - 0.368
-     - 0.169
-     - 3.048
-     - 0.084
+     - 0.823
+     - 0.335
+     - 3.226
+     - 0.152
    * - resets
-     - 4.196
+     - 2.662
      - not timed
-     - 6.544
+     - 5.970
      - not timed
    * - whole design
-     - 0.061
-     - 0.073
-     - 2.487
-     - 0.054
+     - 0.374
+     - 0.116
+     - 2.678
+     - 0.091
 
-The worst setup segment of every stream leg is the pin segment into ``u_adc_port``, which has the 2.8 ns input budget. For stream 3 at slow the segment from ``u_adc_port`` to the feedthrough register of ``u_chan2`` comes close (3.190 ns against 3.161 ns), and it carries 18,600 um of wire in 31 nets. The worst setup segment of bin 0 and bin 2 is the one out of the partition output register, and that of bin 1 is the one from the near copy's feedthrough register to the second station. For bin 3 the link from ``u_chan3`` to the feedthrough register of ``u_chan2`` is the worst at slow (6.187 ns against 6.215 ns for the segment to the second station), and the segment to the second station is the worst at fast (7.055 ns against 7.101 ns). The reset trunks are bounded by a maximum delay of one ``clk`` period and have no hold check.
+The worst setup segment of streams 0 and 2 is the pin segment into ``u_adc_port``, which has the 2.8 ns input budget. For streams 1 and 3 it is the segment from ``u_adc_port`` to the near copy's feedthrough register, which crosses the strip and half the near copy. The worst setup segment of bins 1 and 3 is the link from the far copy into the near copy's feedthrough register. The reset trunks are bounded by a maximum delay of one ``clk`` period and have no hold check.
 
-At slow the worst paths of the whole design lie on no bus. The worst setup path runs from ``u_calib.phase[0]`` to ``u_calib.on_word[11]`` and the worst hold path from ``u_calib.on_high[1]`` to ``g_band[1].u_accum.fresh[0]``. At fast the worst setup path is the output ``fe_blank`` from its register in ``u_frame_ctrl``. The worst hold path at fast is the ring's pin segment, from ``ring_rx_data[5]`` into ``u_ring.u_link.rx_data_q[5]``, and the worst one on ``clk`` runs from ``g_band[1].u_accum.u_yy.u_port_b.din_q[0]`` into the SRAM ``g_band[1].u_accum.u_yy.u_mem`` (0.061 ns). In the shift mode the whole design reads 1.287 ns setup and 0.073 ns hold at slow and 5.346 ns and 0.054 ns at fast. The worst shift setup path at both corners is the recovery of ``rst_n`` at a top register (``g_band[0].u_accum.u_xx.u_port_b.din_q[30]``). At slow it is followed by the 8.0 ns bound on the crossing from ``ring_clk`` to ``clk`` (``u_ring.u_link.held_addr[5]`` to ``u_regs.leak_high[9]``), with 1.292 ns in both modes. The worst shift hold paths are those of the functional mode.
+The worst paths of the whole design lie on no bus. At slow the worst setup path runs from ``g_band[1].u_xcorr.x_delay[1][9]`` to ``g_band[1].u_xcorr.prod_xyi[15]``, and at fast the worst setup path is the output ``fe_blank`` from its register in ``u_frame_ctrl``. The worst hold path at fast runs into the FFT delay SRAM of ``u_chan3`` from its data register (0.091 ns). In the shift mode the whole design reads 1.110 ns setup and 0.116 ns hold at slow and 5.151 ns and 0.102 ns at fast. The worst shift setup path at both corners is the recovery of ``rst_n`` at ``u_stream0_station``.
 
-The clock reaches the leg registers of every partition earlier than those of the top. The two near copies see it within 2 ps of each other, and the far copies about 0.2 ns earlier than the near copies at slow. The range below is the earliest and latest arrival of ``clk`` at the leg registers of each level, derates included.
+The four partition clock pins hang from one net of the top's tree (:doc:`constraints`, Minimum budget between copies), and the far copies see the clock 0.07 to 0.11 ns after the near ones at their leg registers, from the wire across the near copy. The range below is the earliest and latest arrival of ``clk`` at the leg registers of each level, derates included. Before, on spol-route-11, the far copies led the near ones by about 0.2 ns at slow.
 
 .. list-table::
    :header-rows: 1
@@ -338,20 +373,20 @@ The clock reaches the leg registers of every partition earlier than those of the
      - slow (ns)
      - fast (ns)
    * - top stations and correlator inputs
-     - 4.198 to 4.869
-     - 1.629 to 1.859
+     - 3.447 to 3.915
+     - 1.340 to 1.514
    * - ``u_chan0``
-     - 3.443 to 3.874
-     - 1.401 to 1.587
+     - 2.703 to 3.121
+     - 1.112 to 1.295
    * - ``u_chan1``
-     - 3.222 to 3.631
-     - 1.340 to 1.519
+     - 2.815 to 3.244
+     - 1.183 to 1.372
    * - ``u_chan2``
-     - 3.443 to 3.875
-     - 1.403 to 1.589
+     - 2.722 to 3.141
+     - 1.126 to 1.310
    * - ``u_chan3``
-     - 3.254 to 3.666
-     - 1.360 to 1.541
+     - 2.827 to 3.257
+     - 1.191 to 1.382
 
 Figures
 -------

@@ -37,7 +37,7 @@ The ``flow`` mode exists so that placement and repair see the scan paths. With `
 Port budgets
 ------------
 
-Every budget counts from the mean arrival of its clock at the registers of the level (the procedure ``at_mean_arrival`` that the sign-off command provides). Every minimum delay is 0.0 ns, so that each level meets hold on its own against a source that may change right at the clock edge.
+Every budget counts from the mean arrival of its clock at the registers of the level (the procedure ``at_mean_arrival`` that the sign-off command provides). Every minimum delay is 0.0 ns, so that each level meets hold on its own against a source that may change right at the clock edge. The one exception is the partition's stream and feedthrough inputs, whose minimum delay is -0.2 ns (see `Minimum budget between copies`_).
 
 Top level
 ~~~~~~~~~
@@ -126,6 +126,39 @@ The scan ports of the partitions connect to the top's scan pins with no register
      - ``ring_clk``
      - 16.0 ns
      - 20.0 ns
+
+Minimum budget between copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream and feedthrough inputs (``s_*``, ``ft_s_in``, ``ft_b_in``) of a far copy are driven by the feedthrough registers of the near copy, and those of a near copy read the far copy's bins. Launch and capture then sit in two copies, whose ``clk`` pins are reached by different branches of the top's tree. Hold on such a link is met only if the capturing copy's own input path covers the lead of the launching copy's clock pin.
+
+The top hangs the four partition ``clk`` pins from one net of its tree, each through a buffer of its own at the strip's east edge, so the copies differ only in the wire to the pin, which for a far copy runs 1,580 um across the near copy. On the layouts of runs chan-route-11 and spol-route-12 the pins' arrivals, with the 5% derate and no credit for the common path, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``u_chan0``
+     - ``u_chan1``
+     - ``u_chan2``
+     - ``u_chan3``
+     - widest spread
+   * - slow
+     - 1.232 to 1.362 ns
+     - 1.301 to 1.438 ns
+     - 1.243 to 1.374 ns
+     - 1.310 to 1.448 ns
+     - 0.216 ns
+   * - fast
+     - 0.506 to 0.559 ns
+     - 0.554 to 0.612 ns
+     - 0.516 to 0.570 ns
+     - 0.561 to 0.620 ns
+     - 0.114 ns
+
+The spread is the latest arrival at one pin less the earliest at another. Hold binds at the fast corner, so the partition takes its stream and feedthrough inputs with a minimum delay of -0.2 ns: data may change 0.2 ns ahead of the mean clock arrival, and the partition's own hold repair builds the delay that this needs beside its input registers, in every copy alike. The budget covers the fast spread with 0.086 ns to spare, because the far copies' wire is laid by the router and its delay moved by up to 0.045 ns between layouts (a spread of 0.159 ns was seen on one trial layout). At the slow corner the spread of 0.216 ns is covered by the launching register's clock-to-output delay, about 0.5 ns there. Flat timing confirms every link at both corners (:doc:`bus_plan`, Flat timing). The sign-off command accepts a minimum below the configured 0.0 ns, since a lower minimum only tightens hold.
+
+Before this budget the partition's inputs had a minimum delay of 0.0 ns, and the top's tree reached the far copies two buffers higher than the near ones, so that they led the near copies by 0.27 ns at slow. The top's hold repair then put buffers on the stream links from ``u_chan0`` to ``u_chan1`` and from ``u_chan2`` to ``u_chan3``, which could stand only outside the rowless channel (``runs/spol_route_12.rst``).
 
 Drivers and loads
 ~~~~~~~~~~~~~~~~~

@@ -82,3 +82,18 @@ The plan was reviewed against the requirements by working concrete cases through
      - high
      - The ring side remembers a core reset seen during the load and answers reset without passing the request on, as :doc:`ring` (Resets) states.
      - Reset tests from a random start (``rst_n`` at its minimum length in every ``clk`` cycle of a write, at hop 0 and hop 2), which failed in cycles 0 to 13 and 13 to 28 before the change.
+   * - C7
+     - The links between a near and a far copy had no designed hold margin: the partition's inputs had a minimum budget of 0.0 ns, and the top's tree, misled by the placement estimate of the 1,580 um wire to a far copy's clock pin, reached the far copies two buffers higher. The top's hold repair put buffers on the stream links that could only stand outside the channel (7.5 mm and 5.3 mm of wire for 18 bits).
+     - medium
+     - The partition takes its stream and feedthrough inputs at a minimum delay of -0.2 ns, which covers the measured spread between the copies' clock pins. The four partition clock pins hang from one net of the top's tree, and the top repairs hold on global-route parasitics only.
+     - ``make bus-layers`` (18 nets and 734 um on each link) and ``make flat-timing`` (link hold at fast), ``runs/spol_route_12.rst``.
+   * - C8
+     - A scan chain that starts or ends on an SRAM's request register, behind its clock gate, puts a port register 0.69 ns after the mean clock arrival, over the 0.5 ns that sign-off allows at port registers.
+     - medium
+     - Chains start and end on flops of an ungated branch where the chain has one.
+     - Sign-off clocks check of the top.
+   * - C9
+     - The flow times both corners in one session and so counts the port budgets from one reference register for both, 0.105 ns later at the fast corner than the register that sign-off takes there. The partition's inputs read 0.070 ns of hold slack in the flow and -0.032 ns at sign-off.
+     - medium
+     - The ECO stage repairs hold once more in a session of the fast corner alone, with a margin of 0.03 ns.
+     - Sign-off slack check of the partition.

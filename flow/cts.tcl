@@ -123,6 +123,82 @@ foreach inst [lsort -unique [lmap pair $macro_clocks {[lindex $pair 0] getInst}]
 set_dont_touch $macro_buffers
 detailed_placement
 
+# Partition clock pins. The tree builder takes the wire to a far copy's pin,
+# 1,580 um across the near copy, at the signal RC and hangs the far copies two
+# buffers higher to make up for it. Routed on the upper metals that wire is
+# short in time, and the far copies led the near ones by 0.27 ns at slow. Each
+# pin keeps its own buffer, and all of them hang from the parent of the deepest.
+proc tree_depth {iterm} {
+  set depth 0
+  set net [$iterm getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      error "partition clocks: [$net getName] has no driver"
+    }
+    incr depth
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $depth
+}
+
+proc leaf_driver {iterm} {
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set inst [$candidate getInst]
+      if {![is_buffer $inst] || [llength [[$iterm getNet] getITerms]] != 2} {
+        error "partition clocks: [$iterm getName] is not driven by a buffer of its own"
+      }
+      return $inst
+    }
+  }
+  error "partition clocks: [$iterm getName] has no driver"
+}
+
+proc remove_unloaded {net} {
+  while {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] findMTerm A_CLK] eq "NULL"} {
+    lappend partitions $inst
+  }
+}
+foreach clock_pin {clk ring_clk} {
+  set pins {}
+  foreach inst $partitions {
+    lappend pins [$inst findITerm $clock_pin]
+  }
+  if {[llength $pins] < 2} {
+    continue
+  }
+  set deepest [lindex [lsort -integer -decreasing -index 1 [lmap pin $pins {list $pin [tree_depth $pin]}]] 0 0]
+  set parent [[[leaf_driver $deepest] findITerm A] getNet]
+  foreach pin $pins {
+    set input [[leaf_driver $pin] findITerm A]
+    set old [$input getNet]
+    if {$old ne $parent} {
+      $input disconnect
+      $input connect $parent
+      remove_unloaded $old
+    }
+  }
+  puts "partition clocks: [llength $pins] $clock_pin pins hang from [$parent getName], [tree_depth $deepest] buffers deep"
+}
+detailed_placement
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -134,7 +210,9 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -match_cell_footprint
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+if {$::env(CTS_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+}
 detailed_placement
 check_placement -verbose
 

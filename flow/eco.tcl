@@ -1,5 +1,15 @@
+# The stage runs three passes. The second repeats the first on the wires that
+# the first routed, since a long reroute can leave a slew limit broken.
+# Sign-off times one corner a session and so counts the port budgets from the
+# register nearest that corner's mean clock arrival. With both corners loaded
+# the flow takes one register for both, which in the partition was clocked
+# 0.1 ns later at the fast corner than sign-off's, so the third pass repairs
+# hold alone in a session of the fast corner.
+set pass $::env(ECO_PASS)
+set hold_pass [expr {$pass eq "hold"}]
+
 set ::clock_tree_built 1
-set stage_input 6_3_route.odb
+set stage_input [expr {$pass eq "first" ? "6_3_route.odb" : "6_4_eco.odb"}]
 source flow/load.tcl
 source flow/report.tcl
 
@@ -7,10 +17,14 @@ source flow/report.tcl
 source flow/rc_corners.tcl
 restore_cut_resistances
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_4_eco_before.spef
-write_corner_spefs $results/6_4_eco_before.spef
-read_corner_spefs $results/6_4_eco_before.spef
-write_reports 6_4_eco_before
+write_spef $results/6_4_eco_$pass.spef
+write_corner_spefs $results/6_4_eco_$pass.spef
+if {$hold_pass} {
+  read_spef $results/6_4_eco_${pass}_fast.spef
+} else {
+  read_corner_spefs $results/6_4_eco_$pass.spef
+  write_reports 6_4_eco_$pass
+}
 
 # pins and places of every net, to find the wires that the repair leaves stale
 proc net_pins {} {
@@ -39,12 +53,17 @@ set before [net_pins]
 # Detailed routing lengthens a few nets past what the global route showed, mostly
 # around the SRAMs, so slew, setup and hold are repaired once more on real wires.
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-if {$setup_slack < 0} {
-  repair_timing -setup -setup_margin 0.0
+if {!$hold_pass} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin 0.0
+  }
 }
+# The fast pass cannot see setup at the slow corner, so it mends only what
+# misses, with a small margin.
+set hold_margin [expr {$hold_pass ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 if {[sta::worst_slack -min] < 0} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $hold_margin
 }
 detailed_placement
 check_placement -verbose

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import fnmatch
 import math
+import os
 import sys
 
 from plan_common import (ROW_HEIGHT, SITE_WIDTH, port_bits, read_figures, read_lef_macros,
@@ -77,7 +78,12 @@ def main(results, lef_files):
     free_area = final_area / (setting("CORE_UTILIZATION") / 100)
     blocked_area = sum((macros[m].width + 2 * halo) * (macros[m].height + 2 * halo)
                        for _, m in roles.values())
-    die_width, die_height = partition_size(free_area + blocked_area)
+    derived_width, derived_height = partition_size(free_area + blocked_area)
+    # the outline is frozen at RTL freeze and derived only while no setting holds it
+    if os.environ.get("DIE_WIDTH") and os.environ.get("DIE_HEIGHT"):
+        die_width, die_height = setting("DIE_WIDTH"), setting("DIE_HEIGHT")
+    else:
+        die_width, die_height = derived_width, derived_height
 
     core_width = snap(die_width - 2 * MARGIN_X, SITE_WIDTH, up=True)
     core_height = snap(die_height - 2 * MARGIN_Y, ROW_HEIGHT, up=True)
@@ -167,6 +173,7 @@ def main(results, lef_files):
             ("macro_area_um2", f"{macro_outline:.0f}"),
             ("macro_area_with_halo_um2", f"{blocked_area:.0f}"),
             ("die_um", f"{die_width:.2f} x {die_height:.2f}"),
+            ("die_derived_um", f"{derived_width:.2f} x {derived_height:.2f}"),
             ("core_um", f"{core_width:.2f} x {core_height:.2f}"),
             ("core_area_um2", f"{core_width * core_height:.0f}"),
             ("utilization_synth_pct", f"{100 * std_area / (core_width * core_height - blocked_area):.1f}"),

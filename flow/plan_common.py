@@ -13,6 +13,7 @@ class Macro:
         self.width = 0.0
         self.height = 0.0
         self.signal_rects = []
+        self.pins = {}
 
     def pin_edge(self):
         """Edge of the outline (R0) that holds every signal pin."""
@@ -53,6 +54,7 @@ def read_lef_macros(paths):
             elif words[0] == "PIN":
                 in_pin = True
                 pin_is_signal = False
+                pin_name = words[1]
             elif words[0] == "USE" and in_pin:
                 pin_is_signal = words[1] in ("SIGNAL", "CLOCK")
             elif words[0] == "OBS" or (words[0] == "END" and len(words) > 1 and words[1] == macro.name):
@@ -60,7 +62,9 @@ def read_lef_macros(paths):
                 if words[0] == "END":
                     macro = None
             elif words[0] == "RECT" and in_pin and pin_is_signal:
-                macro.signal_rects.append(tuple(float(w) for w in words[1:5]))
+                rect = tuple(float(w) for w in words[1:5])
+                macro.signal_rects.append(rect)
+                macro.pins.setdefault(pin_name, rect)
     return macros
 
 

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import fnmatch
+import math
+import re
 import sys
 
 from plan_common import (ROW_HEIGHT, SITE_WIDTH, port_bits, read_figures, read_lef_macros,
@@ -10,6 +12,8 @@ MARGIN_Y = 2 * ROW_HEIGHT
 WEST_PIN_PITCH = 8 * 0.42
 NORTH_PIN_PITCH = 2 * SITE_WIDTH
 RING_PIN_PITCH = 4 * SITE_WIDTH
+# a scan flip-flop of either drive fits one slot
+FLOP_SLOT = 36 * SITE_WIDTH
 
 # partitions: near and far column, north row in R0 and south row mirrored
 PARTITIONS = [("u_chan0", "north", "near"), ("u_chan1", "north", "far"),
@@ -41,6 +45,52 @@ def find_instance(instances, pattern):
     if len(hits) != 1:
         raise SystemExit(f"plan: {len(hits)} instances match {pattern}")
     return hits[0], dict(instances)[hits[0]]
+
+
+def leg_flops(instances, prefix, count):
+    """Flip-flops of one leg register by bit, from synthesis's names."""
+    pattern = re.compile(re.escape(prefix) + r"\[(\d+)\]\$_DFF")
+    flops = {}
+    for name, _ in instances:
+        match = pattern.match(name)
+        if match:
+            flops[int(match.group(1))] = name
+    if sorted(flops) != list(range(count)):
+        raise SystemExit(f"plan: {prefix} has bits {sorted(flops)}, not 0 to {count - 1}")
+    return flops
+
+
+def pin_y(macro, pin, y, orient):
+    rect = macro.pins.get(pin)
+    if rect is None:
+        raise SystemExit(f"plan: {macro.name} has no pin {pin}")
+    middle = (rect[1] + rect[3]) / 2
+    return y + (macro.height - middle if orient == "MX" else middle)
+
+
+class FlopColumns:
+    """Rows and column slots taken by the leg registers."""
+
+    def __init__(self, core_y):
+        self.core_y = core_y
+        self.taken = set()
+        self.places = []
+
+    def rows_for(self, targets, columns):
+        rows = math.ceil(len(targets) / columns)
+        middle = sum(targets) / len(targets)
+        return round((middle - self.core_y) / ROW_HEIGHT - (rows - 1) / 2)
+
+    def put(self, flops, targets, first_row, column_x):
+        order = sorted(range(len(flops)), key=lambda k: targets[k])
+        columns = len(column_x)
+        for rank, k in enumerate(order):
+            row = first_row + rank // columns
+            x = column_x[rank % columns]
+            if (row, x) in self.taken:
+                raise SystemExit(f"plan: {flops[k]} has no free slot in row {row}")
+            self.taken.add((row, x))
+            self.places.append((f"{{{flops[k]}}}", x, round(self.core_y + row * ROW_HEIGHT, 3)))
 
 
 def main(results, lef_files):
@@ -164,6 +214,44 @@ def main(results, lef_files):
         pins += [(name, "Metal4", round(start + index * pitch, 3), die_height)
                  for index, name in enumerate(names)]
 
+    # Leg registers. The ADC registers stand in the strip's west edge beside their
+    # pins, one slot in from the edge to leave the port buffers room. The top's
+    # stations stand at the strip's east edge, facing the partition pins that they
+    # drive or read, so that every segment of a leg has a planned length.
+    flop_columns = FlopColumns(MARGIN_Y)
+    west_columns = [round(MARGIN_X + FLOP_SLOT, 3), round(MARGIN_X + 2 * FLOP_SLOT, 3)]
+    pin_at = {name: y for name, layer, x, y in pins}
+    for stream in range(4):
+        flops = leg_flops(instances, f"u_adc_port.stream{stream}", 17)
+        names = [flops[bit] for bit in range(17)]
+        targets = [pin_at[f"adc{stream}_data[{bit}]" if bit < 16 else f"adc{stream}_valid"]
+                   for bit in range(17)]
+        flop_columns.put(names, targets, flop_columns.rows_for(targets, 2), west_columns)
+
+    row_east = near_x - channel / 2
+    east_columns = [snap(row_east - (index + 1) * FLOP_SLOT - MARGIN_X, SITE_WIDTH) + MARGIN_X
+                    for index in range(4)]
+    stream_pins = [f"s_data[{bit}]" for bit in range(16)] + ["s_valid", "s_sync"]
+    bin_pins = [f"b_data[{bit}]" for bit in range(16)] + ["b_valid", "b_first"]
+    return_pins = [f"ft_b_out[{bit}]" for bit in range(18)]
+    orient_of = {name: orient for name, orient, x, y, facing in placements}
+    y_of = {name: y for name, orient, x, y, facing in placements}
+    for near, stream_station, first_station, second_station, far_station in (
+            ("u_chan0", "u_stream0_station", "u_bin0_station1", "u_bin0_station2", "u_bin1_station2"),
+            ("u_chan2", "u_stream2_station", "u_bin2_station1", "u_bin2_station2", "u_bin3_station2")):
+        place = (partition, y_of[near], orient_of[near])
+        for station, station_pins, columns in ((stream_station, stream_pins, east_columns[:2]),
+                                               (far_station, return_pins, east_columns[:2])):
+            flops = leg_flops(instances, f"{station}.q", 18)
+            targets = [pin_y(place[0], station_pins[bit], place[1], place[2]) for bit in range(18)]
+            flop_columns.put([flops[bit] for bit in range(18)], targets,
+                             flop_columns.rows_for(targets, 2), columns)
+        targets = [pin_y(place[0], bin_pins[bit], place[1], place[2]) for bit in range(18)]
+        first_row = flop_columns.rows_for(targets, 2)
+        for station, columns in ((first_station, east_columns[:2]), (second_station, east_columns[2:])):
+            flops = leg_flops(instances, f"{station}.q", 18)
+            flop_columns.put([flops[bit] for bit in range(18)], targets, first_row, columns)
+
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     blocked = 0.0
     for name, orient, x, y, facing in placements:
@@ -196,6 +284,7 @@ def main(results, lef_files):
         ("macros", placements),
         ("pair_channels", channels),
         ("pins", pins),
+        ("leg_flops", flop_columns.places),
         # No rows in the channels beside and between the partitions, which carry
         # only wires. A halo of half the channel leaves less than a row there.
         ("row_halo", f"{{{channel / 2} {channel / 2}}}"),

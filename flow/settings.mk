@@ -8,6 +8,9 @@ SCAN_FLOP_AREA = 63.504
 chan_LAYOUT_GROWTH = 0.109
 spol_LAYOUT_GROWTH = 0.165
 DIE_ASPECT = 1.6
+# partition outline frozen at RTL freeze; the top's die follows from it
+chan_DIE_WIDTH = 1009.44
+chan_DIE_HEIGHT = 1001.70
 STRIP_WIDTH = 1200
 ARRAY_CHANNEL = 40
 CHAN_PAIR_CHANNEL = 40
@@ -37,6 +40,14 @@ spol_SETUP_SLACK_MARGIN = 0.3
 CTS_BUFFER_DISTANCE = 160
 SRAM_CLOCK_BUFFER = sg13g2_buf_8
 HOLD_SLACK_MARGIN = 0.1
+# The placement estimate gives every wire the signal RC, so until the wires are
+# routed the far partitions' clock pins, 1,580 um of unbuffered wire from the
+# strip, read 0.3 ns late, and repair put hold buffers on the near-to-far links.
+# The top repairs hold on global-route parasitics only.
+chan_CTS_HOLD_REPAIR = 1
+spol_CTS_HOLD_REPAIR = 0
+# hold margin of the ECO stage's pass at the fast corner alone
+ECO_HOLD_MARGIN = 0.03
 
 # global route
 GRT_ADJUST_METAL2 = 0.65

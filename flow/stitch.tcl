@@ -4,6 +4,36 @@ source flow/load.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# leg registers at the places that the plan gives them, fixed from here on
+source $results/plan.tcl
+if {[info exists leg_flops]} {
+  foreach flop $leg_flops {
+    lassign $flop name x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "leg registers: no instance $name"
+    }
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    set width [[$inst getMaster] getWidth]
+    set home ""
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] == $y && [$box xMin] <= $x && $x + $width <= [$box xMax]} {
+        set home $row
+        break
+      }
+    }
+    if {$home eq ""} {
+      error "leg registers: no row holds $name at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
+    }
+    $inst setOrient [$home getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+  }
+  puts "leg registers: [llength $leg_flops] placed"
+}
+
 # first placement, only to give the flops places to chain by
 global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
@@ -108,6 +138,27 @@ proc first_stage {inst domain} {
   return 0
 }
 
+# A chain's first and last flops sit on port paths, whose registers sign-off
+# holds within 0.5 ns of the mean clock arrival. Flops behind a clock gate,
+# such as an SRAM's request and capture registers, are clocked later than the
+# rest, so a chain starts and ends on the nearest flop of an ungated branch
+# where it has one.
+proc gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set source [$driver getInst]
+    if {[string match sg13g2_slgcp_* [[$source getMaster] getName]]} {
+      return 1
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return 0
+}
+
 # the last scan port carries the ring clock, the others the core clock
 set chain_count $::env(SCAN_CHAINS)
 set core_ports {}
@@ -142,13 +193,31 @@ dict for {root flops} $domains {
     set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
     set order [concat $up $down]
 
-    set last [expr {[llength $order] - 1}]
-    for {set index $last} {$index >= 0} {incr index -1} {
-      if {![first_stage [lindex $order $index 0] $root]} {
+    for {set index 0} {$index < [llength $order]} {incr index} {
+      if {![gated [lindex $order $index 0]]} {
         break
       }
     }
-    if {$index < 0} {
+    if {$index != 0 && $index != [llength $order]} {
+      set moved [lindex $order $index]
+      set order [concat [list $moved] [lreplace $order $index $index]]
+    }
+
+    set last [expr {[llength $order] - 1}]
+    for {set index $last} {$index > 0} {incr index -1} {
+      set flop [lindex $order $index 0]
+      if {![first_stage $flop $root] && ![gated $flop]} {
+        break
+      }
+    }
+    if {$index == 0} {
+      for {set index $last} {$index > 0} {incr index -1} {
+        if {![first_stage [lindex $order $index 0] $root]} {
+          break
+        }
+      }
+    }
+    if {$index == 0} {
       error "stitch: chain on $root has only synchronizer first stages"
     }
     if {$index != $last} {

@@ -36,3 +36,8 @@ signoff-chan-2,chan,sign-off PASS (chan-route-10 rebuilt from empty),0.259,0.000
 signoff-spol-2,spol,sign-off OPEN (spol-route-11 rebuilt from empty; mutants open),0.197,0.000,0.051,,0,684842
 signoff-chan-3,chan,sign-off PASS (record compared),0.259,0.000,0.072,,0,388097
 signoff-spol-3,spol,sign-off OPEN (record compared; mutants open),0.197,0.000,0.051,,0,684842
+spol-route-12-trial-1,spol,routed (budget -0.15 ns between copies; partition pins from one net; leg registers fixed),0.034,0.000,0.063,651,0,683719
+spol-route-12-trial-3,spol,routed (hold repaired on global-route parasitics; sign-off clocks check failed on port skew),0.356,0.000,0.049,1102,0,700932
+chan-route-11-trial-4,chan,routed (budget -0.2 ns; sign-off hold -0.032 ns at fast),0.105,0.000,0.070,,0,396249
+chan-route-11,chan,routed (budget -0.2 ns; ECO passes again and at the fast corner),0.105,0.000,0.091,405,0,396849
+spol-route-12,spol,routed (partition pins from one net; leg registers fixed; ECO passes),0.374,0.000,0.102,51,0,703033

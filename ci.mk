@@ -3,9 +3,9 @@ CI_OUT = $(BUILD)/ci
 SIGNOFF ?= signoff
 
 CI_STEPS = function-chan function-spol coverage-chan coverage-spol mutants-chan mutants-spol \
-  flow-chan flow-spol early-chan early-spol layout-chan layout-spol routed-chan routed-spol floorplan equiv
+  resets flow-chan flow-spol early-chan early-spol layout-chan layout-spol routed-chan routed-spol floorplan equiv
 
-.PHONY: ci ci-floorplan ci-equiv
+.PHONY: ci ci-floorplan ci-equiv ci-resets
 
 ci:
 	$(PYTHON) scripts/ci_steps.py --out $(CI_OUT) --make "$(MAKE) --no-print-directory" $(CI_STEPS)
@@ -51,3 +51,6 @@ ci-floorplan:
 
 ci-equiv:
 	$(MAKE) --no-print-directory equiv
+
+ci-resets:
+	$(MAKE) --no-print-directory reset-tests

@@ -167,7 +167,7 @@ Layers and power
 
 The static IR drop limit of 3% per rail is split into 2.0% inside a partition and 1.0% at the top, since the drops of the two levels add.
 
-A partition's abstract carries no antenna values, so each partition places an antenna diode beside every input pin in its own rows. The top adds a diode only beside its own gates that a partition output drives. The channels have no rows, and a top diode for a partition input would be legalized into the strip and pull its net there.
+Each level's antenna check sees only its own wires, and a net that crosses a partition's edge is judged whole only in the merged GDS, so each partition places an antenna diode beside every input pin in its own rows. The top adds a diode only beside its own gates that a partition output drives. The channels have no rows, and a top diode for a partition input would be legalized into the strip and pull its net there.
 
 Timing closure
 --------------

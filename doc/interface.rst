@@ -362,6 +362,30 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset. While ``rst_n`` is low, the ``adc`` samples are ignored, ``stokes_ready`` is ignored and no word is offered. The first frame after a core reset starts at E0, 16 edges after the release, and the first ``stokes_ready`` that matters is that of the first word of the first dump.
 
+Outputs between transfers
+-------------------------
+
+In the functional mode every output except ``scan_out`` has a defined value in every cycle, also while it carries nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - port
+     - value while it carries nothing
+   * - ``stokes_data``
+     - 0 in a core reset. While ``stokes_valid`` is low it holds the word of the last transfer since the last core reset, or 0 if there was none.
+   * - ``stokes_valid``
+     - 0 in a core reset and outside dumps
+   * - ``fe_diode_on``, ``fe_blank``
+     - 0 and 1 in a core reset, from its release to the edge before E(0, 0), and in every frame outside an integration
+   * - ``ring_tx_data``
+     - 0 in a ring reset and until the first byte after it. While ``ring_tx_frame`` is low it holds the last byte sent with ``ring_tx_frame`` high.
+   * - ``ring_tx_frame``
+     - 0 in a ring reset and between packets
+   * - ``scan_out``
+     - free. Each chain output carries its last flip-flop, whose value the function does not fix.
+
 Modes
 -----
 

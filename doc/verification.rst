@@ -3,7 +3,7 @@ Verification plan
 
 The top level ``spol`` is verified by one self-checking testbench, ``tb/spol_tb.sv``, written from :doc:`interface` and the sections it refers to. The testbench plays the three outside parties of the block: the receiver's front end with its four ADC streams and noise diode, the readout that takes the Stokes words, and the ring master that configures the nodes. It compares every Stokes word of every dump with the word that the reference model gives. The expected words are computed beforehand by ``model/gen_cases.py`` from the frame-level model ``model/spol_model.py``, which takes the partitions from ``model/chan_model.py``, the correlators and accumulators from ``model/correlate.py`` and the solve from ``model/calib.py``. The testbench reads them from ``tests/cases/spol/`` with ``$readmemh``.
 
-The testbench runs under Verilator (``--binary --timing``) with the kit's cell and SRAM models, as the sign-off command builds it. It has eight runs, each selected by ``+test=NAME``. Every run starts from zeros in the RTL. Random starts come from the sign-off command's gate-level runs, which start each run three times from random values and once from all ones, and from the extra seeds described under `Mutants`_, which were run by hand with ``+verilator+rand+reset+2``. It looks only at the ports of ``spol``, overrides no parameter and writes no file. Every check prints what was expected and what was seen and calls ``$error`` on a mismatch. A run ends with ``BENCH PASS`` only when no check failed, and a watchdog ends it with ``BENCH FAIL`` after 60 ms of simulated time.
+The testbench runs under Verilator (``--binary --timing``) with the kit's cell and SRAM models, as the sign-off command builds it. It has eight runs, each selected by ``+test=NAME``. Every run starts from zeros in the RTL. Random starts come from the sign-off command's gate-level runs, which start each run three times from random values and once from all ones, from its mutant runs, which start from all ones, and from runs of the RTL from all ones and three random seeds that were made by hand (see What is not checked, below). It looks only at the ports of ``spol``, overrides no parameter and writes no file. Every check prints what was expected and what was seen and calls ``$error`` on a mismatch. A run ends with ``BENCH PASS`` only when no check failed, and a watchdog ends it with ``BENCH FAIL`` after 60 ms of simulated time.
 
 Front end
 ---------
@@ -57,19 +57,19 @@ Scenario flags change the front end for one integration:
 
 A scenario can also drop one sample by driving ``adcK_valid`` low at a given stream, *q* and *n*.
 
-While an integration runs, the testbench checks at every edge that ``fe_diode_on`` and ``fe_blank`` hold the values that the schedule gives for frame *q* (diode on when *q* mod 2·``DIODE_HALF`` < ``DIODE_HALF``, blanked when *q* mod ``DIODE_HALF`` < max(``BLANK``, 4)), and outside integrations that the diode is off and the frame blanked. While ``rst_n`` is low it checks that ``fe_diode_on`` and ``stokes_valid`` are 0 and ``fe_blank`` is 1.
+While an integration runs, the testbench checks at every edge that ``fe_diode_on`` and ``fe_blank`` hold the values that the schedule gives for frame *q* (diode on when *q* mod 2·``DIODE_HALF`` < ``DIODE_HALF``, blanked when *q* mod ``DIODE_HALF`` < max(``BLANK``, 4)), and outside integrations that the diode is off and the frame blanked. While ``rst_n`` is low, and at every edge from the release to E0, it checks that ``fe_diode_on`` is 0 and ``fe_blank`` is 1. While ``rst_n`` is low it also checks that ``stokes_valid`` is 0.
 
 Readout and dumps
 -----------------
 
-The readout drives ``stokes_ready`` in one of three patterns, chosen per dump: always high, random gaps (a seeded generator picks low and high runs, with a given share of low runs and a given longest run), or one stall of a given length from the first offered word of the dump. It checks that ``stokes_data`` and ``stokes_valid`` hold while a word waits for ``stokes_ready``, that no word arrives outside a dump and that no word is left over at the end of a run.
+The readout drives ``stokes_ready`` in one of three patterns, chosen per dump: always high, random gaps (a seeded generator picks low and high runs, with a given share of low runs and a given longest run), or one stall of a given length from the first offered word of the dump. It checks that ``stokes_data`` and ``stokes_valid`` hold while a word waits for ``stokes_ready``, that no word arrives outside a dump and that no word is left over at the end of a run. At every edge at which ``stokes_valid`` is low it checks ``stokes_data`` against its idle value in :doc:`interface` (Outputs between transfers), which is 0 in and after a core reset and the last word transferred after that.
 
 After the 2·*N* words of a dump have arrived, the testbench reads ``COUNT0``, ``COUNT1``, ``DUMPS`` and ``STATUS``. ``DUMPS`` must equal the number of dumps since the last core reset and the overflow bits of ``STATUS`` must be 0. For each sub-band the counts *n*\ :sub:`on` and *n*\ :sub:`off` select the expected words. Usually only one set of counts is admissible. Where a scenario starts partitions inside an integration by ring writes, the first spectrum that a sub-band can integrate is known to the testbench only within a window of frames: a start takes effect at the first frame boundary after the write reaches the core, which lies between the frame in which the request was sent and the frame in which the response arrived. The model then gives one outcome for each possible first spectrum, with its counts, and the testbench checks that the counts it reads belong to an outcome whose first spectrum lies in that window. Every word of the chosen outcome is compared.
 
 Register ring
 -------------
 
-One process of the testbench is the ring master. It sends each request as eight bytes on consecutive ``ring_clk`` edges, keeps one request in flight, and waits up to 400 ``ring_clk`` cycles for the response. It checks every response: byte 0 is 8'h80 (or the hop count less 5 with status 0 for a request beyond the last node), the write bit, the address and, except for a completed read, the data are those of the request. A busy answer is retried up to three times and counted. ``ring_clk`` runs at 32.0 ns with a phase to ``clk`` that is drawn from the run's seed.
+One process of the testbench is the ring master. It sends each request as eight bytes on consecutive ``ring_clk`` edges, keeps one request in flight, and waits up to 400 ``ring_clk`` cycles for the response. It checks every response: byte 0 is 8'h80 (or the hop count less 5 with status 0 for a request beyond the last node), the write bit, the address and, except for a completed read, the data are those of the request. A busy answer is retried up to three times and counted. ``ring_clk`` runs at 32.0 ns with a phase to ``clk`` that is drawn from the run's seed. At every ``ring_clk`` edge at which ``ring_tx_frame`` is low the monitor checks that ``ring_tx_data`` holds the last byte of the last packet, or 0 after a ring reset, and during a ring reset that both are 0.
 
 Coefficients and leakage terms
 ------------------------------
@@ -108,10 +108,10 @@ Runs
      - Reset value of every top and partition register, ``ID`` of all five nodes, write and read back of every writable register (``BLANK`` below 4 reads 4, widths masked), writes to ``ID`` and to unmapped addresses ignored, requests to hops 5, 6 and 7 returned with status 0, back-to-back writes to one node. A read of ``ID`` from each node, followed 9 to 26 ring cycles after its first byte by a request to hop 7: the second packet must leave ``ring_tx`` whole at its forwarding time, except where it would overlap the node's own response or follow its last byte with no gap, in which case it must be dropped whole (:doc:`ring`, Packets outside the protocol). Where it would follow after a gap of one cycle, either outcome is accepted. The sweep must reach the case with no gap at every node. A ``COEF`` write and read while each partition runs are refused and counted in its ``STATUS``, the word is unchanged and a ``STATUS`` write clears the count. A dump, a load of leakage set B between dumps, then a dump with set B, during which a ``LEAK`` write is refused and counted and leaves the word unchanged.
      - R1, contention rules, packets outside the protocol
    * - ``r1``
-     - A dump after a known integration. Sub-band 0's partitions stopped, coefficient set B loaded and read back, restarted, and a dump compared through the filter response. ``u_chan0`` stopped while ``u_chan1`` runs: a dump in which sub-band 0 is invalid (counts 0) and sub-band 1 is exact, ``MISMATCH1`` 0, ``MISMATCH0`` counting every cycle between its clearing and its read, ``u_chan1`` running without damaged frames. ``u_chan0`` restarted: a dump with both sub-bands exact and ``MISMATCH0`` 0.
+     - A dump after a known integration. Sub-band 0's partitions stopped, coefficient set B loaded and read back, restarted, and a dump compared through the filter response. ``u_chan0`` stopped while ``u_chan1`` runs: a dump in which sub-band 0 is invalid (counts 0) and sub-band 1 is exact, ``MISMATCH1`` 0, ``MISMATCH0`` counting every cycle between its clearing and its read, ``u_chan1`` running without damaged frames. ``u_chan0`` restarted: a dump with both sub-bands exact and ``MISMATCH0`` 0. Then ``u_chan1``, and in the next integration ``u_chan3``, stopped in the first two frames of an integration and restarted on the next frame: the disturbed sub-band's counts must fit the frames of the restart write and its words the model, and the other sub-band must be whole.
      - R1
    * - ``r3``
-     - ``rst_n`` pulled low for 16 cycles at a random sample of frame 5 to 7 of a running integration. A read of the top ``ID`` in the first ring cycle after the release is answered reset or done. No dump follows the abandoned integration, the registers read their reset values and the memories keep their words. The next dump is exact. Then all partitions stopped, an integration started, and the partitions started at a random sample of its second frame: the counts must fit the frames of the start writes and the words the model.
+     - ``rst_n`` pulled low for 16 cycles at a random sample of frame 5 to 7 of a running integration. A read of the top ``ID`` in the first ring cycle after the release is answered reset or done. No dump follows the abandoned integration, the registers read their reset values and the memories keep their words. The next dump is exact. Then all partitions stopped, an integration started, and the partitions started at a random sample of its second frame: the counts must fit the frames of the start writes and the words the model. Then five dumps are each cut by ``rst_n`` for 16 cycles, at 0, 1, 2 and 3 cycles after the ninth word is transferred, which meets every cycle of the solve's four-cycle slot, and 3 cycles after the last word of sub-band 0, inside the threshold slot of sub-band 1. The words before the reset must be those of the model and no word may follow it. After each reset the four partitions are started by writes sent 4 ring cycles after the release, the earliest that a node answers done, each partition first in turn. A sixth dump is compared whole.
      - R3
    * - ``r4``
      - With ``u_chan2`` running: ``ring_rst_n`` alone for 8 ring cycles at every ring cycle from the first byte of a ``THRESHOLD`` write to 8 cycles past its round trip, then a request in the first ring cycle after the release that must be ignored whole. ``rst_n`` alone for 16 cycles at every such point of a ``LEAK`` write, answered done or reset. Both resets together at every such point of a ``COEF`` write to a stopped partition. After each case the written word must be the old or the new one whole (with ``LEAK_HI`` at its reset value for a write performed after a core reset), the new one if it was answered done, and the registers that the ring reset must not touch keep their values. Requests to every node while ``rst_n`` is held low are answered reset, and reads in the first ring cycle after three core resets of random length are answered reset or done. Back-to-back writes to one node.
@@ -126,7 +126,7 @@ Runs
      - All partitions stopped and an integration started, sub-band 0 started in the first frames and sub-band 1 at least one frame later: each sub-band's counts fit its own start and its words the model. One missing sample on stream 2 at *q* = 5: spectra 5 to 8 are excluded whole from sub-band 1, ``u_chan2`` counts one damaged frame, the other partitions none, ``MISMATCH1`` is 4·*N* and ``MISMATCH0`` 0. ``BLANK`` written as 1 reads 4 and blanks four spectra per half (``CYCLES`` 2, ``FE_DELAY`` = *N* - 1). A ring reset at every second ring cycle of a ``COEF`` write to a stopped ``u_chan3``: the word is old or new whole.
      - C1, C3, C4, C5
 
-At ``FFT_LEN`` = 128 the runs take 1.1 to 2.2 s each and 11 to 13 s together, and the sign-off command's bench check takes 21 to 26 s with the build.
+At ``FFT_LEN`` = 128 the runs take 0.50 to 0.78 s of processor time each under Verilator and 5.0 s together, and the sign-off command's bench check takes 12 to 23 s with the build, depending on the load of the machine. The idle-value checks and the limit sequences of `Mutants`_ added 0.35 s to the eight runs (4.69 s before): 0.17 s to ``r3``, whose simulated time grew from 1.003 ms to 1.157 ms, 0.05 s to ``r1``, from 1.154 ms to 1.218 ms, and at most 0.04 s to each other run. In the project's simulator, in four states, the eight runs take 14 s together on two runs at a time.
 
 Figures
 -------
@@ -179,12 +179,39 @@ Results
 
 ``signoff run signoff/spol.toml --only design,bench`` at ``FFT_LEN`` = 128 passes all eight runs on the RTL. The workload run reads ``bins_per_cycle`` 1.000, ``dump_cycles_per_word`` 4.016 (one word every four cycles and the second sub-band's threshold slot) and ``dump_pause_cycles`` 1,280, which is ten frames. In the ``ring`` run 50 of the 90 packets sent behind a read pass and 40 are dropped, eight at every node.
 
-To see the comparison fail, one expected word of the workload run (sub-band 0, bin 0) was changed by hand. The run then failed with that bin's expected and seen words, and the file was regenerated.
+To see the comparison fail, one expected word of the workload run (sub-band 0, bin 0) was changed by hand. The run then failed with that bin's expected and seen words, and the file was regenerated. Each idle-value check was seen to fail on a copy of the RTL changed for it: ``stokes_data`` cleared when the output register empties fails the ``stokes_data`` check at the first idle edge after a transfer, ``ring_tx_data`` cleared between packets fails the ring check after the first response, and ``fe_blank`` cleared at the first edge after the release of a core reset fails the check before E0.
+
+All eight runs also pass in the project's simulator, in four states with the kit's models, run by hand with the file list of ``designs/spol.json``, and the sign-off command's coverage check passes with the limit sequences (lines 98.7%, branches 95.9%). Its gate-level check passes all eight runs on the synthesized and the final netlist of the present layout, each from three random starts and from all ones.
 
 Mutants
 -------
 
-The sign-off command's mutant check (``signoff run signoff/spol.toml --only mutants``) catches 23 of the 30 mutants drawn over all modules, three short of its bar of 26, and 19 of the 20 in control logic, which meets its bar. The collision sweep of the ``ring`` run catches ``tx_free`` without its ``tx_own`` term in ``u_chan0``'s ring node, whose glued packet leaves ``ring_tx`` as one frame of 16 bytes, and the refused accesses to every partition catch ``coef_refused`` held at 0 in ``u_chan2``. The eight survivors change no port value in any sequence that the specification allows:
+The sign-off command's mutant check (``signoff run signoff/spol.toml --only mutants``) draws 30 mutants over all modules, of which 26 must be caught, and 20 in control logic, of which 14 must be caught. It runs every mutant from all ones. Three attempts were made, each on its own footing, and each gives 23 of 30 over all modules, three short of the bar, and 19 of 20 in control logic, which meets its bar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 50 20
+
+   * - attempt
+     - footing
+     - what was added
+     - result
+   * - 1
+     - every Stokes word of every dump against the model, every ring response, reset sweeps through ring transfers
+     - the eight runs as first written
+     - 23 of 30, 19 of 20
+   * - 2
+     - every output in every cycle
+     - the idle values of :doc:`interface` (Outputs between transfers), checked at every edge: ``stokes_data`` while ``stokes_valid`` is low and in a core reset, ``ring_tx_data`` between packets and in a ring reset, ``fe_diode_on`` and ``fe_blank`` from the release of a core reset to E0
+     - 23 of 30, 19 of 20, the same survivors (run folder ``/var/cache/spol-probe/mut/a2``)
+   * - 3
+     - sequences at the limits of the specification, aimed at the survivors' mechanisms
+     - in ``r1`` a stop and a restart on consecutive frames of ``u_chan1`` and of ``u_chan3`` at the start of an integration, so that their first valid spectra are integrated, in ``r3`` core resets of minimum length in each cycle of the solve's slot and in the threshold slot, each followed by starts at the earliest write that the ring allows, and both resets falling after time 0
+     - 23 of 30, 19 of 20, the same survivors (run folder ``/var/cache/spol-probe/mut/a3-final``)
+
+The attempt 2 run was made on the RTL before the ring node's change for a load interrupted by a short core reset, and the attempt 3 run after it. The change moved one mutant of the draw in ``ring_link``, which the check then proved equivalent, and left the survivors as they were.
+
+The collision sweep of the ``ring`` run catches ``tx_free`` without its ``tx_own`` term in ``u_chan0``'s ring node, whose glued packet leaves ``ring_tx`` as one frame of 16 bytes, and the refused accesses to every partition catch ``coef_refused`` held at 0 in ``u_chan2``. The eight survivors change no port value in any sequence that the specification allows:
 
 .. list-table::
    :header-rows: 1
@@ -201,24 +228,28 @@ The sign-off command's mutant check (``signoff run signoff/spol.toml --only muta
      - the comparison holds exactly when the value is at least 32,768, a multiple of 64, which bit 5 cannot change
    * - ``rtl/spol/calib.sv:588``
      - ``gain_xy_shift`` without reset
-     - it is loaded for every bin one cycle before that bin uses it, so no bin sees the value that a reset gives
+     - after every dump start the solve's phase loads it (phase 2) before any bin uses it (phase 3). The one earlier use, at the edge that starts the dump, falls in a slot that carries no bin, so no word sees the value that a reset gives
    * - ``rtl/spol/leg_station.sv:10``, ``u_bin3_station2``
      - ``q`` without reset
-     - its input, ``u_chan2``'s feedthrough register, is 0 during a core reset, so the first edge of the reset clears it, and the correlator input register behind it is held in reset until both load the same value
+     - both clocks must run while a reset is asserted (:doc:`interface`, Resets), and its input, ``u_chan2``'s feedthrough register, is 0 during a core reset, so the first edge of every reset clears it. The correlator input register behind it is held in reset until both load the same value
    * - ``rtl/chan/fft_delay.sv:13``, first stage of ``u_chan1``
      - the delay flip-flops without reset
      - their contents leave the FFT before bin 0 of the first frame after a reset or a start (:doc:`fft`, Frame alignment), and the partition holds ``b_valid`` low for three frames plus its latency after both
    * - ``rtl/common/sram_gate.sv:25``, FFT delay memory of ``u_chan3``
      - the gate opens only on the third edge of a request
-     - the delay memory is accessed in every cycle while the datapath clock runs, so only the first two accesses after a start are lost, and they change only the spectrum of the first running frame, which is invalid
+     - the delay memory is accessed in every cycle while the datapath clock runs, so only the first two accesses after a start are lost, and they change only the spectrum of the frame before the start, which is invalid. A stop of one frame does not even do that, because the drain keeps the datapath clock running into the restart
    * - ``rtl/common/sram_2p_256x16.sv:35``, tap 3 history of ``u_chan3``
      - the gate request ignores the write port
-     - the gate then closes before the last history writes of a stop reach the memory, so tap 3 of the last branches keeps older samples, which only the three invalid spectra after the next start read
+     - the gate then closes before the last history writes of a stop reach the memory, so tap 3 of the last branches keeps older samples, which only the first spectrum after the next start reads, and it is invalid. With coefficient set A the tap 3 coefficients of those branches are 0, so not even that spectrum changes
    * - ``rtl/common/sram_gate.sv:25``, Re XY accumulator of sub-band 0 (control)
      - the gate is always open
      - at the extra edges the request registers load idle requests and the capture register reloads the output that the macro holds, so only the power changes
 
-The first two mutants are equivalent to the design, and so is the clamp of 55 in ``rtl/spol/calib_convert.sv:17`` raised to 63, which the check set aside by its own rule and redrew. The shifted value there is 55 bits wide, so a shift by 55 and a shift by 63 both leave only copies of the sign bit. Each of the three changed modules was proved equal to the original for every input with the SAT solver of Yosys (the closing radix-2 stage by induction from a zero start), and each proof was seen to fail on a change that is not equivalent. The check's own proof settled none of them in its time. The other six were also simulated in all eight runs from random starts with two more seeds, and every run passed. A random start cannot reveal the three lost resets, because each of those registers is cleared, overwritten or masked before any output depends on it, and the two gate mutants of the partitions change only spectra that the partition marks invalid. The shortfall stays listed in ``signoff/pending``.
+The first two mutants are equivalent to the design, and so is the clamp of 55 in ``rtl/spol/calib_convert.sv:17`` raised to 63, which the check set aside by its own rule and redrew. The shifted value there is 55 bits wide, so a shift by 55 and a shift by 63 both leave only copies of the sign bit. Each of the three changed modules was proved equal to the original for every input with the SAT solver of Yosys (the closing radix-2 stage by induction from a zero start), and each proof was seen to fail on a change that is not equivalent. The check's own proof settled none of them in its time.
+
+The other six were each applied by hand to a copy of the RTL, confined to the instance that the check names, and all eight runs of attempt 3 were simulated with every top-level output recorded at every ``clk`` and ``ring_clk`` edge, from all ones as the check starts them and from two random starts (Verilator). No output differed from the unchanged design in any cycle of any run, and no run failed. The partitions' ``b_data`` was recorded as well: the lost delay-flop reset and the late FFT memory gate changed it only in spectra presented with ``b_valid`` low, and the tap 3 gate changed no bin. No limit sequence of attempt 3 let a stale word, a lost memory access or an unreset register reach a valid spectrum, so no design fault was found.
+
+The bar cannot be reached with tests on this draw. Two survivors are equivalent to the design, ``gain_xy_shift`` and ``u_bin3_station2`` are equivalent in every sequence that the specification allows, the three partition mutants change only spectra that the specification keeps out of every integration (:doc:`interface`, Spectrum validity), which no port shows, and the eighth is a control mutant beyond the 19 that meet the control bar. The shortfall stays listed in ``signoff/pending`` with the figure 23 of 30.
 
 What is not checked
 -------------------
@@ -228,7 +259,7 @@ What is not checked
 - No busy answer occurred in any run, because a single ring master cannot reach a node inside its handshake. Busy answers are covered by the ring unit testbench.
 - The reset cases move the reset point in whole ring cycles with a random fraction of a cycle. Every ``clk`` cycle of a crossing is covered by the ring unit testbench.
 - Scan shift and the shift mode are not exercised. ``scan_en`` and ``test_mode`` are held at 0.
-- The RTL runs start from zeros. A random start was run by hand (see `Mutants`_), and is not part of the committed runs, since the plusarg would take the place of the gate-level runs' all-ones start. A random start cannot show a missing reset on a register that is cleared, overwritten or masked before any output depends on it (see `Mutants`_).
+- The RTL runs start from zeros. Random starts of ``spol`` through its resets are run by the reset tests (`Reset tests from a random start`_). All eight also pass from all ones and from three random starts (Verilator, ``+verilator+rand+reset``, run by hand), which is not part of the committed runs, since the plusarg in ``designs/spol.json`` would take the place of the gate-level runs' all-ones start. Both resets fall 1 ns after time 0, so that their asynchronous reset acts before the first clock edge. Before that, a start other than zeros stopped at the first edge on the unique-case assertion of the solve's phase, because the reset synchronizers' outputs start high and a reset that is low from time 0 acts only at a clock edge.
 
 Partition testbench and project checks
 --------------------------------------
@@ -440,3 +471,82 @@ What is not checked
 - ``ring_clk`` is exactly four ``clk`` periods at one phase in every run, so the node's synchronizers always sample the other clock at the same point. No busy answer occurred, because a single ring master cannot reach the node inside its handshake. Both are covered by the ring unit testbench.
 - A ``COEF`` access in the one cycle in which a start takes effect is not made.
 - The four-state simulation covers one reset from power-up and judges only the control outputs.
+
+Reset tests from a random start
+-------------------------------
+
+``tests/reset/reset_tb.sv`` applies the resets to the whole ``spol`` at their minimum lengths from a random start state. The project's simulator runs ``spol`` in two states with every value drawn from the run's seed, and the testbench judges only the ports, with each partition's ``b_valid`` and ``b_first`` probed inside. ``clk`` runs at 8.0 ns and ``ring_clk`` at 32.0 ns, at a phase drawn from the seed and kept clear of the ``clk`` edges. The resets of every case fall and rise 1 ns after a falling ``clk`` edge.
+
+A run starts with both resets together, checks the reset value of every top and partition register, and writes one target word. It then measures the round trip of that write (33 ring cycles) and sweeps 164 ``clk`` cycles, the round trip and 8 ring cycles more, from the first byte of a write. Each reset kind is started once in each cycle of the sweep. Between cases the partitions run, integrations are enabled (``DIODE_HALF`` 5, ``BLANK`` 4, ``CYCLES`` 1), the ADC samples are random and ``stokes_ready`` is low in one cycle of eight. A run also holds ``rst_n`` low while every node is read and written, and applies each reset kind twice at a random word of a dump.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - case
+     - expected at the ports
+   * - ``rst_n`` alone
+     - 0.5 ns into the reset and at every edge of it ``stokes_valid`` and ``fe_diode_on`` are 0 and ``fe_blank`` is 1, and ``b_valid`` and ``b_first`` are 0 from its second edge. The write is never lost. A write answered done reads the written word, and one answered busy or refused the old word. A write whose first byte reaches its node after ``rst_n`` fell finds the staging register (``LEAK_HI`` or ``COEF_HI``) at 0, so it can only write 0 there, it must be answered reset while ``rst_n`` is low, and it reads the old word unless it was answered done. The first write after the release, sent in the first ring cycle in about a third of the cases, is answered done or reset and reads accordingly
+   * - ``ring_rst_n`` alone
+     - ``ring_tx_frame`` is 0 from 0.5 ns into the reset. The write is answered done or lost, and a write answered done is performed. A write sent in the first ring cycle after the release is ignored whole and no packet leaves ``ring_tx``. ``CTRL``, ``DIODE_HALF`` and each partition's ``CTRL`` keep their values
+   * - both together
+     - as each reset alone, with the write lost or answered done
+   * - ``rst_n`` held
+     - every node answers a read and a write with status reset, and nothing is written
+   * - in a dump
+     - a whole dump of 2·*N* words follows the reset
+
+Every run also checks these at all times. No control output is unknown. ``fe_diode_on`` and ``fe_blank`` change only at frame boundaries and follow the integration schedule from E0, 16 edges after a core reset. ``b_first`` marks output position 0 of every spectrum, and ``b_valid`` rises at a spectrum start three frames after the partition was started. ``stokes_valid`` is high only in a dump, and a word waiting for ``stokes_ready`` does not change. Every response has the header, address and status of :doc:`ring`, a write echoes its data, a reset answer comes at most 4 ``ring_clk`` cycles after ``rst_n`` rises, and no packet leaves ``ring_tx`` without a request. All registers read their reset values after power-up, after the first and last case of the ``rst_n`` and both sweeps, after the held reset and after each core reset in a dump.
+
+``make reset-tests`` runs the four runs below, at most three at a time with one simulator thread each, and fails when a simulation fails or its log does not end with ``RESET PASS``. The run folder is ``$(BUILD)/reset``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 66
+
+   * - run
+     - seed
+     - hop
+     - target word
+   * - ``top1``
+     - 1
+     - 0
+     - ``LEAK`` word 178 of the top, ``THRESHOLD`` in the ring reset sweep
+   * - ``chan1``
+     - 2
+     - 2
+     - ``COEF`` word 26 of ``u_chan1``
+   * - ``chan2``
+     - 3
+     - 4
+     - ``COEF`` word 83 of ``u_chan2``, the last node of the ring
+   * - ``top4``
+     - 4
+     - 0
+     - ``LEAK`` word 91 of the top, ``THRESHOLD`` in the ring reset sweep
+
+All four pass. Each run has 166 cases of each reset kind and takes 61 to 70 s, and the four take 2 min 11 s together on three cores. In ``top1``, ``rst_n`` alone gave 118 writes answered done and 46 answered reset, and each ring reset sweep lost 124 writes. The testbench also builds under Verilator (``--binary --timing``, 37 s) and all four runs pass there from random starts (``--x-initial unique``, ``+verilator+rand+reset+2`` with the run's seed), in 5.3 to 5.7 s each. These Verilator runs were made by hand and are not a make target.
+
+The runs found review case C6 of :doc:`design_review`. A core reset that fell while a request was loading into its node and ended before the load was not seen by the ring side, and the write was performed after the reset with the staging register cleared and answered done. ``top1`` failed in ``clk`` cycles 0 to 13 of the ``rst_n`` sweep before the change to ``ring_link``.
+
+``make reset-tests-bad`` runs ``top1`` on two changed copies of the RTL in the run folder and passes only when each fails with its expected message:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - failure
+   * - ``ring_link`` decides without the core reset seen during the load, as before C6
+     - 14 errors in ``clk`` cycles 0 to 13 of the ``rst_n`` sweep, for example a write answered done that reads 0000000054e72bb9 after ef7d3ce954e72bb9 was written
+   * - ``diode_half`` without its reset
+     - 10 errors. ``DIODE_HALF`` reads 000064d9 after power-up and 00000005 after every core reset, where 00000010 is expected
+
+The reset tests do not cover the following:
+
+- They run on the RTL only, at ``FFT_LEN`` = 128, and not on the netlists.
+- The Stokes words and bins are counted and timed but not compared with the model.
+- Only writes are crossed by a reset. One target word is swept in each run, and hops 1 and 3 are not targets.
+- The ``ring_clk`` phase is fixed within a run and kept out of the synchronizers' setup windows, so the cases of :doc:`ring` that depend on a reset edge within a setup window are not reached.
+- After a ring reset, requests are sent only in the first ring cycle after the release or from the fourth on.
+- No busy answer occurs, and ``scan_en`` and ``test_mode`` are held at 0.

@@ -160,8 +160,10 @@ def runs(n):
     return {
         "workload": [Step(101, diode_half=8), Step(102, diode_half=8)],
         "ring": [Step(201), Step(202, leak_b=True)],
-        "r1": [Step(301), Step(302, coef_b=(0, 1)), Step(303, stopped=(0,)), Step(304, coef_b=(0, 1))],
-        "r3": [Step(401, diode_half=8, abandoned=True), Step(402), Step(403, diode_half=8, variants=LATE_START)],
+        "r1": [Step(301), Step(302, coef_b=(0, 1)), Step(303, stopped=(0,)), Step(304, coef_b=(0, 1)),
+               Step(305, coef_b=(0, 1), variants=LATE_START), Step(306, coef_b=(0, 1), variants=LATE_START)],
+        "r3": [Step(401, diode_half=8, abandoned=True), Step(402), Step(403, diode_half=8, variants=LATE_START),
+               Step(404)],
         "r4": [],
         "r5": [Step(501, ready=READY_GAPS, ready_low=50, ready_length=60),
                Step(502, ready=READY_STALL, ready_length=6 * n)],

@@ -54,7 +54,7 @@ module spol_tb;
 
   // ports
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic [15:0] adc_data [4];
   logic        adc_valid [4];
   logic [63:0] stokes_data;
@@ -63,7 +63,7 @@ module spol_tb;
   logic        fe_diode_on;
   logic        fe_blank;
   logic        ring_clk = 1'b0;
-  logic        ring_rst_n = 1'b0;
+  logic        ring_rst_n = 1'b1;
   logic [7:0]  ring_rx_data = 8'h00;
   logic        ring_rx_frame = 1'b0;
   logic [7:0]  ring_tx_data;
@@ -400,6 +400,11 @@ module spol_tb;
       high_edges++;
       edge_index = high_edges - FRAME_START_EDGE;
       if (edge_index < 0) begin
+        checks++;
+        if (fe_diode_on !== 1'b0 || fe_blank !== 1'b1) begin
+          fail($sformatf("edge %0d after the core reset: fe_diode_on %b fe_blank %b, expected 0 1", high_edges,
+                         fe_diode_on, fe_blank));
+        end
         for (int s = 0; s < 4; s++) begin
           adc_data[s] = 16'(mix(run_seed, s, 32'hEA51, 32'(cycle)));
           adc_valid[s] = 1'b0;
@@ -449,6 +454,8 @@ module spol_tb;
   bit held_valid = 1'b0;
   logic [63:0] held_data = 64'd0;
   longint last_word_cycle = 0;
+  logic [63:0] idle_data = 64'd0;
+  int readout_reset_edges = 0;
 
   // each dump has its own stokes_ready pattern, taken when its first word is offered
   function automatic bit next_ready();
@@ -485,6 +492,18 @@ module spol_tb;
     bit ready;
     ready = next_ready();
     stokes_ready = ready;
+
+    // idle value: 0 after a core reset, then the last word transferred
+    if (!rst_n) begin
+      readout_reset_edges++;
+      idle_data = 64'd0;
+      if (readout_reset_edges > 1) expect_equal("stokes_data in core reset", stokes_data, 64'd0);
+    end else begin
+      readout_reset_edges = 0;
+      if (stokes_valid === 1'b0) expect_equal("stokes_data while stokes_valid is low", stokes_data, idle_data);
+      if (stokes_valid === 1'b1 && ready) idle_data = stokes_data;
+    end
+
     if (rst_n && reset_low_cycles == 0) begin
       if (held_valid) begin
         checks++;
@@ -521,17 +540,30 @@ module spol_tb;
   longint ring_packet_cycle [$];
   longint ring_packet_start [$];
   longint tx_start = 0;
+  logic [7:0] tx_idle_data = 8'h00;
 
   always @(negedge ring_clk) begin
     ring_cycle++;
     if (!ring_rst_n) begin
       ring_low_cycles++;
       tx_count = 0;
-      if (ring_low_cycles > 1 && ring_tx_frame !== 1'b0) begin
-        fail("ring_tx_frame is high during the ring reset");
+      tx_idle_data = 8'h00;
+      if (ring_low_cycles > 1 && (ring_tx_frame !== 1'b0 || ring_tx_data !== 8'h00)) begin
+        fail($sformatf("ring_tx_frame %b ring_tx_data %h during the ring reset, expected 0 00", ring_tx_frame,
+                       ring_tx_data));
       end
     end else begin
       ring_low_cycles = 0;
+
+      // idle value: 0 after a ring reset, then the last byte of the last packet
+      if (ring_tx_frame === 1'b0) begin
+        checks++;
+        if (ring_tx_data !== tx_idle_data) begin
+          fail($sformatf("ring_tx_data %h between packets, expected %h", ring_tx_data, tx_idle_data));
+        end
+      end else begin
+        tx_idle_data = ring_tx_data;
+      end
       if (ring_tx_frame === 1'b1) begin
         if (tx_count == 8) begin
           fail("ring_tx_frame stays high after eight bytes");
@@ -913,7 +945,9 @@ module spol_tb;
 
   // start-up
 
+  // both resets fall after time 0, so that their asynchronous reset acts before the first clock edge
   task automatic power_on();
+    #(1.0);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     forget_staging();
@@ -1524,6 +1558,39 @@ module spol_tb;
     reg_write(0, TOP_MISMATCH0, 32'd0);
     integrate(3);
     reg_check(0, TOP_MISMATCH0, 32'd0, 32'hFFFF_FFFF, "MISMATCH0 after u_chan0 restarted");
+
+    // u_chan1, then u_chan3, stopped and restarted on consecutive frames at the start of an integration
+    for (int index = 0; index < 2; index++) begin
+      int step;
+      int stream;
+      int band;
+      int stop_frame;
+      int send_frame;
+      step = 4 + index;
+      stream = index == 0 ? 1 : 3;
+      band = stream / 2;
+      set_partitions(step, 1'b1);
+      set_integration(step);
+      arm(step);
+      reg_write(0, TOP_CTRL, 32'd1);
+      wait_start(integrations + 1);
+      reg_write(hop_of_stream(stream), CH_CTRL, ctrl_value(step, stream, 1'b0));
+      stop_frame = transfer_done_frame;
+      send_frame = frame_in_integration;
+      reg_write(hop_of_stream(stream), CH_CTRL, ctrl_value(step, stream, 1'b1));
+      $display("%0.1f ns: %s stopped in frame %0d or %0d of the integration and restarted one frame later",
+               $realtime, node_name(hop_of_stream(stream)), stop_frame, stop_frame + 1);
+      // spectra before the stop must all be blanked for the outcomes of a late first spectrum to apply
+      checks++;
+      if (stop_frame + 1 > 4) fail($sformatf("the stop reached %s only in frame %0d", node_name(hop_of_stream(stream)),
+                                             stop_frame + 1));
+      band_first_low[band] = send_frame + 3;
+      band_first_high[band] = transfer_done_frame + 4;
+      band_first_low[1 - band] = 0;
+      band_first_high[1 - band] = 4;
+      reg_write(0, TOP_CTRL, 32'd0);
+      collect_dump(step);
+    end
   endtask
 
   task automatic run_r3();
@@ -1571,6 +1638,78 @@ module spol_tb;
       band_first_high[band] = transfer_done_frame + 4;
     end
     collect_dump(2);
+
+    // core resets of the minimum length at points through a dump: four solve phases after the ninth word and the
+    // threshold slot of sub-band 1. After each, the partitions restart by the first writes that the ring
+    // allows, each partition first in turn.
+    for (int point = 0; point < 6; point++) begin
+      int words_before;
+      set_partitions(3, 1'b1);
+      set_integration(3);
+      start_one(3);
+      if (point == 5) begin
+        collect_dump(3);
+        break;
+      end
+      words_before = point < 4 ? 9 : N;
+      wait_words(words_before);
+      wait_cycles(point < 4 ? point : 3);
+      $display("%0.1f ns: core reset %0d cycles after Stokes word %0d of a dump", $realtime,
+               point < 4 ? point : 3, captured.size() - 1);
+      core_reset(CORE_RESET_CYCLES);
+      abandon_dump(3);
+      wait_ring_cycles(4);
+      for (int i = 0; i < 4; i++) begin
+        write_when_allowed(hop_of_stream((point + i) % 4), CH_CTRL, ctrl_value(3, (point + i) % 4, 1'b1));
+      end
+    end
+  endtask
+
+  task automatic wait_words(input int count);
+    int waited;
+    waited = 0;
+    while (captured.size() < count && waited < 40 * N) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (captured.size() < count) fail($sformatf("%0d of %0d Stokes words arrived", captured.size(), count));
+  endtask
+
+  // the words before the reset as the model gives them, then nothing more from the abandoned dump
+  task automatic abandon_dump(input int step);
+    int pointer;
+    int variants0;
+    int base;
+    int index;
+    pointer = expect_offset[step];
+    variants0 = int'(expect_words[pointer][31:16]);
+    index = 0;
+    while (captured.size() != 0) begin
+      base = index < N ? pointer + 2 : pointer + 1 + variants0 * (1 + N) + 1;
+      expect_equal($sformatf("step %0d word %0d before the core reset", step, index), captured.pop_front(),
+                   expect_words[base + index % N]);
+      void'(captured_cycle.pop_front());
+      index++;
+    end
+    words_allowed = 0;
+    received_words = armed_dumps * 2 * N;
+    dumps_seen = 0;
+    $display("%0.1f ns: %0d words of the abandoned dump as the model gives", $realtime, index);
+  endtask
+
+  // a write repeated while the node answers reset, so that it is performed at the first edge allowed
+  task automatic write_when_allowed(input int hop, input logic [15:0] address, input logic [31:0] data);
+    int status;
+    logic [31:0] unused;
+    for (int tries = 0; tries < 4; tries++) begin
+      ring_transfer(hop, 1'b1, address, data, status, unused);
+      if (status != ST_RESET) break;
+      $display("%0.1f ns: %s answered reset, repeated", $realtime, node_name(hop));
+    end
+    checks++;
+    if (status != ST_DONE) fail($sformatf("%s write of %h to %h after a core reset: status %0d", node_name(hop), data,
+                                          address, status));
+    if (hop > 0 && address == CH_CTRL) ctrl_shadow[hop] = data;
   endtask
 
   task automatic run_r4();

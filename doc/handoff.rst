@@ -124,6 +124,8 @@ Results of ``make check-views`` on the layouts of record, chan-route-10 and spol
      - -0.219 to -0.084
      - 0.012 ns
 
+On the layouts of chan-route-11 and spol-route-12 the partition's views and the top's fast views pass, and the top's slow and typical views fail on four output paths (``scan_out[1]``, ``stokes_data[40]``, ``[45]`` and ``[57]``), which read up to 0.526 ns more pessimistic than sign-off against a lower limit of -0.492 ns at slow and -0.305 ns at typical. The tolerance was derived on the earlier layouts and was not widened. The miss stands in ``signoff/pending``, and the views err on the safe side.
+
 Both abstracts matched their DEF without a difference: 148 pins of the partition (72 on the west and 36 on the east edge on Metal3, 38 on the south edge on Metal4, supply on TopMetal1) and 232 of the top (138 on the west edge on Metal3, 92 on the north edge on Metal4, supply on TopMetal2).
 
 ``make check-views-bad`` shows that each check fails on a wrong view. It moves ``adc0_data[0]`` in the top's abstract by 1.68 um, half the west pin pitch, along its edge, and adds 0.5 ns to every value of that pin's setup arc in the top's slow view (``tests/checks/wrong_views.py``). It passes only if both checks pass the real views, the abstract check names the moved pin and the timing check names the pin's setup slack, in the mode ``func`` at the slow corner. On the layouts of record the first reported the pin's rectangle 1.68 um from the DEF's, and the second a difference of -0.546 ns against a limit of 0.150 ns.

@@ -3,7 +3,7 @@ Chip integration
 
 Amorgos-SPOL is delivered to the receiver chip as one hard block, ``spol``, which contains the four copies of the partition ``chan`` and all 25 SRAMs. The block is a rectangle of 3,295.68 um by 2,060.10 um (6.789 mm²), fixed at RTL freeze, and runs from one supply pair, ``VDD`` and ``VSS``, which enters on TopMetal2 straps across the whole block. The wide ports sit on the west edge, which faces the ADCs and the readout serializer. The register ring and the scan ports sit on the north edge, and the east and south edges carry no pins. The ports, registers and behaviour are specified in :doc:`interface`, and the floorplan and its sizes in :doc:`plan`.
 
-Figures that depend on the routed layout come from the layouts of record, runs spol-route-11 (top) and chan-route-10 (partition), and are collected under `Layout figures`_. Figures set by the scripts or frozen with the outline are given where they are used.
+Figures that depend on the routed layout come from the layouts of record, runs spol-route-12 (top) and chan-route-11 (partition), and are collected under `Layout figures`_, which names the run of each. Figures set by the scripts or frozen with the outline are given where they are used.
 
 Placement
 ---------
@@ -234,7 +234,7 @@ The full outcome of each reset, in mid-transfer included, is given in :doc:`inte
 Scan
 ----
 
-The block has 35 scan chains, each within one clock domain (:doc:`plan`, Test). The chains are stitched by location after global placement (``flow/stitch.tcl``), and no chain ends on the first stage of a synchronizer. The lengths below were read from the stitch logs of spol-route-11 and chan-route-10 (``build/spol/4_stitch.log``, ``build/chan/4_stitch.log``).
+The block has 35 scan chains, each within one clock domain (:doc:`plan`, Test). The chains are stitched by location after global placement (``flow/stitch.tcl``), and no chain ends on the first stage of a synchronizer. The lengths below were read from the stitch logs of spol-route-12 and chan-route-11 (``build/spol/4_stitch.log``, ``build/chan/4_stitch.log``).
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +251,7 @@ The block has 35 scan chains, each within one clock domain (:doc:`plan`, Test). 
    * - [6]
      - top
      - ``ring_clk``
-     - 101
+     - 102
    * - [12:7], [19:14], [26:21], [33:28]
      - ``u_chan0``, ``u_chan1``, ``u_chan2``, ``u_chan3``
      - ``clk``
@@ -259,7 +259,7 @@ The block has 35 scan chains, each within one clock domain (:doc:`plan`, Test). 
    * - [13], [20], [27], [34]
      - ``u_chan0``, ``u_chan1``, ``u_chan2``, ``u_chan3``
      - ``ring_clk``
-     - 92
+     - 93
 
 Chain *i* of partition ``u_chanK`` is bit 7 + 7·*K* + *i* of ``scan_in`` and ``scan_out``.
 
@@ -355,7 +355,7 @@ Each level's antenna check sees only the wires of that level, so the flow places
 - The top has a diode beside every top gate that a partition output drives. It places none for a partition input, which the partition protects itself.
 - After global routing the router's antenna repair adds diodes wherever its own check of the top finds a violation, with a 10% margin on the ratio.
 
-No step places a diode at the block's own pins. The chip's wire to an input pin ends at the gate of the pin's buffer inside the block, and the block's checks saw only the part of that net inside the block. The router's repair placed diodes on four ``scan_in`` nets (`Layout figures`_), and every other input has none. The chip must check the antenna ratio of every net that enters an input pin of the block with its own wire included, on the merged GDS, and add a diode on its side where the rule fails.
+No step places a diode at the block's own pins. The chip's wire to an input pin ends at the gate of the pin's buffer inside the block, and the block's checks saw only the part of that net inside the block. The router's repair placed diodes on three ``scan_in`` nets (`Layout figures`_), and every other input has none. The chip must check the antenna ratio of every net that enters an input pin of the block with its own wire included, on the merged GDS, and add a diode on its side where the rule fails.
 
 Fill and density
 ----------------
@@ -424,28 +424,28 @@ These figures change when the block is laid out again, and are given here for th
      - value
      - source
    * - mean ``clk`` arrival at the top's registers, from the pin
-     - 4.46 ns slow, 1.74 ns fast
-     - sign-off of spol-route-11
+     - 3.61 ns slow, 1.43 ns fast
+     - sign-off of spol-route-12
    * - mean ``ring_clk`` arrival at the top's registers, from the pin
-     - 2.85 ns slow, 1.14 ns fast
-     - sign-off of spol-route-11
+     - 2.53 ns slow, 1.00 ns fast
+     - sign-off of spol-route-12
    * - static IR drop at 1.20 V, top
-     - 1.14 mV (0.09%) of 1.0%
-     - sign-off of spol-route-11
+     - 0.90 mV (0.07%) of 1.0%
+     - sign-off of spol-route-12
    * - static IR drop at 1.20 V, partition
-     - 0.85 mV (0.07%) of 2.0%
-     - sign-off of chan-route-10
+     - 0.76 mV (0.06%) of 2.0%
+     - sign-off of chan-route-11
    * - power drawn in the top's IR analysis, partitions included
-     - 85.9 mW
-     - sign-off of spol-route-11, workload activity
+     - 86.2 mW
+     - sign-off of spol-route-12, workload activity
    * - top diodes beside gates driven by a partition
-     - 114
-     - ``build/spol/6_final.def``
-   * - diodes of the router's repair at the top, all at pins
-     - 4, on ``scan_in[3]``, ``[29]``, ``[31]`` and ``[32]``
-     - ``build/spol/6_final.def``
+     - 109
+     - ``build/spol/6_final.def`` of spol-route-12
+   * - diodes of the router's repair at the top
+     - 6, three on the pin nets of ``scan_in[29]``, ``[30]`` and ``[32]`` and three on internal nets
+     - ``build/spol/6_final.def`` of spol-route-12
    * - input pins more than 100 um from their first buffer (distance along x plus y)
      - 19 ``scan_in`` pins (860 to 1,340 um), ``stokes_ready`` (375 um), ``clk`` (199 um), ``ring_clk`` (140 um), ``adc1_data[7]`` (134 um)
-     - ``build/spol/6_final.def``
+     - ``build/spol/6_final.def`` of spol-route-11, not measured again
 
 The signed-off slacks, flat timing included, stand in the README's table of results.

@@ -41,3 +41,5 @@ spol-route-12-trial-3,spol,routed (hold repaired on global-route parasitics; sig
 chan-route-11-trial-4,chan,routed (budget -0.2 ns; sign-off hold -0.032 ns at fast),0.105,0.000,0.070,,0,396249
 chan-route-11,chan,routed (budget -0.2 ns; ECO passes again and at the fast corner),0.105,0.000,0.091,405,0,396849
 spol-route-12,spol,routed (partition pins from one net; leg registers fixed; ECO passes),0.374,0.000,0.102,51,0,703033
+signoff-chan-4,chan,sign-off PASS (release run from an empty build folder),0.750,0.000,0.084,,0,396849
+signoff-spol-4,spol,sign-off OPEN (release run from an empty build folder; mutants open),0.459,0.000,0.103,,0,703033

@@ -1,34 +1,34 @@
 name,figure,value
 chan,bench_cycles,19429
-chan,cell_area_um2,388097
+chan,cell_area_um2,396849
 chan,core_area_um2,980739
 chan,die_area_um2,1.01116e+06
-chan,excepted_endpoints,6914
+chan,excepted_endpoints,6916
 chan,exceptions,8
-chan,hold_slack_ns,0.072196
+chan,hold_slack_ns,0.083951
 chan,max_delays_ns,12
 chan,period_ns,8
-chan,power_mw,16.636
-chan,setup_slack_ns,0.258776
-chan,synth_cells,18205
-chan,timed_endpoints,19731
-chan,wire_length_um,988833
+chan,power_mw,16.8673
+chan,setup_slack_ns,0.750193
+chan,synth_cells,18217
+chan,timed_endpoints,19737
+chan,wire_length_um,1.02811e+06
 spol,bench_bins_per_cycle,1
 spol,bench_cycles,120712
 spol,bench_dump_cycles_per_word,4.016
 spol,bench_dump_pause_cycles,1280
 spol,bench_workload_end_ns,961488
 spol,bench_workload_start_ns,908768
-spol,cell_area_um2,684842
+spol,cell_area_um2,703033
 spol,core_area_um2,2.45692e+06
 spol,die_area_um2,6.78943e+06
-spol,excepted_endpoints,10994
+spol,excepted_endpoints,10996
 spol,exceptions,8
-spol,hold_slack_ns,0.051317
+spol,hold_slack_ns,0.102973
 spol,max_delays_ns,8
 spol,period_ns,8
-spol,power_mw,85.8511
-spol,setup_slack_ns,0.196525
-spol,synth_cells,33970
-spol,timed_endpoints,30794
-spol,wire_length_um,3.08663e+06
+spol,power_mw,86.1975
+spol,setup_slack_ns,0.459317
+spol,synth_cells,34490
+spol,timed_endpoints,30800
+spol,wire_length_um,3.17539e+06

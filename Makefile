@@ -305,6 +305,7 @@ include tests/unit/topdp/topdp.mk
 include tests/unit/topctl/topctl.mk
 include tests/checks.mk
 include tests/reset/reset.mk
+include scripts/tables.mk
 
 .PHONY: cases
 cases:

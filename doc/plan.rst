@@ -74,7 +74,90 @@ Clocking
 
 Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns for both clocks in both modes, with 5% OCV derate early and late. The ring crosses into the core through a four-phase request and acknowledge with held data, and each reset is synchronized into the other domain.
 
-Each SRAM wrapper registers the request, clocks the macro one edge later and captures the read data at the macro pins on the following edge. At the slow corner the read data leaves 6.56 ns after the macro clock, so with the 5% derate, the capture flop's setup and the clock uncertainty only about 0.3 ns of the cycle remain. The macro clock pins are therefore placed on an early branch of the tree, about 0.5 ns ahead of the surrounding registers, which also covers the macros' hold requirement of about 1.0 ns on address and data at the slow corner. Every macro gets its own clock gate, shared by its request and capture registers.
+Clock trees
+~~~~~~~~~~~
+
+Every figure in this section is at the slow corner with the 5% late derate, as sign-off reads the clock, unless a corner is named. One stage of the kit's clock buffers takes 0.12 to 0.22 ns there (``sg13g2_buf_16`` lightly loaded to 0.15 pF, ``sg13g2_buf_8`` and ``sg13g2_buf_4`` at their leaf loads), and the only clock gate, ``sg13g2_slgcp_1``, takes 0.21 ns into a single short net and 0.35 ns into 0.05 pF. Liberty's fanout limit of 8 holds on clock nets, so a branch of N registers needs at least the ceiling of log8(N) buffer levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - partition ``chan``
+     - top ``spol``
+   * - root
+     - ``clk`` pin at the middle of the south edge (495.36, 0.36 um); one ``sg13g2_buf_16`` beside it
+     - ``clk`` pin at the west edge at mid-height (0.36, 1030.68 um); one ``sg13g2_buf_16`` beside it, driving two ``sg13g2_buf_16``, since the 10 gates, the ungated tree and the partition trunk exceed the fanout limit of 8 on one net
+   * - sinks
+     - 3,187 registers and 7 SRAM clock pins behind 5 gates: ``u_dp_gate`` 2,571 registers, each SRAM wrapper's gate 68 to 118 registers and its macro, about 200 registers ungated
+     - 4,908 registers, 9 SRAMs and the 4 partition ``clk`` pins; 10 gates: ``u_calib.u_gate`` 1,780 registers, 8 accumulator gates 150 each, ``u_calib.u_leak`` 139
+   * - trunk and layers
+     - nets above the leaves on Metal4 and Metal5
+     - nets above the leaves on Metal4 to TopMetal1; the partition pins on a trunk of their own (below)
+   * - leaf clusters
+     - at most 8 register pins, from the placed registers, leaf slew aimed at 84 ps (sign-off allows 150 ps at typical)
+     - the same
+   * - buffer sizes
+     - ``sg13g2_buf_4`` and ``sg13g2_buf_8`` at the leaves, ``sg13g2_buf_16`` above; no ``sg13g2_buf_1`` or ``sg13g2_buf_2``
+     - the same
+   * - clock gates
+     - each moved to the centre of its registers before the tree is built, so that it drives one short net; gates hang from the upper levels
+     - the same
+   * - ``ring_clk``
+     - pin beside ``clk`` (514.56, 0.36 um), 93 registers of the ring node, a tree of its own
+     - pin on the north edge (273.12, 2059.74 um), 110 registers and the 4 partition ``ring_clk`` pins, which take a trunk like ``clk``'s; the ring hops between the levels are ``ring_clk`` paths at a 32 ns period
+   * - insertion aim (mean at registers)
+     - 1.2 ns at most
+     - 2.5 ns at most
+   * - skew aim (registers)
+     - 0.30 ns at most
+     - 0.40 ns at most
+
+The gated datapath sets the partition's depth. Its 2,571 registers need 322 leaf clusters and three levels above them, so its registers sit behind the root buffer, the gate and four buffer levels: 0.08 ns of pin wire, 0.17 ns at the root, 0.21 ns in the gate and 4 x 0.17 ns, 1.14 ns in all. The insertion aim of 1.2 ns leaves about 0.06 ns for the upper levels' wires, which run up to 500 um across the L-shaped logic area, so the aim is tight and holds only if the gates sit at the top of the tree. The ungated registers and the SRAM wrappers' registers are balanced to the datapath by the tree builder, within its skew bound of 0.15 ns.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+Each SRAM wrapper registers the request, clocks the macro one edge later and captures the read data at the macro pins on the following edge. The lead is the mean arrival at the wrapper's request and capture registers less the arrival at the macro's clock pin, as ``make sram-clock-lead`` reports it. Its window follows from the macros' Liberty tables at a clock slew of 0.06 ns and a data slew of 0.11 ns, the request registers' clock-to-output (``sg13g2_sdfrbpq_1``, 0.30 ns at slow and 0.13 ns at fast into a short net), the hold uncertainty of 0.05 ns and the setup uncertainty of 0.25 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - path
+     - figures
+     - lead
+   * - lowest
+     - request register to macro ``A_DIN``, hold at slow
+     - hold 1.006 ns (256x48), 0.963 ns (256x32, 512x32), 0.742 ns (256x16); 1.006 + 0.05 - 0.95 x 0.30
+     - at least 0.77 ns
+   * - lowest
+     - the same at fast
+     - hold 0.376 ns; 0.376 + 0.05 - 0.95 x 0.13 = 0.30 ns at fast, where the clock runs at 0.43 times its slow delay
+     - at least 0.70 ns
+   * - lowest
+     - request register to macro ``A_ADDR``, hold at slow
+     - hold 0.802 ns; 0.802 + 0.05 - 0.95 x 0.30
+     - at least 0.57 ns
+   * - highest
+     - macro ``A_DOUT`` to capture register, hold at fast
+     - access 1.886 ns at fast, less 0.05 ns, 1.84 ns at fast
+     - at most 4.2 ns
+   * - not binding
+     - macro ``A_DOUT`` to capture register, setup at slow
+     - 1.05 x 5.568 + 0.39 + 0.25 - 8.0 = -1.51 ns
+     - at least -1.5 ns
+
+The window is therefore 0.77 to 4.2 ns. The lowest bound is a hold condition of each request register, whose clock branch below the gate is not shared with the macro's pin and so takes the early derate, and the registers spread around their mean: counted per request register, the least lead is 0.81 ns at slow and 0.74 ns at fast in slow-corner terms, and with a spread of 0.1 ns the mean must reach about 0.9 ns. The plan aims at a mean of 0.9 to 1.1 ns, and the wrappers' registers, two stages below their gate where the datapath has none, get their own skew allowance of 0.35 ns against the datapath; the hold that this moves onto the paths into the request registers is counted in the hold record of each run. Below 0.77 ns the repair puts hold buffers in front of the macros' data pins, which release 1.0 shows (its leads were 0.28 to 0.71 ns in the partition). The lead is built by taking each wrapper's gate one or more stages nearer the root after the tree is built and giving its registers as many stages more, with the macro's clock pin straight on the gate's output.
+
+The top meets the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition's timing view gives the insertion from its ``clk`` pin to its registers (the view's clock tree path, 1.35 to 2.10 ns on release 1.0, and about 1.2 ns for a tree built to this plan). The four ``clk`` pins face the row channel between the copies, at x = 1,724.6 um (near copies) and 2,773.9 um (far copies), 1,700 to 2,800 um from the top's ``clk`` pin. The channel has no rows, so no buffer can stand between the copies: the partition pins are taken off the top's tree and fed by a trunk of their own, ``sg13g2_buf_16`` every 400 um from the root to the strip's east edge at the channel's height, which ends in two buffers, one for each pair of copies. The near pair's wires run 545 um and the far pair's 1,594 um, each about 0.3 pF, so the far pair's buffer drives TopMetal1, where the difference between the pairs is under 0.01 ns; the delay and slew at each pin are taken from extraction at both corners.
+
+The top does not pad its own registers to the partitions. Its registers sit at their own tree's insertion, about 1.6 ns for 4,908 registers behind a gate and four levels, and the partitions' registers at the trunk's arrival plus their own insertion, about 0.8 + 1.2 = 2.0 ns. The difference of about 0.4 ns is skew on the links between the levels. A leg from the top into a partition gains it for setup and loses it for hold (0.17 ns at fast), and a leg out of a partition loses it for setup, against more than 2 ns of setup slack on every leg register (:doc:`bus_plan`). The hold that it costs falls on the top's launch registers of the stream legs, about 36 bits a copy.
+
+The flow of release 1.0 does not build these trees yet. Its trees, with 16 to 22 stages at both levels, are tabulated in ``runs/clock_tree_spol-route-12.rst``, and the trials toward this plan, with what each gave, in ``runs/clock_trials_1.rst``. The trees are to be built in ``flow/cts.tcl``, which finds the clock gates, SRAM clock pins and partition clock pins by query, moves each gate to its registers, takes the macro and partition pins off their nets, builds the register trees, and then hangs the macros and partitions back as above. The review of this plan is in :doc:`design_review` (Clock plan review).
 
 Bus legs
 --------

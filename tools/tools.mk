@@ -23,3 +23,10 @@ chan_CTS_TOOL_ARGS = $(CTS_TOOL_ARGS)
 # the slow one that the tree is built at. Two register clock pins of the
 # top's first routed layout reached 180 ps.
 spol_CTS_TOOL_ARGS = $(CTS_TOOL_ARGS) -max_sink_slew 0.2
+
+# sourced by every layout stage once the design is read
+PNR_SETUP = tools/pnr_setup.tcl
+
+# Hold repair pads ends that already meet its margin unless told not to; at the
+# top's ECO stage that took 1,345 of 1,535 buffers (runs/hold_causes_spol-route-12.rst).
+HOLD_TOOL_ARGS = -hold_missed_only

@@ -39,7 +39,7 @@ block_gds_spol = $(BUILD)/chan/6_final.gds
 lefs = $(TECH_LEF) $(SC_LEF) $(call macro_lefs,$(1)) $(block_lefs_$(1))
 libs = $(SC_LIB_$(2)) $(call macro_libs_$(2),$(1)) $(block_libs_$(1)_$(2))
 
-flow_env = LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) MODE=$(MODE) THREADS=$(THREADS) \
+flow_env = PNR_SETUP=$(PNR_SETUP) HOLD_TOOL_ARGS="$(HOLD_TOOL_ARGS)" LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) MODE=$(MODE) THREADS=$(THREADS) \
   SDC_FILE=$($(1)_SDC) TECH_LEF=$(TECH_LEF) LEF_FILES="$(call lefs,$(1))" \
   LIB_FILES="$(call libs,$(1),slow)" SETRC_TCL=$(SETRC_TCL) \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) \
@@ -49,9 +49,11 @@ flow_env = LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) MODE=$(MODE) THREADS=$(THREADS) 
   SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN)
 
 route_env = $(call flow_env,$(1)) FAST_LIB_FILES="$(call libs,$(1),fast)" RCX_RULES=$(RCX_RULES) \
-  CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) CTS_TOOL_ARGS="$($(1)_CTS_TOOL_ARGS)" \
-  SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
-  CTS_HOLD_REPAIR=$($(1)_CTS_HOLD_REPAIR) \
+  CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_TOOL_ARGS="$($(1)_CTS_TOOL_ARGS)" \
+  SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) SRAM_PAD_STEP=$(SRAM_PAD_STEP) \
+  CLOCK_TRUNK_BUFFER=$(CLOCK_TRUNK_BUFFER) CLOCK_TRUNK_SPAN=$(CLOCK_TRUNK_SPAN) \
+  CTS_HOLD_MARGIN=$($(1)_CTS_HOLD_MARGIN) GRT_HOLD_MARGIN=$($(1)_GRT_HOLD_MARGIN) \
+  ECO_HOLD_MARGIN=$($(1)_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) CLOCK_FANOUT=$(CLOCK_FANOUT) \
   GRT_ADJUST_METAL2=$(GRT_ADJUST_METAL2) GRT_ADJUST_METAL3=$($(1)_GRT_ADJUST_METAL3) \
   GRT_ADJUST_UPPER=$(GRT_ADJUST_UPPER) ANTENNA_CELL=$(ANTENNA_CELL) ANTENNA_MARGIN=$(ANTENNA_MARGIN) \
   FILL_CELLS="$(FILL_CELLS)" DRT_END_ITER=$(DRT_END_ITER) DRT_SEED=$(DRT_SEED)
@@ -80,7 +82,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sig
 
 $(BUILD)/$(1)/2_floorplan.sig: FORCE $(BUILD)/$(1)/1_synth.sig
 	@$(STAMP) $$@ $(BUILD)/$(1)/1_synth.sig flow/plan_$(1).py flow/plan_common.py flow/floorplan.tcl flow/pdn_$(1).tcl \
-	  flow/load.tcl flow/check_macros.tcl $(TECH_LEF) -- "$(call plan_settings,$(1))" "$(call flow_env,$(1))"
+	  flow/load.tcl flow/check_macros.tcl $(PNR_SETUP) $(TECH_LEF) -- "$(call plan_settings,$(1))" "$(call flow_env,$(1))"
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.sig $(BUILD)/$(1)/1_synth.v $(block_lefs_$(1))
 	$(call plan_settings,$(1)) $(PYTHON) flow/plan_$(1).py $(BUILD)/$(1) $(call lefs,$(1))
@@ -130,7 +132,7 @@ $(BUILD)/$(1)/6_4_eco.odb: $(BUILD)/$(1)/6_4_eco.sig $(BUILD)/$(1)/6_3_route.odb
 	$(call route_env,$(1)) ECO_PASS=first nice $(PNR_RUN) flow/eco.tcl > $(BUILD)/$(1)/6_4_eco.log 2>&1
 	$(call route_env,$(1)) ECO_PASS=again nice $(PNR_RUN) flow/eco.tcl > $(BUILD)/$(1)/6_4_eco_again.log 2>&1
 	$(call route_env,$(1)) LIB_FILES="$(call libs,$(1),fast)" FAST_LIB_FILES= ECO_PASS=hold \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) nice $(PNR_RUN) flow/eco.tcl > $(BUILD)/$(1)/6_4_eco_hold.log 2>&1
+	  nice $(PNR_RUN) flow/eco.tcl > $(BUILD)/$(1)/6_4_eco_hold.log 2>&1
 
 $(BUILD)/$(1)/6_final.sig: FORCE $(BUILD)/$(1)/6_4_eco.sig
 	@$(STAMP) $$@ $(BUILD)/$(1)/6_4_eco.sig flow/final.tcl flow/rc_corners.tcl
@@ -322,3 +324,4 @@ doc-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
 	  IMAGE=doc/images/$(level)_route.png IMAGE_WIDTH=640 $(PICTURE_RUN) flow/picture.tcl \
 	  > $(BUILD)/$(level)/doc_picture.log 2>&1 &&) true
 include scripts/flat.mk
+include scripts/hold.mk

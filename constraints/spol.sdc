@@ -42,6 +42,10 @@ if {$sdc_mode eq "func"} {
 } elseif {$sdc_mode eq "shift"} {
   # the tester holds both high for the whole shift
   set_case_analysis 1 [get_ports {scan_en test_mode}]
+} else {
+  # test_mode is static in both sign-off modes, so its paths exist only in the
+  # layout's own mode, where repair chased them through the reset bypass
+  set_false_path -from [get_ports test_mode]
 }
 
 # port groups

@@ -165,6 +165,83 @@ Drivers and loads
 
 Every input, the clocks included, is driven by ``sg13g2_buf_4``, and every output carries 20 fF. Both levels sit inside the die, so a pin is driven by a buffer of the next block and loads a wire of about 100 um to the next register. When the partition's timing views are written, the environment variable ``SDC_VIEWS=1`` leaves the drivers out, because a driving cell would otherwise be counted into every arc of the view.
 
+Hold margins
+------------
+
+Hold is repaired at three stages of the flow, each on the parasitics that it has at that point. The clock tree stage (``flow/cts.tcl``) times on the placement estimate and repairs hold in the partition only. The global route stage (``flow/groute.tcl``) times on the global-route estimate. The ECO stage (``flow/eco.tcl``) times on the flow's own extraction of the routed wires. Sign-off times hold on its own extraction. A stage's hold margin is the slack that it keeps at every endpoint above the hold uncertainty of 0.05 ns, so that an endpoint that the stage passes still passes at sign-off, which may read it lower.
+
+Each margin is derived from the difference between the stage's hold slack and sign-off's at the same endpoints. The parasitics of each stage were applied to the final netlists of release 1.0 (runs chan-route-11 and spol-route-12), one corner and mode a session, and the slack of every endpoint was compared with sign-off's own slack there. Only the endpoints whose sign-off hold slack is below 0.3 ns are counted, since an endpoint further from failing does not decide a margin. A positive difference is a stage that reads hold better than sign-off, and that side is what the margin must cover (``runs/hold_causes_spol-route-12.rst``, which ``make hold-causes`` writes).
+
+Hold binds at the fast corner, and the repair acts there. Sign-off's worst hold slack at the slow and typical corners is 0.107 ns or more at both levels, and the few endpoints that the stages read much better at slow keep more than the margin at sign-off. The table therefore gives the fast corner, as the larger of the ``func`` and ``shift`` figures.
+
+.. list-table:: Stage hold slack less sign-off's at the fast corner, in ns
+   :header-rows: 1
+
+   * - level
+     - stage
+     - parasitics
+     - endpoints (``func``, ``shift``)
+     - mean
+     - 99th percentile
+     - largest
+     - margin
+   * - ``chan``
+     - clock tree
+     - placement estimate
+     - 5,350, 5,073
+     - 0.008
+     - 0.091
+     - 0.194
+     - 0.10
+   * - ``chan``
+     - global route
+     - global-route estimate
+     - 5,350, 5,073
+     - 0.003
+     - 0.047
+     - 0.117
+     - 0.05
+   * - ``chan``
+     - ECO
+     - flow's extraction
+     - 5,350, 5,073
+     - 0.001
+     - 0.007
+     - 0.017
+     - 0.02
+   * - ``spol``
+     - clock tree
+     - placement estimate
+     - 7,641, 6,885
+     - 0.006
+     - 0.102
+     - 0.297
+     - no repair
+   * - ``spol``
+     - global route
+     - global-route estimate
+     - 7,641, 6,885
+     - 0.007
+     - 0.088
+     - 0.414
+     - 0.09
+   * - ``spol``
+     - ECO
+     - flow's extraction
+     - 7,641, 6,885
+     - 0.001
+     - 0.025
+     - 0.049
+     - 0.05
+
+The mean difference is below 10 ps at every stage, so each estimate is right on the whole, and the margin is set by the tail. The clock tree and global route stages take the 99th percentile, rounded up to 10 ps. They leave about one endpoint in a hundred below the margin at sign-off, and the ECO stage repairs these on extracted wires. The ECO stage takes the largest difference, rounded up to 10 ps, because an endpoint that it passes is not repaired again before sign-off. The top does not repair hold at the clock tree stage, where the placement estimate takes the 1,580 um of wire to a far partition's clock pin at the signal RC (see `Minimum budget between copies`_).
+
+The figures hold for sessions of the fast corner alone, in which the port budgets count from the register nearest that corner's mean clock arrival, as in sign-off. The placement estimate leaves some nets without wire (1,447 drivers in the partition and 3,241 at the top, among them the partition's tie cells and SRAM outputs), and these are part of its figures. The router's timer reads some endpoints lower than sign-off on the same parasitics, at the fast corner by up to 0.06 ns on the partition's twiddle multipliers and its output ports and by 0.12 ns at the top's output ports. At the ports the constraints pick another reference register in the router's timer. That side needs no margin, but it adds hold buffers that sign-off does not need.
+
+A margin covers the stage's reading and nothing else. Of release 1.0's hold buffers, those on paths that would have met sign-off without them by less than the old margin of 0.1 ns (128 of 702 in the partition, 818 of 3,247 at the top) are the margin's share. Most of the rest stand in front of SRAM inputs whose clock pin leads its registers by less than the macro's hold time, on scan links between flops under different clock gates, or on paths that met 0.1 ns at sign-off without them. These are removed at their cause, not by the margin.
+
+The repair is also told to keep nothing in hand at ends that already meet its margin (``tools/README.rst``). Without that, it padded such ends towards twice the margin, and on the top's ECO stage of release 1.0 that was most of its buffers.
+
 Exceptions
 ----------
 
@@ -187,7 +264,7 @@ Exceptions
      - both, every mode
      - The clocks are asynchronous. The ring node passes its request and acknowledge through two-flop synchronizers and holds the command, address and data stable while they cross. One ``clk`` period is less than the shortest latency of either synchronizer, so the held data settles before the request or acknowledge that qualifies it is seen.
 
-The layout's ``flow`` mode adds one exception that no sign-off mode reads:
+The layout's ``flow`` mode adds two exceptions that no sign-off mode reads:
 
 .. list-table::
    :header-rows: 1
@@ -198,5 +275,8 @@ The layout's ``flow`` mode adds one exception that no sign-off mode reads:
    * - ``set_max_delay 40.0`` from ``scan_en`` and ``test_mode``
      - top, ``flow``
      - Both are constant in each sign-off mode. The tester changes ``scan_en`` only between shift and capture and ``test_mode`` never within a test, at the 40 ns shift period at most. Timed at 8 ns, their paths into the far partitions missed by 1.2 ns, and the repair stopped short on the functional paths behind them (``runs/spol_route_2.rst``).
+   * - ``set_false_path -from test_mode``
+     - both, ``flow``
+     - ``test_mode`` is held constant in both sign-off modes, so its paths exist only in this mode. Through the reset bypass they reached every reset pin, and the ECO stage's repair chased them with chains of buffers on the reset nets (``runs/clock_trials_1.rst``).
 
 No other path is cut. Sign-off's crossing check holds the netlist to the schemes listed in ``signoff/chan.toml`` and ``signoff/spol.toml``: a synchronizer for the request and acknowledge, qualified data for the held words, and the reset scheme for both reset pins in ``func``. In ``shift`` the reset pins reach every flip-flop through the bypass, which is listed on its reason alone.

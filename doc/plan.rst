@@ -101,7 +101,7 @@ Every figure in this section is at the slow corner with the 5% late derate, as s
      - ``sg13g2_buf_4`` and ``sg13g2_buf_8`` at the leaves, ``sg13g2_buf_16`` above; no ``sg13g2_buf_1`` or ``sg13g2_buf_2``
      - the same
    * - clock gates
-     - each moved to the centre of its registers before the tree is built, so that it drives one short net; gates hang from the upper levels
+     - before the tree is built, each SRAM wrapper's gate is moved beside its macro's clock pins, which then see a sharp edge, and every other gate to the centre of its registers, so that it drives one short net
      - the same
    * - ``ring_clk``
      - pin beside ``clk`` (514.56, 0.36 um), 93 registers of the ring node, a tree of its own
@@ -148,7 +148,7 @@ Each SRAM wrapper registers the request, clocks the macro one edge later and cap
      - 1.05 x 5.568 + 0.39 + 0.25 - 8.0 = -1.51 ns
      - at least -1.5 ns
 
-The window is therefore 0.77 to 4.2 ns. The lowest bound is a hold condition of each request register, whose clock branch below the gate is not shared with the macro's pin and so takes the early derate, and the registers spread around their mean: counted per request register, the least lead is 0.81 ns at slow and 0.74 ns at fast in slow-corner terms, and with a spread of 0.1 ns the mean must reach about 0.9 ns. The plan aims at a mean of 0.9 to 1.1 ns, and the wrappers' registers, two stages below their gate where the datapath has none, get their own skew allowance of 0.35 ns against the datapath; the hold that this moves onto the paths into the request registers is counted in the hold record of each run. Below 0.77 ns the repair puts hold buffers in front of the macros' data pins, which release 1.0 shows (its leads were 0.28 to 0.71 ns in the partition). The lead is built by taking each wrapper's gate one or more stages nearer the root after the tree is built and giving its registers as many stages more, with the macro's clock pin straight on the gate's output.
+The window is therefore 0.77 to 4.2 ns. The lowest bound is a hold condition of each request register, whose clock branch below the gate is not shared with the macro's pin and so takes the early derate, and the registers spread around their mean: counted per request register, the least lead is 0.81 ns at slow and 0.74 ns at fast in slow-corner terms, and with a spread of 0.1 ns the mean must reach about 0.9 ns. The plan aims at a mean of 0.9 to 1.1 ns, and the wrappers' registers, two stages below their gate where the datapath has none, get their own skew allowance of 0.35 ns against the datapath; the hold that this moves onto the paths into the request registers is counted in the hold record of each run. Below 0.77 ns the repair puts hold buffers in front of the macros' data pins, which release 1.0 shows (its leads were 0.28 to 0.71 ns in the partition). The lead is built after the tree: each wrapper's gate is taken up to the net of the root buffer, the macro's clock pins hang straight on the gate's output, and the wrapper's registers get ``sg13g2_buf_8`` buffers until their mean arrival on the placement estimate reaches that of the other registers. The first of them stands beside the gate and drives the wire to the registers.
 
 The top meets the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -157,7 +157,7 @@ A partition's timing view gives the insertion from its ``clk`` pin to its regist
 
 The top does not pad its own registers to the partitions. Its registers sit at their own tree's insertion, about 1.6 ns for 4,908 registers behind a gate and four levels, and the partitions' registers at the trunk's arrival plus their own insertion, about 0.8 + 1.2 = 2.0 ns. The difference of about 0.4 ns is skew on the links between the levels. A leg from the top into a partition gains it for setup and loses it for hold (0.17 ns at fast), and a leg out of a partition loses it for setup, against more than 2 ns of setup slack on every leg register (:doc:`bus_plan`). The hold that it costs falls on the top's launch registers of the stream legs, about 36 bits a copy.
 
-The flow of release 1.0 does not build these trees yet. Its trees, with 16 to 22 stages at both levels, are tabulated in ``runs/clock_tree_spol-route-12.rst``, and the trials toward this plan, with what each gave, in ``runs/clock_trials_1.rst``. The trees are to be built in ``flow/cts.tcl``, which finds the clock gates, SRAM clock pins and partition clock pins by query, moves each gate to its registers, takes the macro and partition pins off their nets, builds the register trees, and then hangs the macros and partitions back as above. The review of this plan is in :doc:`design_review` (Clock plan review).
+``flow/cts.tcl`` builds the trees: it finds the clock gates, SRAM clock pins and partition clock pins by query, moves the gates, takes the macro and partition pins off their nets, has the tree builder build the register trees with ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` under a ``sg13g2_buf_16`` root, and then hangs the macros and partitions back as above. Release 1.0's trees, with 16 to 22 stages at both levels, are tabulated in ``runs/clock_tree_spol-route-12.rst``, and the trials toward this plan in ``runs/clock_trials_1.rst``. The review of this plan is in :doc:`design_review` (Clock plan review).
 
 Bus legs
 --------
@@ -255,7 +255,7 @@ Each level's antenna check sees only its own wires, and a net that crosses a par
 Timing closure
 --------------
 
-The kit's extraction rules have one RC corner. As in sign-off, the slow corner is timed with 1.12 times the extracted capacitance and the fast corner with 0.88 times, in the flow's last stages, in the partition's timing views and in flat timing. Detailed routing lengthens a few nets beyond the global route, mostly around the SRAMs, so an ECO stage (``flow/eco.tcl``) repairs the routed database on extracted wires and reroutes only the nets it changed. The top repairs to a setup margin of 0.3 ns before detailed routing and the partition to 0.0 ns, and both to a hold margin of 0.1 ns.
+The kit's extraction rules have one RC corner. As in sign-off, the slow corner is timed with 1.12 times the extracted capacitance and the fast corner with 0.88 times, in the flow's last stages, in the partition's timing views and in flat timing. Detailed routing lengthens a few nets beyond the global route, mostly around the SRAMs, so an ECO stage (``flow/eco.tcl``) repairs the routed database on extracted wires and reroutes only the nets it changed. The top repairs to a setup margin of 0.3 ns before detailed routing and the partition to 0.0 ns. Each repair stage keeps the hold margin that :doc:`constraints` (Hold margins) derives for it.
 
 Test
 ----

@@ -67,135 +67,235 @@ foreach inst [$block getInsts] {
 puts "read capture: $captured flops moved to their pins"
 detailed_placement
 
-# The SRAM clock pins leave their gate's net while the tree is built and are
-# hung back on the gate's output, through a buffer of their own, afterwards.
-# They are then clocked ahead of the request and capture registers by the
-# depth of the gate's subtree, which the read path and the macros' hold on
-# address and data both need.
+# The SRAM clock pins and the partition clock pins leave the tree while it is
+# built, and are hung back by the plan of doc/plan.rst (Clocking) afterwards.
 set macro_clocks {}
+array set partition_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
-      continue
-    }
+    set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       continue
     }
-    lappend macro_clocks [list $iterm $net]
-    $iterm disconnect
+    if {[regexp {^[AB]_CLK$} $pin]} {
+      lappend macro_clocks [list $iterm $net]
+      $iterm disconnect
+    } elseif {$pin in {clk ring_clk}} {
+      lappend partition_clocks($pin) $iterm
+      $iterm disconnect
+    }
   }
 }
 
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
+}
+
+# A gate that clocks a macro stands beside the macro's clock pin, so that the pin
+# sees a sharp edge, which keeps the macro's hold time short. Every other gate
+# stands at the centre of its registers and drives one short net.
+set macro_gates [dict create]
+foreach pair $macro_clocks {
+  lassign $pair iterm net
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      dict lappend macro_gates [[$candidate getInst] getName] $iterm
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[dict exists $macro_gates [$inst getName]]} {
+    set sinks [dict get $macro_gates [$inst getName]]
+  } else {
+    set sinks {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  set x 0.0
+  set y 0.0
+  foreach iterm $sinks {
+    lassign [pin_xy $iterm] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set count [llength $sinks]
+  $inst setLocation [expr {int($x / $count * $dbu)}] [expr {int($y / $count * $dbu)}]
+}
+detailed_placement
+
 # the kit's fanout limit of 8 holds on clock nets too
-clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
+clock_tree_synthesis -sink_clustering_size 8 -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   {*}$::env(CTS_TOOL_ARGS)
 
-# sram branches
+# SRAM branches. Each macro clock pin goes back on its gate's output, and the
+# gate is taken up towards the root buffer's net as far as the fanout limit
+# lets it, so that the macro is clocked as early as the tree allows. Its request and capture registers then get buffers
+# until their mean arrival reaches that of the other registers, and the lead is
+# what the tree below the root takes (doc/plan.rst, SRAM clock lead).
+proc buffer_input {inst} {
+  set cell [lindex [get_lib_cells [[$inst getMaster] getName]] 0]
+  if {$cell eq "" || ![get_property $cell is_buffer]} {
+    return "NULL"
+  }
+  $inst findITerm A
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
 foreach pair $macro_clocks {
   lassign $pair iterm net
   $iterm connect $net
 }
-set macro_buffers {}
-foreach inst [lsort -unique [lmap pair $macro_clocks {[lindex $pair 0] getInst}]] {
-  set pins {}
+
+set wrapper_registers [dict create]
+set wrapper_centres [dict create]
+foreach name [dict keys $macro_gates] {
+  set gate [$block findInst $name]
   set x 0.0
   set y 0.0
-  foreach pair $macro_clocks {
-    set iterm [lindex $pair 0]
-    if {[$iterm getInst] ne $inst} {
-      continue
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend wrapper_registers $name [get_pins [$iterm getName]]
+      lassign [pin_xy $iterm] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
     }
-    lappend pins [get_pins [$iterm getName]]
-    set box [$iterm getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   }
-  set count [llength $pins]
-  set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $pins \
-    -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-    -buffer_name sram_clock_buf -net_name sram_clock]
-  lappend macro_buffers $buffer
+  set count [llength [dict get $wrapper_registers $name]]
+  dict set wrapper_centres $name [list [expr {$x / $count}] [expr {$y / $count}]]
+
+  # up to the net of the buffer that the port drives
+  set clock_input [$gate findITerm CLK]
+  while {1} {
+    set driver [driver_inst [$clock_input getNet]]
+    if {$driver eq "" || [buffer_input $driver] eq "NULL"} {
+      break
+    }
+    set upper [[buffer_input $driver] getNet]
+    if {[llength [$upper getBTerms]] > 0 || [llength [$upper getITerms]] > $::env(CLOCK_FANOUT)} {
+      break
+    }
+    set lower [$clock_input getNet]
+    $clock_input disconnect
+    $clock_input connect $upper
+    if {[llength [$lower getITerms]] == 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $lower
+    }
+  }
 }
-set_dont_touch $macro_buffers
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+set others {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![get_property [get_cells -of_objects $pin] is_macro]} {
+    lappend others $pin
+  }
+}
+foreach pins [dict values $wrapper_registers] {
+  foreach pin $pins {
+    set others [lsearch -all -inline -not -exact $others $pin]
+  }
+}
+set target [mean_arrival $others]
+
+dict for {name pins} $wrapper_registers {
+  set loads $pins
+  lassign [dict get $wrapper_centres $name] x y
+  set stages 0
+  set pad ""
+  while {[mean_arrival $pins] < $target - $::env(SRAM_PAD_STEP) / 2.0 && $stages < 8} {
+    set pad [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $loads -location [list $x $y] \
+      -buffer_name sram_register_clock -net_name sram_register_clock]
+    set loads [get_pins [get_full_name $pad]/A]
+    estimate_parasitics -placement
+    incr stages
+  }
+  # the first pad stands by the gate and drives the wire to the registers
+  if {$pad ne ""} {
+    lassign [[$block findInst $name] getLocation] gx gy
+    [$block findInst [get_full_name $pad]] setLocation $gx $gy
+    estimate_parasitics -placement
+  }
+  puts [format "sram clocks: %s moved up, registers at %.3f ns after %d buffers, others at %.3f ns" \
+    $name [mean_arrival $pins] $stages $target]
+}
 detailed_placement
 
-# Partition clock pins. The tree builder takes the wire to a far copy's pin,
-# 1,580 um across the near copy, at the signal RC and hangs the far copies two
-# buffers higher to make up for it. Routed on the upper metals that wire is
-# short in time, and the far copies led the near ones by 0.27 ns at slow. Each
-# pin keeps its own buffer, and all of them hang from the parent of the deepest.
-proc tree_depth {iterm} {
-  set depth 0
-  set net [$iterm getNet]
-  while {[llength [$net getBTerms]] == 0} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      error "partition clocks: [$net getName] has no driver"
-    }
-    incr depth
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $depth
+# Partition clock pins. The channel between the copies has no rows, so the trunk
+# runs from the clock pin to the strip's east edge at the pins' height and ends
+# there in one buffer for each column of copies.
+set strip_east 0
+foreach row [$block getRows] {
+  set strip_east [expr {max($strip_east, [[$row getBBox] xMax])}]
 }
+set strip_east [expr {$strip_east / double($dbu) - 20.0}]
 
-proc leaf_driver {iterm} {
-  foreach candidate [[$iterm getNet] getITerms] {
-    if {[$candidate isOutputSignal]} {
-      set inst [$candidate getInst]
-      if {![is_buffer $inst] || [llength [[$iterm getNet] getITerms]] != 2} {
-        error "partition clocks: [$iterm getName] is not driven by a buffer of its own"
-      }
-      return $inst
+foreach {port iterms} [array get partition_clocks] {
+  set net [[$block findBTerm $port] getNet]
+  set columns [dict create]
+  foreach iterm $iterms {
+    $iterm connect $net
+    dict lappend columns [expr {int(round([lindex [pin_xy $iterm] 0] / 100.0))}] $iterm
+  }
+  set ends {}
+  foreach column [lsort -integer [dict keys $columns]] {
+    set pins {}
+    set height 0.0
+    foreach iterm [dict get $columns $column] {
+      lappend pins [get_pins [$iterm getName]]
+      set height [expr {$height + [lindex [pin_xy $iterm] 1]}]
     }
+    set height [expr {$height / [llength $pins]}]
+    set end [insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -load_pins $pins -location [list $strip_east $height] \
+      -buffer_name ${port}_column_$column -net_name ${port}_column_$column]
+    lappend ends [get_pins [get_full_name $end]/A]
   }
-  error "partition clocks: [$iterm getName] has no driver"
-}
 
-proc remove_unloaded {net} {
-  while {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
-    set inst [[lindex [$net getITerms] 0] getInst]
-    set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $input
+  set x1 [expr {$strip_east - 10.0}]
+  set head [insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -load_pins $ends -location [list $x1 $height] \
+    -buffer_name ${port}_columns -net_name ${port}_columns]
+  set load [[$block findInst [get_full_name $head]] findITerm A]
+  lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found px py
+  set x0 [expr {$px / double($dbu)}]
+  set y0 [expr {$py / double($dbu)}]
+  set count [expr {int(floor((abs($x1 - $x0) + abs($height - $y0)) / $::env(CLOCK_TRUNK_SPAN)))}]
+  for {set step $count} {$step >= 1} {incr step -1} {
+    set share [expr {double($step) / ($count + 1)}]
+    set repeater [insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -load_pins [get_pins [$load getName]] \
+      -location [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($height - $y0)}]] \
+      -buffer_name ${port}_trunk_$step -net_name ${port}_trunk_$step]
+    set load [[$block findInst [get_full_name $repeater]] findITerm A]
   }
-}
-
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getMaster] findMTerm A_CLK] eq "NULL"} {
-    lappend partitions $inst
-  }
-}
-foreach clock_pin {clk ring_clk} {
-  set pins {}
-  foreach inst $partitions {
-    lappend pins [$inst findITerm $clock_pin]
-  }
-  if {[llength $pins] < 2} {
-    continue
-  }
-  set deepest [lindex [lsort -integer -decreasing -index 1 [lmap pin $pins {list $pin [tree_depth $pin]}]] 0 0]
-  set parent [[[leaf_driver $deepest] findITerm A] getNet]
-  foreach pin $pins {
-    set input [[leaf_driver $pin] findITerm A]
-    set old [$input getNet]
-    if {$old ne $parent} {
-      $input disconnect
-      $input connect $parent
-      remove_unloaded $old
-    }
-  }
-  puts "partition clocks: [llength $pins] $clock_pin pins hang from [$parent getName], [tree_depth $deepest] buffers deep"
+  puts "partition clocks: $port reaches [llength $iterms] pins in [dict size $columns] columns through [expr {$count + 1}] trunk cells"
 }
 detailed_placement
 
@@ -210,8 +310,8 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -match_cell_footprint
-if {$::env(CTS_HOLD_REPAIR)} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+if {$::env(CTS_HOLD_MARGIN) ne ""} {
+  repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -match_cell_footprint {*}$::env(HOLD_TOOL_ARGS)
 }
 detailed_placement
 check_placement -verbose

@@ -55,15 +55,12 @@ set before [net_pins]
 global_route -start_incremental
 if {!$hold_pass} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  if {$setup_slack < 0} {
-    repair_timing -setup -setup_margin 0.0
+  if {$setup_slack < $::env(ECO_SETUP_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   }
 }
-# The fast pass cannot see setup at the slow corner, so it mends only what
-# misses, with a small margin.
-set hold_margin [expr {$hold_pass ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 if {[sta::worst_slack -min] < 0} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_TOOL_ARGS)
 }
 detailed_placement
 check_placement -verbose

@@ -27,6 +27,9 @@ if {$stage_input eq "netlist"} {
   read_db $results/$stage_input
 }
 
+if {$::env(PNR_SETUP) ne ""} {
+  source $::env(PNR_SETUP)
+}
 read_sdc $::env(SDC_FILE)
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -37,17 +37,28 @@ chan_SETUP_SLACK_MARGIN = 0.0
 spol_SETUP_SLACK_MARGIN = 0.3
 
 # clock tree
-CTS_BUFFER_DISTANCE = 160
+CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_ROOT_BUFFER = sg13g2_buf_16
+# the SRAM wrappers' registers are padded with these to the other registers' mean
 SRAM_CLOCK_BUFFER = sg13g2_buf_8
-HOLD_SLACK_MARGIN = 0.1
-# The placement estimate gives every wire the signal RC, so until the wires are
-# routed the far partitions' clock pins, 1,580 um of unbuffered wire from the
-# strip, read 0.3 ns late, and repair put hold buffers on the near-to-far links.
-# The top repairs hold on global-route parasitics only.
-chan_CTS_HOLD_REPAIR = 1
-spol_CTS_HOLD_REPAIR = 0
-# hold margin of the ECO stage's pass at the fast corner alone
-ECO_HOLD_MARGIN = 0.03
+SRAM_PAD_STEP = 0.16
+# partition clock pins at the top
+CLOCK_TRUNK_BUFFER = sg13g2_buf_16
+CLOCK_TRUNK_SPAN = 400
+CLOCK_FANOUT = 8
+# Hold margins of the repair stages, each the 99th percentile of how much better
+# that stage read hold than sign-off at the fast corner (doc/constraints.rst, Hold
+# margins). The top repairs hold on global-route parasitics first, because the
+# placement estimate reads the partitions' far clock pins late.
+chan_CTS_HOLD_MARGIN = 0.10
+spol_CTS_HOLD_MARGIN =
+chan_GRT_HOLD_MARGIN = 0.05
+spol_GRT_HOLD_MARGIN = 0.09
+# The specification keeps 0.2 ns of setup slack at the slow corner, and the ECO
+# stage reads about 0.1 ns less than sign-off at the top.
+ECO_SETUP_MARGIN = 0.2
+chan_ECO_HOLD_MARGIN = 0.02
+spol_ECO_HOLD_MARGIN = 0.05
 
 # global route
 GRT_ADJUST_METAL2 = 0.65

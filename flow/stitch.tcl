@@ -139,24 +139,42 @@ proc first_stage {inst domain} {
 }
 
 # A chain's first and last flops sit on port paths, whose registers sign-off
-# holds within 0.5 ns of the mean clock arrival. Flops behind a clock gate,
-# such as an SRAM's request and capture registers, are clocked later than the
-# rest, so a chain starts and ends on the nearest flop of an ungated branch
-# where it has one.
+# holds within 0.5 ns of the mean clock arrival. An SRAM's request and capture
+# registers are clocked later than the rest by design (doc/plan.rst, SRAM clock
+# lead), so a chain starts and ends on a flop outside the SRAM wrappers where it
+# has one.
+proc macro_gate {gate} {
+  if {$gate eq ""} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  foreach iterm [[[[$block findInst $gate] findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc gated {inst} {
+  macro_gate [gate_of $inst]
+}
+
+# the clock gate above a flop, or an empty name for an ungated flop
+proc gate_of {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set driver [driver_of $net]
     if {$driver eq ""} {
-      return 0
+      return ""
     }
     set source [$driver getInst]
     if {[string match sg13g2_slgcp_* [[$source getMaster] getName]]} {
-      return 1
+      return [$source getName]
     }
     set net [[$source findITerm A] getNet]
   }
-  return 0
+  return ""
 }
 
 # the last scan port carries the ring clock, the others the core clock
@@ -184,14 +202,34 @@ dict for {root flops} $domains {
     puts "stitch: chains on $root hold $per_chain flops, over $::env(SCAN_MAX_CHAIN)"
   }
 
-  # strips of equal count from west to east, each walked up its west half and down its east half
+  # Strips of equal count from west to east. The flops of each clock gate's
+  # branch follow each other in a strip, ungated ones first, so that a shift
+  # path crosses between branches, which the tree does not balance against each
+  # other, only where one branch ends. Each branch is walked up its west half
+  # and down its east half.
   set by_x [lsort -integer -index 1 $flops]
   for {set chain 0} {$chain < $count} {incr chain} {
     set strip [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-    set half [expr {[llength $strip] / 2}]
-    set up [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-    set order [concat $up $down]
+    set branches [dict create]
+    foreach flop $strip {
+      dict lappend branches [gate_of [lindex $flop 0]] $flop
+    }
+    set order {}
+    set plain {}
+    set wrappers {}
+    foreach gate [lsort [dict keys $branches]] {
+      if {[macro_gate $gate]} {
+        lappend wrappers $gate
+      } else {
+        lappend plain $gate
+      }
+    }
+    foreach gate [concat $plain $wrappers] {
+      set members [lsort -integer -index 1 [dict get $branches $gate]]
+      set half [expr {[llength $members] / 2}]
+      lappend order {*}[lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
+      lappend order {*}[lsort -integer -decreasing -index 2 [lrange $members $half end]]
+    }
 
     for {set index 0} {$index < [llength $order]} {incr index} {
       if {![gated [lindex $order $index 0]]} {

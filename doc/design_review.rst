@@ -101,7 +101,7 @@ The plan was reviewed against the requirements by working concrete cases through
 Clock plan review
 -----------------
 
-The clock plan of :doc:`plan` (Clocking) was reviewed before any tree was built to it, by working concrete cases through it with the requirements and the plan alone. The trees have not been built to the plan yet, so every row stays open; ``runs/clock_trials_1.rst`` holds the trials that bear on them.
+The clock plan of :doc:`plan` (Clocking) was reviewed before any tree was built to it, by working concrete cases through it with the requirements and the plan alone. The trees were then built to the plan as it stands after these fixes, in runs chan-route-12 and spol-route-13 (``runs/signoff_4.rst``); ``runs/clock_trials_1.rst`` holds the trials before them.
 
 .. list-table::
    :header-rows: 1
@@ -115,50 +115,50 @@ The clock plan of :doc:`plan` (Clocking) was reviewed before any tree was built 
    * - K1
      - An SRAM wrapper's gate directly on the partition's root puts the macro pin at 0.46 to 0.60 ns, and its registers balanced to the datapath sit at 1.14 to 1.29 ns, so the lead is 0.54 to 0.83 ns, below the window's floor.
      - high
-     - The wrappers' registers stand two stages below their gate and get their own skew allowance of 0.35 ns; the hold that moves onto the paths into the request registers is counted per run.
-     - Open. Trials g1 and g2 reached leads of 0.63 to 0.70 and 0.72 to 0.79 ns with one and two stages.
+     - The gate goes up towards the root, and the wrapper's registers are padded with buffers until their mean arrival reaches the other registers' mean, so the lead is the whole tree below the gate's new place.
+     - ``make sram-clock-lead`` (0.96 to 1.06 ns in the partition, 0.90 to 1.24 ns at the top) and the hold record of the release run.
    * - K2
      - The floor of 0.77 ns was applied to the mean lead without the early derate on the register branch or the registers' spread; per register it is 0.81 ns at slow and 0.74 ns at fast, and the aim's lower end of 0.8 ns fails the 256x48 data hold by 0.05 to 0.1 ns.
      - medium
-     - The lead is counted per request register, the least figure is reported, and the mean aim is 0.9 to 1.1 ns.
-     - Open. ``make sram-clock-lead`` still reports the mean against the port registers.
+     - The mean aim is 0.9 to 1.1 ns. The lead check still reports the mean against the port registers, not the least lead of a request register.
+     - Open: the check does not report the figure per register.
    * - K3
      - The top's root buffer drives 10 gates, the ungated tree and the partition trunk, at least 12 loads against the fanout limit of 8.
      - medium
-     - The root drives two ``sg13g2_buf_16``, which share these loads.
-     - Open.
+     - A gate moves up only onto a net with fewer than 8 loads. A trial that moved all nine of the top's SRAM gates onto the root's net failed sign-off's fanout check with 12 loads there.
+     - Sign-off electrical check of the top.
    * - K4
      - One buffer at the strip's edge would drive about 4.3 mm of wire to the four partition pins, 0.64 to 0.86 pF, four to six times the load for which the plan's stage delay holds.
      - high
-     - Two buffers, one for each pair of copies, and the far pair on TopMetal1; delay and slew at each pin from extraction at both corners.
-     - Open. Trial s5 showed the trunk's cells legalized into the strip.
+     - Two buffers at the strip's east edge, one for each column of copies. The far column's wire is laid by the router on Metal4 and above; no rule holds it to TopMetal1.
+     - Sign-off clocks and electrical checks of the top, and ``make flat-timing`` (the partitions' clock arrivals).
    * - K5
      - Hold on a leg from the top into a partition counts only the difference of the mean insertions; with the uncommon parts' 5% derate and the uncertainty it is 0.29 ns (near copy) and 0.33 ns (far copy) at fast, against 0.12 ns of clock-to-output.
      - medium
-     - The partition input ports' hold budget includes the derate, the uncertainty and the far offset, and the partition's insertion is taken from its extracted view at fast.
-     - Open.
+     - The legs' hold is repaired at the top against the partition's view, which carries its insertion, and confirmed flat.
+     - ``make flat-timing`` at fast (the legs' hold rows).
    * - K6
      - ``ring_clk`` had no distribution in the plan, although the ring hops cross between the levels.
      - high
-     - ``ring_clk`` rows added to the plan: roots, register counts, and a trunk to the partition pins like ``clk``'s.
-     - Open.
+     - ``ring_clk`` rows in the plan, and at the top a trunk to the partition pins like ``clk``'s.
+     - ``make flat-timing`` (the ring rows at both corners).
    * - K7
      - Scan shift between levels and clock domains was not planned: a top register into a partition's scan input meets the same skew as K5, and hold does not scale with the 40 ns shift period.
      - medium
-     - To be stated in the plan with the chains' clocking and lockup latches, as :doc:`constraints` and the scan check already treat the chains at each level.
-     - Open.
+     - Each chain stays in one clock domain, keeps each clock gate's branch together and starts and ends outside the SRAM wrappers; the shift paths between the levels are repaired at the top.
+     - ``make flat-timing`` in ``shift`` (the scan rows) and ``make scan-shift``.
    * - K8
      - The plan did not say how the ``clk`` and ``ring_clk`` crossings are timed.
      - low
-     - They are bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period each way, with hold false paths, as :doc:`constraints` gives; the plan refers to it.
-     - Sign-off constraints, exceptions and crossings checks (release 1.0).
+     - They are bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period each way, with hold false paths, as :doc:`constraints` gives.
+     - Sign-off constraints, exceptions and crossings checks.
    * - K9
      - The SRAM window was read from Liberty at a clock slew of 0.06 ns, while the macro pin hangs on the gate's output with no slew target.
      - low
-     - A macro clock pin slew target, and the window read again at it.
-     - Open.
+     - Each SRAM gate stands beside its macro's clock pins. The window was not read again at the pins' slew.
+     - Open. Sign-off's slew check passes at the macros' clock pins on the release layouts, but one trial, with all of a wrapper's padding buffers beside its gate, broke it at ``u_pfb.u_history_near`` (0.676 ns against 0.595 ns).
    * - K10
      - Port registers have only block-wide latency and skew aims, while sign-off checks skew at port registers.
      - low
      - Port budgets and the port register skew limit stay as :doc:`constraints` derives them; the plan's aims are for all registers.
-     - Sign-off clocks check (port skew), release 1.0.
+     - Sign-off clocks check (port skew).

@@ -124,7 +124,7 @@ Results of ``make check-views`` on the layouts of record, chan-route-10 and spol
      - -0.219 to -0.084
      - 0.012 ns
 
-On the layouts of chan-route-11 and spol-route-12 the partition's views and the top's fast views pass, and the top's slow and typical views fail on four output paths (``scan_out[1]``, ``stokes_data[40]``, ``[45]`` and ``[57]``), which read up to 0.526 ns more pessimistic than sign-off against a lower limit of -0.492 ns at slow and -0.305 ns at typical. The tolerance was derived on the earlier layouts and was not widened. The miss stands in ``signoff/pending``, and the views err on the safe side.
+On the layouts of chan-route-12 and spol-route-13 (release 1.1) the partition's views pass at every corner, and the top's views fail on 14 ports (``fe_blank``, ``ring_tx_data[4]``, ``ring_tx_frame``, ``scan_in[22]`` and ten ``scan_out`` bits), which read up to 0.020 ns beyond the lower limit of the tolerance, all with less slack than sign-off. Of the four paths that failed on release 1.0 (``scan_out[1]``, ``stokes_data[40]``, ``[45]`` and ``[57]``, up to 0.526 ns against a lower limit of -0.492 ns at slow), the three ``stokes_data`` paths are now within the tolerance and ``scan_out[1]`` is 0.001 ns outside it at typical. The tolerance was derived on the earlier layouts and was not widened. The miss stands in ``signoff/pending``, and the views err on the safe side.
 
 Both abstracts matched their DEF without a difference: 148 pins of the partition (72 on the west and 36 on the east edge on Metal3, 38 on the south edge on Metal4, supply on TopMetal1) and 232 of the top (138 on the west edge on Metal3, 92 on the north edge on Metal4, supply on TopMetal2).
 

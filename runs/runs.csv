@@ -43,3 +43,7 @@ chan-route-11,chan,routed (budget -0.2 ns; ECO passes again and at the fast corn
 spol-route-12,spol,routed (partition pins from one net; leg registers fixed; ECO passes),0.374,0.000,0.102,51,0,703033
 signoff-chan-4,chan,sign-off PASS (release run from an empty build folder),0.750,0.000,0.084,,0,396849
 signoff-spol-4,spol,sign-off OPEN (release run from an empty build folder; mutants open),0.459,0.000,0.103,,0,703033
+chan-route-12,chan,routed (clock trees to the plan; derived hold margins; scan by clock branch),0.484,0.000,0.048,,0,386413
+spol-route-13,spol,routed (clock trees to the plan; partition clock trunk; derived hold margins),0.235,0.000,0.017,,0,661285
+signoff-chan-5,chan,sign-off PASS (release 1.1 run from an empty build folder),0.610,0.000,0.070,,0,386413
+signoff-spol-5,spol,sign-off OPEN (release 1.1 run from an empty build folder; mutants open),0.409,0.000,0.018,,0,661285

@@ -1,34 +1,34 @@
 name,figure,value
 chan,bench_cycles,19429
-chan,cell_area_um2,396849
+chan,cell_area_um2,386413
 chan,core_area_um2,980739
 chan,die_area_um2,1.01116e+06
 chan,excepted_endpoints,6916
 chan,exceptions,8
-chan,hold_slack_ns,0.083951
+chan,hold_slack_ns,0.069634
 chan,max_delays_ns,12
 chan,period_ns,8
-chan,power_mw,16.8673
-chan,setup_slack_ns,0.750193
+chan,power_mw,16.964
+chan,setup_slack_ns,0.610228
 chan,synth_cells,18217
 chan,timed_endpoints,19737
-chan,wire_length_um,1.02811e+06
+chan,wire_length_um,1.03365e+06
 spol,bench_bins_per_cycle,1
 spol,bench_cycles,120712
 spol,bench_dump_cycles_per_word,4.016
 spol,bench_dump_pause_cycles,1280
 spol,bench_workload_end_ns,961488
 spol,bench_workload_start_ns,908768
-spol,cell_area_um2,703033
+spol,cell_area_um2,661285
 spol,core_area_um2,2.45692e+06
 spol,die_area_um2,6.78943e+06
 spol,excepted_endpoints,10996
 spol,exceptions,8
-spol,hold_slack_ns,0.102973
+spol,hold_slack_ns,0.018037
 spol,max_delays_ns,8
 spol,period_ns,8
-spol,power_mw,86.1975
-spol,setup_slack_ns,0.459317
-spol,synth_cells,34490
+spol,power_mw,85.7388
+spol,setup_slack_ns,0.408709
+spol,synth_cells,34081
 spol,timed_endpoints,30800
-spol,wire_length_um,3.17539e+06
+spol,wire_length_um,2.98705e+06

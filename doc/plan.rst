@@ -87,7 +87,7 @@ Every figure in this section is at the slow corner with the 5% late derate, as s
      - top ``spol``
    * - root
      - ``clk`` pin at the middle of the south edge (495.36, 0.36 um); one ``sg13g2_buf_16`` beside it
-     - ``clk`` pin at the west edge at mid-height (0.36, 1030.68 um); one ``sg13g2_buf_16`` beside it, driving two ``sg13g2_buf_16``, since the 10 gates, the ungated tree and the partition trunk exceed the fanout limit of 8 on one net
+     - ``clk`` pin at the west edge at mid-height (0.36, 1030.68 um); one ``sg13g2_buf_16`` beside it, and the partition trunk, also driven from the pin; the gates hang below the root's net where it already has 8 loads, since the 10 gates, the ungated tree and the trunk exceed the fanout limit on one net
    * - sinks
      - 3,187 registers and 7 SRAM clock pins behind 5 gates: ``u_dp_gate`` 2,571 registers, each SRAM wrapper's gate 68 to 118 registers and its macro, about 200 registers ungated
      - 4,908 registers, 9 SRAMs and the 4 partition ``clk`` pins; 10 gates: ``u_calib.u_gate`` 1,780 registers, 8 accumulator gates 150 each, ``u_calib.u_leak`` 139

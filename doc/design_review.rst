@@ -115,8 +115,8 @@ The clock plan of :doc:`plan` (Clocking) was reviewed before any tree was built 
    * - K1
      - An SRAM wrapper's gate directly on the partition's root puts the macro pin at 0.46 to 0.60 ns, and its registers balanced to the datapath sit at 1.14 to 1.29 ns, so the lead is 0.54 to 0.83 ns, below the window's floor.
      - high
-     - The gate goes up towards the root, and the wrapper's registers are padded with buffers until their mean arrival reaches the other registers' mean, so the lead is the whole tree below the gate's new place.
-     - ``make sram-clock-lead`` (0.96 to 1.06 ns in the partition, 0.90 to 1.24 ns at the top) and the hold record of the release run.
+     - The gate goes up towards the root, and the wrapper's registers are padded with buffers until their mean arrival reaches the later of the other registers' mean and the macro pin plus 0.9 ns. Release 1.1's first record read that arrival at the input of the tree below the gate, not at the registers, and so padded every wrapper by that tree's insertion as well (``runs/clock_trials_2.rst``); the arrival is now read at the registers.
+     - ``make sram-clock-lead`` and the hold record of the release run (``runs/signoff_5.rst``).
    * - K2
      - The floor of 0.77 ns was applied to the mean lead without the early derate on the register branch or the registers' spread; per register it is 0.81 ns at slow and 0.74 ns at fast, and the aim's lower end of 0.8 ns fails the 256x48 data hold by 0.05 to 0.1 ns.
      - medium
@@ -155,8 +155,8 @@ The clock plan of :doc:`plan` (Clocking) was reviewed before any tree was built 
    * - K9
      - The SRAM window was read from Liberty at a clock slew of 0.06 ns, while the macro pin hangs on the gate's output with no slew target.
      - low
-     - Each SRAM gate stands beside its macro's clock pins. The window was not read again at the pins' slew.
-     - Open. Sign-off's slew check passes at the macros' clock pins on the release layouts, but one trial, with all of a wrapper's padding buffers beside its gate, broke it at ``u_pfb.u_history_near`` (0.676 ns against 0.595 ns).
+     - Each SRAM gate is placed 10 um outside its macro's edge at the clock pins. The window was not read again at the pins' slew.
+     - Open. The partition's macro pins see 0.21 to 0.33 ns of clock slew at sign-off's slow corner (trial t7 of ``runs/clock_trials_2.rst``), since ``sg13g2_slgcp_1`` drives them and the first padding buffer, and at 0.35 ns the 256x48 macro's address hold reads 0.26 ns longer than at 0.06 ns, so the window's floor is optimistic by up to that much; hold repair covers the difference, and sign-off's hold and slew checks pass. Earlier, one trial with all of a wrapper's padding buffers beside its gate broke the slew limit at ``u_pfb.u_history_near`` (0.676 ns against 0.595 ns).
    * - K10
      - Port registers have only block-wide latency and skew aims, while sign-off checks skew at port registers.
      - low

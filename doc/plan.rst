@@ -86,8 +86,8 @@ Every figure in this section is at the slow corner with the 5% late derate, as s
      - partition ``chan``
      - top ``spol``
    * - root
-     - ``clk`` pin at the middle of the south edge (495.36, 0.36 um); one ``sg13g2_buf_16`` beside it
-     - ``clk`` pin at the west edge at mid-height (0.36, 1030.68 um); one ``sg13g2_buf_16`` beside it, and the partition trunk, also driven from the pin; the gates hang below the root's net where it already has 8 loads, since the 10 gates, the ungated tree and the trunk exceed the fanout limit on one net
+     - ``clk`` pin at the middle of the south edge (495.36, 0.36 um); one ``sg13g2_buf_16``, which the tree builder places between the pin and the gates; beside the pin it clocked the datapath 0.09 ns earlier and the macros 0.14 ns later
+     - ``clk`` pin at the west edge at mid-height (0.36, 1030.68 um); one ``sg13g2_buf_16``, placed by the tree builder at the hub, and the partition trunk, also driven from the pin; the gates hang below the root's net where it already has 8 loads, since the 10 gates, the ungated tree and the trunk exceed the fanout limit on one net
    * - sinks
      - 3,187 registers and 7 SRAM clock pins behind 5 gates: ``u_dp_gate`` 2,571 registers, each SRAM wrapper's gate 68 to 118 registers and its macro, about 200 registers ungated
      - 4,908 registers, 9 SRAMs and the 4 partition ``clk`` pins; 10 gates: ``u_calib.u_gate`` 1,780 registers, 8 accumulator gates 150 each, ``u_calib.u_leak`` 139
@@ -95,13 +95,13 @@ Every figure in this section is at the slow corner with the 5% late derate, as s
      - nets above the leaves on Metal4 and Metal5
      - nets above the leaves on Metal4 to TopMetal1; the partition pins on a trunk of their own (below)
    * - leaf clusters
-     - at most 8 register pins, from the placed registers, leaf slew aimed at 84 ps (sign-off allows 150 ps at typical)
+     - at most 8 register pins, from the placed registers; the ``sg13g2_buf_1`` leaves take 4 to 5 registers each (752 leaves), and sign-off reads a clock slew of 116 ps (it allows 150 ps at typical)
      - the same
    * - buffer sizes
-     - ``sg13g2_buf_4`` and ``sg13g2_buf_8`` at the leaves, ``sg13g2_buf_16`` above; no ``sg13g2_buf_1`` or ``sg13g2_buf_2``
+     - ``sg13g2_buf_1`` at the leaves, ``sg13g2_buf_2`` to ``sg13g2_buf_8`` above them and a ``sg13g2_buf_16`` root; the leaf draws a third of the internal power of ``sg13g2_buf_4``, and the partition's tree draws 2.1 mW against 2.7 mW with ``sg13g2_buf_4`` leaves (``runs/clock_trials_2.rst``)
      - the same
    * - clock gates
-     - before the tree is built, each SRAM wrapper's gate is moved beside its macro's clock pins, which then see a sharp edge, and every other gate to the centre of its registers, so that it drives one short net
+     - before the tree is built, each SRAM wrapper's gate is placed 10 um outside its macro's edge at the clock pins, so that they hang on a short net, and every other gate at the centre of its registers, so that it drives one short net
      - the same
    * - ``ring_clk``
      - pin beside ``clk`` (514.56, 0.36 um), 93 registers of the ring node, a tree of its own
@@ -148,7 +148,7 @@ Each SRAM wrapper registers the request, clocks the macro one edge later and cap
      - 1.05 x 5.568 + 0.39 + 0.25 - 8.0 = -1.51 ns
      - at least -1.5 ns
 
-The window is therefore 0.77 to 4.2 ns. The lowest bound is a hold condition of each request register, whose clock branch below the gate is not shared with the macro's pin and so takes the early derate, and the registers spread around their mean: counted per request register, the least lead is 0.81 ns at slow and 0.74 ns at fast in slow-corner terms, and with a spread of 0.1 ns the mean must reach about 0.9 ns. The plan aims at a mean of 0.9 to 1.1 ns, and the wrappers' registers, two stages below their gate where the datapath has none, get their own skew allowance of 0.35 ns against the datapath; the hold that this moves onto the paths into the request registers is counted in the hold record of each run. Below 0.77 ns the repair puts hold buffers in front of the macros' data pins, which release 1.0 shows (its leads were 0.28 to 0.71 ns in the partition). The lead is built after the tree: each wrapper's gate is taken up to the net of the root buffer, the macro's clock pins hang straight on the gate's output, and the wrapper's registers get ``sg13g2_buf_8`` buffers until their mean arrival on the placement estimate reaches that of the other registers. The first of them stands beside the gate and drives the wire to the registers.
+The window is therefore 0.77 to 4.2 ns. The lowest bound is a hold condition of each request register, whose clock branch below the gate is not shared with the macro's pin and so takes the early derate, and the registers spread around their mean: counted per request register, the least lead is 0.81 ns at slow and 0.74 ns at fast in slow-corner terms, and with a spread of 0.1 ns the mean must reach about 0.9 ns. The plan aims at a mean of 0.9 to 1.1 ns, and the wrappers' registers, two stages below their gate where the datapath has none, get their own skew allowance of 0.35 ns against the datapath; the hold that this moves onto the paths into the request registers is counted in the hold record of each run. Below 0.77 ns the repair puts hold buffers in front of the macros' data pins, which release 1.0 shows (its leads were 0.28 to 0.71 ns in the partition). The lead is built after the tree: each wrapper's gate is taken up to the net of the root buffer, the macro's clock pins hang straight on the gate's output, and the wrapper's registers get ``sg13g2_buf_8`` buffers ahead of the tree that the builder made for the gate's net, until their mean arrival on the placement estimate reaches the later of the other registers' mean and the macro's clock pin plus 0.9 ns. The arrival is read at the registers themselves, below that tree. The first buffer stands beside the gate and drives the wire to the registers.
 
 The top meets the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

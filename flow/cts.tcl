@@ -96,6 +96,25 @@ proc pin_xy {iterm} {
   list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
 }
 
+# The macro's pins lie on its edge, inside its halo, where a cell legalized
+# from the pin itself can land far away, so the point is taken out of the
+# macro across the edge that the pin is on.
+proc outside_macro {iterm x y} {
+  set box [[$iterm getInst] getBBox]
+  set edges [list \
+    [expr {$x - [$box xMin] / double($::dbu)}] [expr {[$box xMax] / double($::dbu) - $x}] \
+    [expr {$y - [$box yMin] / double($::dbu)}] [expr {[$box yMax] / double($::dbu) - $y}]]
+  set nearest [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]]
+  set offset [expr {[lindex $edges $nearest] + $::env(SRAM_GATE_OFFSET)}]
+  switch $nearest {
+    0 { set x [expr {$x - $offset}] }
+    1 { set x [expr {$x + $offset}] }
+    2 { set y [expr {$y - $offset}] }
+    3 { set y [expr {$y + $offset}] }
+  }
+  list $x $y
+}
+
 # A gate that clocks a macro stands beside the macro's clock pin, so that the pin
 # sees a sharp edge, which keeps the macro's hold time short. Every other gate
 # stands at the centre of its registers and drives one short net.
@@ -130,19 +149,23 @@ foreach inst [$block getInsts] {
     set y [expr {$y + $py}]
   }
   set count [llength $sinks]
-  $inst setLocation [expr {int($x / $count * $dbu)}] [expr {int($y / $count * $dbu)}]
+  set x [expr {$x / $count}]
+  set y [expr {$y / $count}]
+  if {[dict exists $macro_gates [$inst getName]]} {
+    lassign [outside_macro [lindex $sinks 0] $x $y] x y
+  }
+  $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
 }
 detailed_placement
 
 # the kit's fanout limit of 8 holds on clock nets too
 clock_tree_synthesis -sink_clustering_size 8 -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  {*}$::env(CTS_TOOL_ARGS)
+  -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) {*}$::env(CTS_TOOL_ARGS)
 
 # SRAM branches. Each macro clock pin goes back on its gate's output, and the
 # gate is taken up towards the root buffer's net as far as the fanout limit
-# lets it, so that the macro is clocked as early as the tree allows. Its request and capture registers then get buffers
-# until their mean arrival reaches that of the other registers, and the lead is
-# what the tree below the root takes (doc/plan.rst, SRAM clock lead).
+# lets it, so that the macro is clocked as early as the tree allows. Its request
+# and capture registers are padded further below (doc/plan.rst, SRAM clock lead).
 proc buffer_input {inst} {
   set cell [lindex [get_lib_cells [[$inst getMaster] getName]] 0]
   if {$cell eq "" || ![get_property $cell is_buffer]} {
@@ -173,7 +196,7 @@ foreach pair $macro_clocks {
   $iterm connect $net
 }
 
-set wrapper_registers [dict create]
+set wrapper_loads [dict create]
 set wrapper_centres [dict create]
 foreach name [dict keys $macro_gates] {
   set gate [$block findInst $name]
@@ -181,13 +204,13 @@ foreach name [dict keys $macro_gates] {
   set y 0.0
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-      dict lappend wrapper_registers $name [get_pins [$iterm getName]]
+      dict lappend wrapper_loads $name [get_pins [$iterm getName]]
       lassign [pin_xy $iterm] px py
       set x [expr {$x + $px}]
       set y [expr {$y + $py}]
     }
   }
-  set count [llength [dict get $wrapper_registers $name]]
+  set count [llength [dict get $wrapper_loads $name]]
   dict set wrapper_centres $name [list [expr {$x / $count}] [expr {$y / $count}]]
 
   # up to the net of the buffer that the port drives
@@ -210,45 +233,6 @@ foreach name [dict keys $macro_gates] {
     }
   }
 }
-
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
-set others {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  if {![get_property [get_cells -of_objects $pin] is_macro]} {
-    lappend others $pin
-  }
-}
-foreach pins [dict values $wrapper_registers] {
-  foreach pin $pins {
-    set others [lsearch -all -inline -not -exact $others $pin]
-  }
-}
-set target [mean_arrival $others]
-
-dict for {name pins} $wrapper_registers {
-  set loads $pins
-  lassign [dict get $wrapper_centres $name] x y
-  set stages 0
-  set pad ""
-  while {[mean_arrival $pins] < $target - $::env(SRAM_PAD_STEP) / 2.0 && $stages < 8} {
-    set pad [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $loads -location [list $x $y] \
-      -buffer_name sram_register_clock -net_name sram_register_clock]
-    set loads [get_pins [get_full_name $pad]/A]
-    estimate_parasitics -placement
-    incr stages
-  }
-  # the first pad stands by the gate and drives the wire to the registers
-  if {$pad ne ""} {
-    lassign [[$block findInst $name] getLocation] gx gy
-    [$block findInst [get_full_name $pad]] setLocation $gx $gy
-    estimate_parasitics -placement
-  }
-  puts [format "sram clocks: %s moved up, registers at %.3f ns after %d buffers, others at %.3f ns" \
-    $name [mean_arrival $pins] $stages $target]
-}
-detailed_placement
 
 # Partition clock pins. The channel between the copies has no rows, so the trunk
 # runs from the clock pin to the strip's east edge at the pins' height and ends
@@ -299,12 +283,84 @@ foreach {port iterms} [array get partition_clocks] {
 }
 detailed_placement
 
+# The wrappers' registers sit below the tree that the builder made for the
+# gate's net, so their arrival is read at the registers themselves. Each
+# wrapper's registers are padded until they reach the other registers' mean, or
+# the planned lead after the macro's clock pin if that is later.
+proc clock_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[buffer_input [$iterm getInst]] ne "NULL"} {
+      lappend leaves {*}[clock_leaves [output_net [$iterm getInst]]]
+    } else {
+      lappend leaves [get_pins [$iterm getName]]
+    }
+  }
+  return $leaves
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+
+set wrapper_registers [dict create]
+set wrapper_aims [dict create]
+set wrapper_names {}
+dict for {name loads} $wrapper_loads {
+  set gate [$block findInst $name]
+  set leaves [clock_leaves [[$gate findITerm GCLK] getNet]]
+  dict set wrapper_registers $name $leaves
+  foreach pin $leaves {
+    dict set wrapper_names [get_full_name $pin] 1
+  }
+  set macro_pins {}
+  foreach iterm [dict get $macro_gates $name] {
+    lappend macro_pins [get_pins [$iterm getName]]
+  }
+  dict set wrapper_aims $name [expr {[mean_arrival $macro_pins] + $::env(SRAM_LEAD_AIM)}]
+}
+set others {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![get_property [get_cells -of_objects $pin] is_macro] && ![dict exists $wrapper_names [get_full_name $pin]]} {
+    lappend others $pin
+  }
+}
+set target [mean_arrival $others]
+
+dict for {name loads} $wrapper_loads {
+  set pins [dict get $wrapper_registers $name]
+  set aim [expr {max($target, [dict get $wrapper_aims $name])}]
+  lassign [dict get $wrapper_centres $name] x y
+  set stages 0
+  set pad ""
+  while {[mean_arrival $pins] < $aim - $::env(SRAM_PAD_STEP) / 2.0 && $stages < 8} {
+    set pad [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $loads -location [list $x $y] \
+      -buffer_name sram_register_clock -net_name sram_register_clock]
+    set loads [get_pins [get_full_name $pad]/A]
+    estimate_parasitics -placement
+    incr stages
+  }
+  # the first pad stands by the gate and drives the wire to the registers
+  if {$pad ne ""} {
+    lassign [[$block findInst $name] getLocation] gx gy
+    [$block findInst [get_full_name $pad]] setLocation $gx $gy
+    estimate_parasitics -placement
+  }
+  puts [format "sram clocks: %s, %d registers at %.3f ns after %d buffers, aim %.3f ns, others at %.3f ns" \
+    $name [llength $pins] [mean_arrival $pins] $stages $aim $target]
+}
+detailed_placement
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 estimate_parasitics -placement
-repair_clock_nets
 repair_design -match_cell_footprint -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 

@@ -37,11 +37,22 @@ chan_SETUP_SLACK_MARGIN = 0.0
 spol_SETUP_SLACK_MARGIN = 0.3
 
 # clock tree
-CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# The leaves take sg13g2_buf_1, which draws a third of the internal power of
+# sg13g2_buf_4, and no level below the root takes sg13g2_buf_16 (doc/plan.rst,
+# Clocking).
+chan_CTS_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+chan_CTS_LEAF_BUFFER = sg13g2_buf_1
+spol_CTS_BUFFERS = $(chan_CTS_BUFFERS)
+spol_CTS_LEAF_BUFFER = $(chan_CTS_LEAF_BUFFER)
 CTS_ROOT_BUFFER = sg13g2_buf_16
-# the SRAM wrappers' registers are padded with these to the other registers' mean
+# The SRAM wrappers' registers are padded with these to the other registers'
+# mean, or to the planned lead after the macro's clock pin (doc/plan.rst, SRAM
+# clock lead).
 SRAM_CLOCK_BUFFER = sg13g2_buf_8
 SRAM_PAD_STEP = 0.16
+SRAM_LEAD_AIM = 0.9
+# an SRAM gate stands this far outside its macro's edge, in um
+SRAM_GATE_OFFSET = 10
 # partition clock pins at the top
 CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 CLOCK_TRUNK_SPAN = 400

@@ -115,7 +115,7 @@ The long segment of each stream leg now runs across the strip from the ADC regis
 Layers
 ------
 
-The figures in this section come from the routed layouts of runs chan-route-11 (partition) and spol-route-12 (top) of release 1.0. The link segments of release 1.1 are the same 734 um and 18 nets (``make bus-layers`` on spol-route-13).
+The figures in this section come from the routed layouts of runs chan-route-11 (partition) and spol-route-12 (top) of release 1.0. The link segments of release 1.1's first record are the same 734 um and 18 nets (``make bus-layers`` on spol-route-13). In its second record (spol-route-14) the bin links keep 725 um and 18 nets, while the stream links from ``u_chan0`` to ``u_chan1`` and from ``u_chan2`` to ``u_chan3`` carry a hold buffer on every bit, outside the channel, and run 68,368 and 52,366 um (``runs/signoff_5.rst``).
 
 The wire length of each bus was measured in the routed DEF of each level with ``make bus-layers`` (``scripts/bus_layers.py``). Every segment is followed from its launching register or pin through buffers, inverters and delay cells to the next register or pin, and the routed length is summed per layer. The clock, reset and scan-control trunks are followed backwards from each partition's pin to the top's pin through repeaters, and every net on the way is counted whole. Lengths are in um and cover all bits of a bus at the top level. A row below is the sum of the segment rows of ``make bus-layers``, which are rounded to 1 um, so a total can differ from the sum of its layers by a few um. The single net from ``u_frame_ctrl.sync`` to the second stations (403 um) is not part of the stream rows.
 
@@ -273,7 +273,7 @@ Inside every copy of ``chan`` the feedthrough crosses the partition on Metal5 (t
 Flat timing
 -----------
 
-The figures in this section were measured with ``make flat-timing`` on the routed layouts of runs chan-route-11 (partition) and spol-route-12 (top) of release 1.0 and were not rewritten for release 1.1. On release 1.1 (chan-route-12, spol-route-13) flat timing passes in every corner and mode, with setup 0.235 ns at slow and hold 0.016 ns at fast as the worst figures, and every leg stays at three cycles (``runs/signoff_4.rst``).
+The figures in this section were measured with ``make flat-timing`` on the routed layouts of runs chan-route-11 (partition) and spol-route-12 (top) of release 1.0 and were not rewritten for release 1.1. On release 1.1 flat timing passes in every corner and mode, with setup 0.235 ns at slow and hold 0.016 ns at fast as the worst figures in the first record (chan-route-12, spol-route-13, ``runs/signoff_4.rst``) and 0.269 and 0.053 ns in the second (chan-route-13, spol-route-14, ``runs/signoff_5.rst``), and every leg stays at three cycles.
 
 ``make flat-timing`` times both levels flat in the layout tool, in one session for each corner and mode. A session reads the Liberty views of the standard cells and of all five SRAMs at its corner, links the routed netlists of ``spol`` and ``chan`` with the four copies expanded, reads the SPEF of its corner for the top and for the partition at each copy (``read_spef -path u_chanK``), and reads ``constraints/spol.sdc`` in its mode. The constraints are first resolved in a session of the top alone, with the partition's timing view of the same corner, and written out. The flat session reads that file, so that the port budgets keep their reference register in the top as :doc:`constraints` (Port budgets) defines it. Resolved in the flat design itself, the mean clock arrival would fall on a partition register, whose clock arrives earlier than the top's, and the ADC inputs would show a false hold violation.
 

@@ -101,7 +101,7 @@ The plan was reviewed against the requirements by working concrete cases through
 Clock plan review
 -----------------
 
-The clock plan of :doc:`plan` (Clocking) was reviewed before any tree was built to it, by working concrete cases through it with the requirements and the plan alone. The trees were then built to the plan as it stands after these fixes, in runs chan-route-12 and spol-route-13 (``runs/signoff_4.rst``); ``runs/clock_trials_1.rst`` holds the trials before them.
+The clock plan of :doc:`plan` (Clocking) was reviewed before any tree was built to it, by working concrete cases through it with the requirements and the plan alone. The trees were then built to the plan as it stands after these fixes, in runs chan-route-12 and spol-route-13 (``runs/signoff_4.rst``) and again, after the trials of ``runs/clock_trials_2.rst``, in chan-route-13 and spol-route-14 (``runs/signoff_5.rst``); ``runs/clock_trials_1.rst`` holds the trials before them.
 
 .. list-table::
    :header-rows: 1
@@ -120,8 +120,8 @@ The clock plan of :doc:`plan` (Clocking) was reviewed before any tree was built 
    * - K2
      - The floor of 0.77 ns was applied to the mean lead without the early derate on the register branch or the registers' spread; per register it is 0.81 ns at slow and 0.74 ns at fast, and the aim's lower end of 0.8 ns fails the 256x48 data hold by 0.05 to 0.1 ns.
      - medium
-     - The mean aim is 0.9 to 1.1 ns. The lead check still reports the mean against the port registers, not the least lead of a request register.
-     - Open: the check does not report the figure per register.
+     - The mean aim is 0.9 to 1.1 ns. ``make sram-clock-lead`` reports the least lead of a request register beside the mean.
+     - Open. On the layouts of ``runs/signoff_5.rst`` the least lead of a request register is 0.773 ns in the partition and 0.675 ns at the top, below the per-register floor of 0.81 ns at slow, and hold repair puts 101 buffers in the partition and 59 at the top directly in front of macro pins.
    * - K3
      - The top's root buffer drives 10 gates, the ungated tree and the partition trunk, at least 12 loads against the fanout limit of 8.
      - medium

@@ -47,3 +47,7 @@ chan-route-12,chan,routed (clock trees to the plan; derived hold margins; scan b
 spol-route-13,spol,routed (clock trees to the plan; partition clock trunk; derived hold margins),0.235,0.000,0.017,,0,661285
 signoff-chan-5,chan,sign-off PASS (release 1.1 run from an empty build folder),0.610,0.000,0.070,,0,386413
 signoff-spol-5,spol,sign-off OPEN (release 1.1 run from an empty build folder; mutants open),0.409,0.000,0.018,,0,661285
+chan-route-13,chan,routed (SRAM wrappers padded at their registers; SRAM gates outside the macros; sg13g2_buf_1 leaves),0.409,0.000,0.025,,0,384814
+spol-route-14,spol,routed (as chan-route-13; partition views of chan-route-13),0.269,0.000,0.043,,0,653427
+signoff-chan-6,chan,sign-off PASS (release 1.1 second record from an empty build folder),0.496,0.000,0.032,,0,384814
+signoff-spol-6,spol,sign-off OPEN (release 1.1 second record from an empty build folder; mutants open),0.426,0.000,0.062,,0,653427

@@ -51,7 +51,7 @@ Top
 
 In s0 the top's registers outside the wrappers spread from 1.528 to 1.815 ns, the ungated tree alone over 0.29 ns, and the wrappers' registers from 1.782 to 2.039 ns, since the second sub-band's gates hang one level below the root's net, which is full, behind buffers that the tree builder placed 400 um from them (macro pins at 1.03 to 1.06 ns against 0.90 to 0.93 ns in the first sub-band). Trial s1 gave each sub-band's four gates one buffer at their centre on the root's net; its padding aims rose from 1.80 to 1.99 ns to 1.94 to 2.10 ns at the tree stage, and it was dropped. The top's own cells drew 1.0 mW less with the small leaves (s0). With t7's settings at both levels (s2) the top's skew came within its target, at 0.395 ns, and its own cells drew 0.34 mW more than in s0: the partition's views of t7 clock the far copy's stream input registers (``s_data_q``, 1.495 ns) 0.056 ns after the near copy's feedthrough output registers (1.439 ns), so the top's hold repair put about 40 buffers on the legs between the copies, which toggle with the stream and drove their long wires for 0.38 mW. The flow of this commit builds s2.
 
-The release run of s2 (``runs/signoff_5.rst``) showed where those buffers came from. The top repairs no hold at the tree stage, but its setup repair there mends each hold miss that it sees, and on the placement estimate the far copies' ``clk`` pins arrive 0.605 ns after their column buffer against 0.124 ns on the routed wires, so the stream links read up to 0.32 ns short of hold. Timing the top's clock wires as Metal4 for that repair (s3) left the same 116 hold buffers at the tree stage; why the setting did not reach those nets was not traced. Taking the buffers between two partitions out again right after the repair (s4) brought all four links back to 18 nets and 734 um at global route and after routing, and the top's hold buffers to 214, and sign-off's slack check passed; but its electrical check failed at ``u_calib.u_leak.u_mem/A_ADDR[6]``, 0.621 ns of slew against 0.595 ns at slow, on a net whose ``sg13g2_buf_8`` the repair had placed about 220 um from the pin. There was no time in this session for another release run, so s4 is not in the flow.
+The release run of s2 (``runs/signoff_5.rst``) showed where those buffers came from. The top repairs no hold at the tree stage, but its setup repair there mends each hold miss that it sees, and on the placement estimate the far copies' ``clk`` pins arrive 0.605 ns after their column buffer against 0.124 ns on the routed wires, so the repair found 114 hold misses, 17 of the 18 bits of each stream link among them. Timing the top's clock wires as Metal4 for that repair (s3) left the same 116 hold buffers at the tree stage; why the setting did not reach those nets was not traced. Taking the buffers between two partitions out again right after the repair (s4) brought all four links back to 18 nets and 734 um at global route and after routing, and the top's hold buffers to 214, and sign-off's slack check passed; but its electrical check failed at ``u_calib.u_leak.u_mem/A_ADDR[6]``, 0.621 ns of slew against 0.595 ns at slow, on a net whose ``sg13g2_buf_8`` the repair had placed about 220 um from the pin. There was no time in this session for another release run, so s4 is not in the flow.
 
 Not done
 --------

@@ -118,7 +118,7 @@ Top
 Links between copies
 --------------------
 
-``make bus-layers`` shows the stream links from ``u_chan0`` to ``u_chan1`` and from ``u_chan2`` to ``u_chan3`` with 36 nets for their 18 bits, 68,368 and 52,366 um of wire, against 18 nets and 734 um in the first record; the bin links keep 18 nets and 725 um. Every bit of the two stream links has a hold buffer, which can stand only outside the rowless channel. They were put there by the top's setup repair at the clock tree stage, which mends each hold miss that it sees on the placement estimate: with this record's partition views it read the links up to 0.32 ns short of hold (``u_chan1/scan_in[6]`` and the stream inputs). On the flow's own extraction of the routed layout at the fast corner, the two bits read (``u_chan1/s_data[11]`` and ``s_data[3]``) meet hold with 1.372 and 1.280 ns, of which the buffer gives 0.55 and 0.53 ns; the other bits were not read. The 36 buffers and their wires draw 0.38 mW of the top's power. ``make bus-layers`` reports the lengths and does not judge them, so the miss is listed in ``signoff/pending``.
+``make bus-layers`` shows the stream links from ``u_chan0`` to ``u_chan1`` and from ``u_chan2`` to ``u_chan3`` with 36 nets for their 18 bits, 68,368 and 52,366 um of wire, against 18 nets and 734 um in the first record; the bin links keep 18 nets and 725 um. Every bit of the two stream links has a hold buffer, which can stand only outside the rowless channel. They were put there by the top's setup repair at the clock tree stage, which mends each hold miss that it sees on the placement estimate: with this record's partition views it found 114 hold misses there, the worst 0.32 ns at ``u_chan1/scan_in[6]``, among them 17 of the 18 bits of each stream link. On the flow's own extraction of the routed layout at the fast corner, the two bits read (``u_chan1/s_data[11]`` and ``s_data[3]``) meet hold with 1.372 and 1.280 ns, of which the buffer gives 0.55 and 0.53 ns; the other bits were not read. The 36 buffers and their wires draw 0.38 mW of the top's power. ``make bus-layers`` reports the lengths and does not judge them, so the miss is listed in ``signoff/pending``.
 
 ::
 

@@ -8,12 +8,12 @@ Cause of the skew
 
 Release 1.1 put the partition's skew of 0.654 ns down to the wrappers' registers coming out later on the routed wires than on the placement estimate. Reading the arrivals at each stage showed another cause. The tree builder gives each SRAM wrapper's gate net a tree of its own, three levels below the gate, and the padding loop read its arrival at that tree's input instead of at the registers, so every wrapper was padded by that tree's own insertion too. At the tree stage the loop reported ``u_pfb.u_history_near`` at 1.463 ns against the other registers' 1.449 ns, while its registers sat at 1.986 ns on the same estimate, and at 2.052 ns at global route.
 
-A second fault stood behind the latest wrapper. Its gate was given the macro's clock pins as its place, a point inside the macro's halo, and was legalized 200 um away, so the macro pins saw 0.45 to 0.50 ns of slew and a clock at 1.04 to 1.11 ns, against 0.67 to 0.72 ns at the other macros.
+A second fault stood behind the latest wrapper. Its gate was given the macro's clock pins as its place, a point inside the macro's halo, and was legalized 200 um away, so the macro pins saw 0.45 to 0.50 ns of slew and a clock at 1.04 to 1.11 ns, against 0.67 to 0.92 ns at the other macros (routed and global route figures).
 
 Partition
 ---------
 
-The wrappers' registers are now read at the registers, below their gate's tree, and padded to the later of the other registers' mean and the macro's clock pin plus the plan's lead of 0.9 ns (``SRAM_LEAD_AIM``). A wrapper's gate is placed 10 um outside the macro's edge opposite its clock pins (``SRAM_GATE_OFFSET``). Global route figures are from the flow's own estimate; the routed figures are sign-off's.
+The wrappers' registers are now read at the registers, below their gate's tree, and padded to the later of the other registers' mean and the macro's clock pin plus the plan's lead of 0.9 ns (``SRAM_LEAD_AIM``). A wrapper's gate is placed 10 um outside the macro, across the edge that its clock pins are on (``SRAM_GATE_OFFSET``). Global route figures are from the flow's own estimate; the routed figures are sign-off's.
 
 .. csv-table::
    :header: "trial", "change", "global route: skew, ns", "SRAM pins, ns", "latency, ns", "skew, ns", "``power_mw``", "clock, mW", "setup, ns", "hold buffers"

@@ -366,6 +366,38 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -match_cell_footprint
+
+# The setup repair also mends the hold misses that it sees. On the placement
+# estimate the far copies' clk pins arrive 0.6 ns late, so the links between
+# two partitions read as misses that the routed wires don't have, and their
+# buffers would stand outside the rowless channel. Those come out again, and
+# hold is repaired at global route.
+proc is_partition_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  expr {[$master isBlock] && [$master findMTerm A_CLK] eq "NULL"}
+}
+proc joins_partitions {net} {
+  foreach iterm [$net getITerms] {
+    if {[is_partition_pin $iterm]} {
+      return 1
+    }
+  }
+  return 0
+}
+set links {}
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]] || [buffer_input $inst] eq "NULL"} {
+    continue
+  }
+  if {[joins_partitions [[buffer_input $inst] getNet]] && [joins_partitions [output_net $inst]]} {
+    lappend links [$inst getName]
+  }
+}
+if {[llength $links] > 0} {
+  remove_buffers {*}$links
+}
+puts "partition links: [llength $links] hold buffers taken out"
+
 if {$::env(CTS_HOLD_MARGIN) ne ""} {
   repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -match_cell_footprint {*}$::env(HOLD_TOOL_ARGS)
 }

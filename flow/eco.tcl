@@ -55,6 +55,46 @@ set before [net_pins]
 global_route -start_incremental
 if {!$hold_pass} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+  # An SRAM's pins all lie on one edge, and a port register placed across the
+  # macro from them drives a wire that runs round it. repair_design buffers
+  # such a net at its driver and can leave the pin near its slew limit, so the
+  # pin gets a buffer of its own just outside the macro edge.
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pin_buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master findMTerm A_CLK] eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins [$iterm getName]]
+      if {[get_property $pin slew_max] <= $::env(ECO_SRAM_PIN_SLEW)} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+        [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+      set edge [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+      set offset [expr {[lindex $gaps $edge] + $::env(SRAM_GATE_OFFSET) * $dbu}]
+      switch $edge {
+        0 { set x [expr {$x - $offset}] }
+        1 { set x [expr {$x + $offset}] }
+        2 { set y [expr {$y - $offset}] }
+        3 { set y [expr {$y + $offset}] }
+      }
+      set name sram_pin_${pass}_$pin_buffers
+      insert_buffer -buffer_cell $::env(ECO_SRAM_PIN_BUFFER) -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name
+      puts "eco: [get_full_name $pin] gets $name"
+      incr pin_buffers
+    }
+  }
+
   if {$setup_slack < $::env(ECO_SETUP_MARGIN)} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   }

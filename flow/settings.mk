@@ -70,6 +70,11 @@ spol_GRT_HOLD_MARGIN = 0.09
 ECO_SETUP_MARGIN = 0.2
 chan_ECO_HOLD_MARGIN = 0.02
 spol_ECO_HOLD_MARGIN = 0.05
+# An SRAM input pin above this slew at the ECO stage gets a buffer beside it.
+# The limit is 0.595 ns at slow, and sign-off's extraction read such a pin
+# 0.012 ns slower than the flow's.
+ECO_SRAM_PIN_SLEW = 0.5
+ECO_SRAM_PIN_BUFFER = sg13g2_buf_4
 
 # global route
 GRT_ADJUST_METAL2 = 0.65

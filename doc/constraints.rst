@@ -168,7 +168,7 @@ Every input, the clocks included, is driven by ``sg13g2_buf_4``, and every outpu
 Hold margins
 ------------
 
-Hold is repaired at three stages of the flow, each on the parasitics that it has at that point. The clock tree stage (``flow/cts.tcl``) times on the placement estimate and repairs hold in the partition only. The global route stage (``flow/groute.tcl``) times on the global-route estimate. The ECO stage (``flow/eco.tcl``) times on the flow's own extraction of the routed wires. Sign-off times hold on its own extraction. A stage's hold margin is the slack that it keeps at every endpoint above the hold uncertainty of 0.05 ns, so that an endpoint that the stage passes still passes at sign-off, which may read it lower.
+Hold is repaired at three stages of the flow, each on the parasitics that it has at that point. The clock tree stage (``flow/cts.tcl``) times on the placement estimate and repairs hold in the partition only. At the top its setup repair still mends the hold misses that it sees, and the buffers that it puts between two partition pins are taken out again, because that estimate reads the far copies' clock pins 0.6 ns late and the buffers could stand only outside the rowless channel (``runs/clock_trials_2.rst``, s4). The global route stage (``flow/groute.tcl``) times on the global-route estimate. The ECO stage (``flow/eco.tcl``) times on the flow's own extraction of the routed wires. Sign-off times hold on its own extraction. A stage's hold margin is the slack that it keeps at every endpoint above the hold uncertainty of 0.05 ns, so that an endpoint that the stage passes still passes at sign-off, which may read it lower.
 
 Each margin is derived from the difference between the stage's hold slack and sign-off's at the same endpoints. The parasitics of each stage were applied to the final netlists of release 1.0 (runs chan-route-11 and spol-route-12), one corner and mode a session, and the slack of every endpoint was compared with sign-off's own slack there. Only the endpoints whose sign-off hold slack is below 0.3 ns are counted, since an endpoint further from failing does not decide a margin. A positive difference is a stage that reads hold better than sign-off, and that side is what the margin must cover (``runs/hold_causes_spol-route-12.rst``, which ``make hold-causes`` writes).
 

@@ -71,14 +71,15 @@ plan_settings = CORE_UTILIZATION=$(CORE_UTILIZATION) SCAN_FLOP_AREA=$(SCAN_FLOP_
 define level_rules
 $(BUILD)/$(1)/1_synth.sig: FORCE $(block_libs_$(1)_slow) $(block_lefs_$(1))
 	@$(STAMP) $$@ $(SYNTH_SCRIPT) tools/tools.mk $($(1)_SOURCES) $($(1)_SDC) \
-	  $(call libs,$(1),slow) $(call lefs,$(1)) -- "$(SYNTH_DONT_USE)" "$($(1)_BLACKBOXES)" "$(MODE)" "$(FFT_LEN)"
+	  $(call libs,$(1),slow) $(call lefs,$(1)) -- "$(SYNTH_DONT_USE)" "$($(1)_BLACKBOXES)" "$($(1)_SYNTH_MODE)" "$(FFT_LEN)" "$($(1)_SYNTH_CLOCK_GATING)"
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sig
 	mkdir -p $(BUILD)/$(1)/stages
-	SYNTH_TOP=$($(1)_TOP) SYNTH_OUT=$(BUILD)/$(1) THREADS=$(THREADS) MODE=$(MODE) \
+	SYNTH_TOP=$($(1)_TOP) SYNTH_OUT=$(BUILD)/$(1) THREADS=$(THREADS) MODE=$($(1)_SYNTH_MODE) \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LIBS="$(call libs,$(1),slow)" \
 	  SYNTH_LEFS="$(call lefs,$(1))" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
 	  SYNTH_SOURCES="$($(1)_SOURCES)" SYNTH_SDC=$($(1)_SDC) SDC_DIR=$(SDC_DIR) SYNTH_FFT_LEN="$(FFT_LEN)" \
+	  SYNTH_CLOCK_GATING="$($(1)_SYNTH_CLOCK_GATING)" \
 	  nice $(SYNTH_RUN) > $(BUILD)/$(1)/1_synth.log 2>&1
 	$(PYTHON) flow/cell_count.py $(BUILD)/$(1)/1_synth_cells.rpt > $(BUILD)/$(1)/1_synth_count.rpt
 

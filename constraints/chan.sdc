@@ -1,4 +1,5 @@
 # mode flow is for the layout alone: the func clocks with scan_en and test_mode free, so that shift paths get repaired too
+# mode synth is flow for synthesis, with the resets timed as inputs (see resets)
 set sdc_mode func
 if {[info exists ::env(MODE)]} {
   set sdc_mode $::env(MODE)
@@ -6,7 +7,7 @@ if {[info exists ::env(MODE)]} {
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
 }
-if {$sdc_mode ni {func shift flow}} {
+if {$sdc_mode ni {func shift flow synth}} {
   error "constraints/chan.sdc has no mode $sdc_mode"
 }
 if {![info exists ::clock_tree_built]} {
@@ -42,7 +43,7 @@ if {$sdc_mode eq "func"} {
 } elseif {$sdc_mode eq "shift"} {
   # the tester holds both high for the whole shift
   set_case_analysis 1 [get_ports {scan_en test_mode}]
-} else {
+} elseif {$sdc_mode eq "flow"} {
   # test_mode is static in both sign-off modes, so its paths exist only in the
   # layout's own mode, where repair chased them through the reset bypass
   set_false_path -from [get_ports test_mode]
@@ -111,7 +112,7 @@ set_input_delay {*}$ring_reference -max [expr {0.5 * $ring_period}] [get_ports $
 set_input_delay {*}$ring_reference -min 0.0 [get_ports $ring_scan_in]
 set_output_delay {*}$ring_reference -max [expr {0.5 * $ring_period}] [get_ports $ring_scan_out]
 set_output_delay {*}$ring_reference -min 0.0 [get_ports $ring_scan_out]
-if {$sdc_mode eq "flow"} {
+if {$sdc_mode in {flow synth}} {
   set_input_delay {*}$clk_reference -max [expr {0.5 * $clk_period}] [get_ports {scan_en test_mode}]
   set_input_delay {*}$clk_reference -min 0.0 [get_ports {scan_en test_mode}]
 }
@@ -120,8 +121,16 @@ if {$sdc_mode eq "flow"} {
 # both resets assert asynchronously and are released through synchronizers, so their
 # pins are bounded rather than timed to a clock. 4.0 ns is the partition's half of
 # one clk period, the top's wiring to the partition pins takes the other half.
-set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+if {$sdc_mode eq "synth"} {
+  # Synthesis turns register enables into clock gates only where the registers'
+  # clears are timed to their clock without exceptions. In operation the clears
+  # come from the reset synchronizers, so the pins get the same 4.0 ns as inputs.
+  set_input_delay {*}$clk_reference -max [expr {$clk_period - 4.0}] [get_ports rst_n]
+  set_input_delay {*}$ring_reference -max [expr {$ring_period - 4.0}] [get_ports ring_rst_n]
+} else {
+  set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+  set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+}
 
 # clock crossings
 # clk and ring_clk are asynchronous. The ring node passes a request and an acknowledge

@@ -40,9 +40,25 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SCE] connect $scan_enable
   incr swapped
 }
+
+# Synthesis ties the test enable of the gates that it puts on register
+# enables low, and in shift every flop must be clocked.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  if {[$test_enable getNet] ne $scan_enable} {
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates
+  }
+}
 global_connect
 
 puts "scan swap: $swapped flops now scan flops"
+puts "scan swap: $gates clock gates now opened by scan_en"
 if {[llength $others] > 0} {
   puts "scan swap: [llength $others] registers without a scan twin: [lrange $others 0 19]"
   error "scan swap: registers left without scan"

@@ -1,5 +1,8 @@
 # synthesis
 FFT_LEN ?=
+# the partition's clock gates on register enables need its resets timed (constraints/chan.sdc)
+chan_SYNTH_MODE = synth
+spol_SYNTH_MODE = $(MODE)
 
 # floorplan
 CORE_UTILIZATION = 62

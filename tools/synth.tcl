@@ -23,6 +23,11 @@ read_rtl -top $top {*}$::env(SYNTH_SOURCES)
 
 read_sdc -read_dir $::env(SDC_DIR) $::env(SYNTH_SDC)
 
+# clock gates on register enables, for the levels that ask for them
+if {$::env(SYNTH_CLOCK_GATING) ne ""} {
+  set_clock_gating {*}$::env(SYNTH_CLOCK_GATING)
+}
+
 synthesize -effort high -seed 0 -stages $out_dir/stages
 
 write_netlist $out_dir/1_synth.v

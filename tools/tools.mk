@@ -10,6 +10,8 @@ THREADS ?= 8
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_DONT_USE = sg13g2_sdf* sg13g2_dfrbp_* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dl*
 SYNTH_RUN = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+chan_SYNTH_CLOCK_GATING = -cells sg13g2_slgcp_1 -min_bits 4
+spol_SYNTH_CLOCK_GATING =
 
 # place and route
 PNR_RUN = $(PNR_EXE) -exit -no_splash -threads $(THREADS)

@@ -29,10 +29,17 @@ Clocks and modes
      - 32.0 ns
      - free, input delay 40% (top) or 50% (partition) of ``clk``, bounded to 40 ns at the top
      - layout only
+   * - ``synth``
+     - 8.0 ns
+     - 32.0 ns
+     - free, input delay 50% of ``clk``
+     - the partition's synthesis only
 
 Both clocks are created on their ports at both levels. Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns for both clocks in every mode. The derate is 0.95 early and 1.05 late on cell and net delays, for clock and data paths alike. Before the clock tree is built the clocks are ideal. After clock tree synthesis the flow must set ``clock_tree_built`` to 1 and read the file again ahead of timing repair. The clocks are then propagated, and every port budget is taken against a register near the mean clock arrival.
 
 The ``flow`` mode exists so that placement and repair see the scan paths. With ``scan_en`` and ``test_mode`` held by case analysis, the shift paths would get no hold repair, while sign-off times them in ``shift``.
+
+The ``synth`` mode is the partition's ``flow`` mode with both reset pins timed as inputs, each with an input delay of its clock's period less 4.0 ns, and with ``test_mode`` timed. Synthesis puts a register's enable on a clock gate only where the register's clear is timed to its clock, and the ``set_max_delay`` and ``set_false_path -hold`` on the reset pins of the other modes would leave every register of the partition ungated (``runs/clock_gating_1.rst``). The input delay gives the reset the same 4.0 ns inside the partition as the bound does.
 
 Port budgets
 ------------

@@ -89,7 +89,7 @@ Every figure in this section is at the slow corner with the 5% late derate, as s
      - ``clk`` pin at the middle of the south edge (495.36, 0.36 um); one ``sg13g2_buf_16``, which the tree builder places between the pin and the gates; beside the pin it clocked the datapath 0.09 ns earlier and the macros 0.14 ns later
      - ``clk`` pin at the west edge at mid-height (0.36, 1030.68 um); one ``sg13g2_buf_16``, placed by the tree builder at the hub, and the partition trunk, also driven from the pin; the gates hang below the root's net where it already has 8 loads, since the 10 gates, the ungated tree and the trunk exceed the fanout limit on one net
    * - sinks
-     - 3,187 registers and 7 SRAM clock pins behind 5 gates: ``u_dp_gate`` 2,571 registers, each SRAM wrapper's gate 68 to 118 registers and its macro, about 200 registers ungated
+     - 3,187 registers and 7 SRAM clock pins behind 5 gates of the RTL: ``u_dp_gate`` 2,571 registers, each SRAM wrapper's gate 68 to 118 registers and its macro, about 200 registers ungated; of these, 53 registers with an enable sit behind 12 gates that synthesis adds, 3 to 5 registers each (``runs/clock_gating_1.rst``)
      - 4,908 registers, 9 SRAMs and the 4 partition ``clk`` pins; 10 gates: ``u_calib.u_gate`` 1,780 registers, 8 accumulator gates 150 each, ``u_calib.u_leak`` 139
    * - trunk and layers
      - nets above the leaves on Metal4 and Metal5

@@ -1,7 +1,7 @@
 Clock tree trials 2, chan-cts-t2 and spol-cts-t2
 ================================================
 
-Trials on the clock trees of release 1.1 (chan-route-12 and spol-route-13), made on the placed databases of a rebuild of commit 86ee9e9, whose layouts and sign-off figures equal those of the release record (``power_mw`` 16.964 mW, the same 349 hold buffers). Each trial changed ``flow/cts.tcl`` or its settings, was built from the clock tree stage on in a build folder of its own, and was judged at global route by the arrival of every register and SRAM clock pin of ``clk`` at the slow corner, and then, where it promised, routed and judged by sign-off (``signoff run --only clocks,slack,power``). The trial scripts that read the arrivals were kept outside the repository. The flow of this commit builds trial t7 at the partition and s5 at the top, which takes t7's settings with two changes.
+Trials on the clock trees of release 1.1 (chan-route-12 and spol-route-13), made on the placed databases of a rebuild of commit 86ee9e9, whose layouts and sign-off figures equal those of the release record (``power_mw`` 16.964 mW, the same 349 hold buffers). Each trial changed ``flow/cts.tcl`` or its settings, was built from the clock tree stage on in a build folder of its own, and was judged at global route by the arrival of every register and SRAM clock pin of ``clk`` at the slow corner, and then, where it promised, routed and judged by sign-off (``signoff run --only clocks,slack,power``). The trial scripts that read the arrivals were kept outside the repository. The flow of this commit builds trial t7 at the partition and s5 at the top, which takes t7's settings with two changes, and synthesis now puts clock gates on the partition's register enables (``runs/clock_gating_1.rst``).
 
 Cause of the skew
 -----------------
@@ -48,13 +48,13 @@ Top
    "s2", "t7's settings at both levels", "1.864", "0.395", "17.15", "0.426", "248"
    "s3", "s2 with the top's clock wires timed as Metal4 before its setup repair at the tree stage", "", "", "", "", ""
    "s4", "s2 with the hold buffers between two partitions taken out after that repair", "", "", "", "", "214"
-   "s5", "s4 with a buffer beside each SRAM pin whose slew stays above 0.5 ns at the ECO stage", "", "", "16.88", "0.293", "214"
+   "s5", "s4 with a buffer beside each SRAM pin whose slew stays above 0.5 ns at the ECO stage", "1.865", "0.419", "16.88", "0.293", "214"
 
 In s0 the top's registers outside the wrappers spread from 1.528 to 1.815 ns, the ungated tree alone over 0.29 ns, and the wrappers' registers from 1.782 to 2.039 ns, since the second sub-band's gates hang one level below the root's net, which is full, behind buffers that the tree builder placed 400 um from them (macro pins at 1.03 to 1.06 ns against 0.90 to 0.93 ns in the first sub-band). Trial s1 gave each sub-band's four gates one buffer at their centre on the root's net; its padding aims rose from 1.80 to 1.99 ns to 1.94 to 2.10 ns at the tree stage, and it was dropped. The top's own cells drew 1.0 mW less with the small leaves (s0). With t7's settings at both levels (s2) the top's skew came within its target, at 0.395 ns, and its own cells drew 0.34 mW more than in s0: the partition's views of t7 clock the far copy's stream input registers (``s_data_q``, 1.495 ns) 0.056 ns after the near copy's feedthrough output registers (1.439 ns), so the top's hold repair put about 40 buffers on the legs between the copies, which toggle with the stream and drove their long wires for 0.38 mW.
 
 The release run of s2 (``runs/signoff_5.rst``) showed where those buffers came from. The top repairs no hold at the tree stage, but its setup repair there mends each hold miss that it sees, and on the placement estimate the far copies' ``clk`` pins arrive 0.605 ns after their column buffer against 0.124 ns on the routed wires, so the repair found 114 hold misses, 17 of the 18 bits of each stream link among them. Timing the top's clock wires as Metal4 for that repair (s3) left the same 116 hold buffers at the tree stage; why the setting did not reach those nets was not traced. Taking the buffers between two partitions out again right after the repair (s4) brought all four links back to 18 nets and 734 um at global route and after routing, and the top's hold buffers to 214, and sign-off's slack check passed; but its electrical check failed at ``u_calib.u_leak.u_mem/A_ADDR[6]``, 0.621 ns of slew against 0.595 ns at slow, on a net whose ``sg13g2_buf_8`` the repair had placed about 220 um from the pin.
 
-That SRAM lies across the middle of the solve's logic, 785 um wide and 191 um high, with its pins on its lower edge, and the register ``u_calib.u_leak.u_port_a.addr_q[6]`` is placed above it, so the address wire runs round the macro. The same register and wire stand in s2, where the pin read just under the limit. In s5 the ECO stage gives each SRAM input whose slew stays above 0.5 ns after ``repair_design`` a ``sg13g2_buf_4`` of its own, 10 um outside the macro edge in front of the pin. It put one buffer on ``A_ADDR[6]``, and sign-off's slack, electrical, clocks and routing checks passed at the top (setup 0.293 ns, hold 0.049 ns). The links kept 18 nets and 734 um each, flat timing gave 0.280 ns of setup at slow and 0.042 ns of hold at fast, and the top's own cells drew 16.88 mW against 17.15 mW in s2. The flow of this commit builds s5.
+That SRAM lies across the middle of the solve's logic, 785 um wide and 191 um high, with its pins on its lower edge, and the register ``u_calib.u_leak.u_port_a.addr_q[6]`` is placed above it, so the address wire runs round the macro. The same register and wire stand in s2, where the pin read just under the limit. In s5 the ECO stage gives each SRAM input whose slew stays above 0.5 ns after ``repair_design`` a ``sg13g2_buf_4`` of its own, 10 um outside the macro edge in front of the pin. It put one buffer on ``A_ADDR[6]``, and sign-off's slack, electrical, clocks and routing checks passed at the top (setup 0.293 ns, hold 0.049 ns). The links kept 18 nets and 734 um each, flat timing gave 0.280 ns of setup at slow and 0.042 ns of hold at fast, and the top's own cells drew 16.88 mW against 17.15 mW in s2. A whole release run of s5 from an empty build folder in a fresh clone of commit 9c0c208 (chan unchanged from chan-route-13, top run spol-route-15, sign-off runs signoff-chan-7 and signoff-spol-7) ended SIGNOFF PASS at the partition and SIGNOFF OPEN at the top on its mutant check alone, with ``power_mw`` 82.039 mW, and the top's skew at 0.419 ns, above its target of 0.40 ns (``runs/clock_tree_spol-route-15.rst``). The latest registers are the second sub-band's accumulator wrappers, padded to their macro pins plus the lead: those gates hang one level below the root's net, which is full, and their macro pins are clocked at 1.11 to 1.17 ns against 0.78 to 0.90 ns in the first sub-band.
 
 Other wires of the solve cross the same macro. In s4 and s5 the routed layout read ``u_calib.on_word`` 1.0 ns late before the ECO stage, on nets of 740 and 1,030 um that a cell above the macro drives to one below it, and the ECO stage's setup repair brought the slack to 0.244 ns in its own timing. The solve's placement about that macro was not changed.
 

@@ -115,7 +115,7 @@ The long segment of each stream leg now runs across the strip from the ADC regis
 Layers
 ------
 
-The figures in this section come from the routed layouts of runs chan-route-11 (partition) and spol-route-12 (top) of release 1.0. The link segments of release 1.1's first record are the same 734 um and 18 nets (``make bus-layers`` on spol-route-13). In its second record (spol-route-14) the bin links keep 725 um and 18 nets, while the stream links from ``u_chan0`` to ``u_chan1`` and from ``u_chan2`` to ``u_chan3`` carry a hold buffer on every bit, outside the channel, and run 68,368 and 52,366 um (``runs/signoff_5.rst``).
+The figures in this section come from the routed layouts of runs chan-route-11 (partition) and spol-route-12 (top) of release 1.0. The link segments of release 1.1's first record are the same 734 um and 18 nets (``make bus-layers`` on spol-route-13). In its second record (spol-route-14) the bin links keep 725 um and 18 nets, while the stream links from ``u_chan0`` to ``u_chan1`` and from ``u_chan2`` to ``u_chan3`` carried a hold buffer on every bit, outside the channel, and ran 68,368 and 52,366 um (``runs/signoff_5.rst``). In its third record (spol-route-16) all four links carry 734 um and 18 nets again, since the top's clock tree stage takes the hold buffers that its setup repair puts between two partition pins out again (``runs/signoff_6.rst``).
 
 The wire length of each bus was measured in the routed DEF of each level with ``make bus-layers`` (``scripts/bus_layers.py``). Every segment is followed from its launching register or pin through buffers, inverters and delay cells to the next register or pin, and the routed length is summed per layer. The clock, reset and scan-control trunks are followed backwards from each partition's pin to the top's pin through repeaters, and every net on the way is counted whole. Lengths are in um and cover all bits of a bus at the top level. A row below is the sum of the segment rows of ``make bus-layers``, which are rounded to 1 um, so a total can differ from the sum of its layers by a few um. The single net from ``u_frame_ctrl.sync`` to the second stations (403 um) is not part of the stream rows.
 

@@ -116,12 +116,12 @@ The clock plan of :doc:`plan` (Clocking) was reviewed before any tree was built 
      - An SRAM wrapper's gate directly on the partition's root puts the macro pin at 0.46 to 0.60 ns, and its registers balanced to the datapath sit at 1.14 to 1.29 ns, so the lead is 0.54 to 0.83 ns, below the window's floor.
      - high
      - The gate goes up towards the root, and the wrapper's registers are padded with buffers until their mean arrival reaches the later of the other registers' mean and the macro pin plus 0.9 ns. Release 1.1's first record read that arrival at the input of the tree below the gate, not at the registers, and so padded every wrapper by that tree's insertion as well (``runs/clock_trials_2.rst``); the arrival is now read at the registers.
-     - ``make sram-clock-lead`` and the hold record of the release run (``runs/signoff_5.rst``).
+     - ``make sram-clock-lead`` on the layouts of the release run (``runs/signoff_6.rst``).
    * - K2
      - The floor of 0.77 ns was applied to the mean lead without the early derate on the register branch or the registers' spread; per register it is 0.81 ns at slow and 0.74 ns at fast, and the aim's lower end of 0.8 ns fails the 256x48 data hold by 0.05 to 0.1 ns.
      - medium
      - The mean aim is 0.9 to 1.1 ns. ``make sram-clock-lead`` reports the least lead of a request register beside the mean.
-     - Open. On the layouts of ``runs/signoff_5.rst`` the least lead of a request register is 0.773 ns in the partition and 0.675 ns at the top, below the per-register floor of 0.81 ns at slow, and hold repair puts 101 buffers in the partition and 59 at the top directly in front of macro pins.
+     - Open. On the layouts of ``runs/signoff_6.rst`` the least lead of a request register is 0.738 ns in the partition and 0.690 ns at the top (0.773 and 0.675 ns in ``runs/signoff_5.rst``), below the per-register floor of 0.81 ns at slow. In the second record hold repair put 101 buffers in the partition and 59 at the top directly in front of macro pins; they were not counted on the third.
    * - K3
      - The top's root buffer drives 10 gates, the ungated tree and the partition trunk, at least 12 loads against the fanout limit of 8.
      - medium

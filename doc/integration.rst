@@ -3,7 +3,7 @@ Chip integration
 
 Amorgos-SPOL is delivered to the receiver chip as one hard block, ``spol``, which contains the four copies of the partition ``chan`` and all 25 SRAMs. The block is a rectangle of 3,295.68 um by 2,060.10 um (6.789 mm²), fixed at RTL freeze, and runs from one supply pair, ``VDD`` and ``VSS``, which enters on TopMetal2 straps across the whole block. The wide ports sit on the west edge, which faces the ADCs and the readout serializer. The register ring and the scan ports sit on the north edge, and the east and south edges carry no pins. The ports, registers and behaviour are specified in :doc:`interface`, and the floorplan and its sizes in :doc:`plan`.
 
-Figures that depend on the routed layout come from the layouts of record, runs spol-route-14 (top) and chan-route-13 (partition) of release 1.1's second record, and are collected under `Layout figures`_, which names the run of each. Figures set by the scripts or frozen with the outline are given where they are used.
+Figures that depend on the routed layout come from the layouts of record, runs spol-route-16 (top) and chan-route-14 (partition) of release 1.1's third record, and are collected under `Layout figures`_, which names the run of each. Figures set by the scripts or frozen with the outline are given where they are used.
 
 Placement
 ---------
@@ -424,26 +424,26 @@ These figures change when the block is laid out again, and are given here for th
      - value
      - source
    * - mean ``clk`` arrival at the top's registers, from the pin
-     - 1.86 ns slow, 0.76 ns fast
-     - sign-off of spol-route-14
+     - 1.93 ns slow, 0.78 ns fast
+     - sign-off of spol-route-16
    * - mean ``ring_clk`` arrival at the top's registers, from the pin
-     - 0.79 ns slow, 0.32 ns fast
-     - sign-off of spol-route-14
+     - 1.39 ns slow, 0.57 ns fast
+     - sign-off of spol-route-16
    * - static IR drop at 1.20 V, top
-     - 0.86 mV (0.07%) of 1.0%
-     - sign-off of spol-route-14
+     - 0.80 mV (0.07%) of 1.0%
+     - sign-off of spol-route-16
    * - static IR drop at 1.20 V, partition
-     - 0.79 mV (0.07%) of 2.0%
-     - sign-off of chan-route-13
+     - 0.80 mV (0.07%) of 2.0%
+     - sign-off of chan-route-14
    * - power drawn in the top's IR analysis, partitions included
-     - 82.3 mW
-     - sign-off of spol-route-14, workload activity
+     - 80.5 mW
+     - sign-off of spol-route-16, workload activity
    * - top diodes beside gates driven by a partition
-     - 154
-     - ``build/spol/6_final.def`` of spol-route-14
+     - 109
+     - ``build/spol/6_final.def`` of spol-route-16
    * - diodes of the router's repair at the top
-     - 6
-     - ``build/spol/6_final.def`` of spol-route-14
+     - 0
+     - ``build/spol/6_final.def`` of spol-route-16
    * - input pins more than 100 um from their first buffer (distance along x plus y)
      - 19 ``scan_in`` pins (860 to 1,340 um), ``stokes_ready`` (375 um), ``clk`` (199 um), ``ring_clk`` (140 um), ``adc1_data[7]`` (134 um)
      - ``build/spol/6_final.def`` of spol-route-11, not measured again

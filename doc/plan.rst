@@ -157,7 +157,7 @@ A partition's timing view gives the insertion from its ``clk`` pin to its regist
 
 The top does not pad its own registers to the partitions. Its registers sit at their own tree's insertion, about 1.6 ns for 4,908 registers behind a gate and four levels, and the partitions' registers at the trunk's arrival plus their own insertion, about 0.8 + 1.2 = 2.0 ns. The difference of about 0.4 ns is skew on the links between the levels. A leg from the top into a partition gains it for setup and loses it for hold (0.17 ns at fast), and a leg out of a partition loses it for setup, against more than 2 ns of setup slack on every leg register (:doc:`bus_plan`). The hold that it costs falls on the top's launch registers of the stream legs, about 36 bits a copy.
 
-``flow/cts.tcl`` builds the trees: it finds the clock gates, SRAM clock pins and partition clock pins by query, moves the gates, takes the macro and partition pins off their nets, has the tree builder build the register trees with ``sg13g2_buf_1`` leaves and ``sg13g2_buf_2`` to ``sg13g2_buf_8`` above them under a ``sg13g2_buf_16`` root, and then hangs the macros and partitions back as above. Release 1.0's trees, with 16 to 22 stages at both levels, are tabulated in ``runs/clock_tree_spol-route-12.rst`` and release 1.1's in ``runs/clock_tree_spol-route-14.rst``, and the trials toward this plan in ``runs/clock_trials_1.rst`` and ``runs/clock_trials_2.rst``. The review of this plan is in :doc:`design_review` (Clock plan review).
+``flow/cts.tcl`` builds the trees: it finds the clock gates, SRAM clock pins and partition clock pins by query, moves the gates, takes the macro and partition pins off their nets, has the tree builder build the register trees with ``sg13g2_buf_1`` leaves and ``sg13g2_buf_2`` to ``sg13g2_buf_8`` above them under a ``sg13g2_buf_16`` root, and then hangs the macros and partitions back as above. Release 1.0's trees, with 16 to 22 stages at both levels, are tabulated in ``runs/clock_tree_spol-route-12.rst`` and release 1.1's in ``runs/clock_tree_spol-route-14.rst`` (second record) and ``runs/clock_tree_spol-route-16.rst`` (third record), and the trials toward this plan in ``runs/clock_trials_1.rst`` and ``runs/clock_trials_2.rst``. The review of this plan is in :doc:`design_review` (Clock plan review).
 
 Bus legs
 --------

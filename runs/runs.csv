@@ -51,3 +51,10 @@ chan-route-13,chan,routed (SRAM wrappers padded at their registers; SRAM gates o
 spol-route-14,spol,routed (as chan-route-13; partition views of chan-route-13),0.269,0.000,0.043,,0,653427
 signoff-chan-6,chan,sign-off PASS (release 1.1 second record from an empty build folder),0.496,0.000,0.032,,0,384814
 signoff-spol-6,spol,sign-off OPEN (release 1.1 second record from an empty build folder; mutants open),0.426,0.000,0.062,,0,653427
+spol-route-15,spol,routed (hold buffers between partition pins taken out at the tree stage; SRAM pin buffer at the ECO stage; partition views of chan-route-13),0.280,0.000,0.021,,0,653271
+signoff-chan-7,chan,sign-off PASS (run of s5 from an empty build folder; layout of chan-route-13),0.496,0.000,0.032,,0,384814
+signoff-spol-7,spol,sign-off OPEN (run of s5 from an empty build folder; mutants open),0.293,0.000,0.049,,0,653271
+chan-route-14,chan,routed (clock gates on register enables from synthesis),0.546,0.000,0.043,,0,385671
+spol-route-16,spol,routed (as spol-route-15; partition views of chan-route-14),0.391,0.000,0.013,,0,657243
+signoff-chan-8,chan,sign-off PASS (release 1.1 third record from an empty build folder),0.658,0.000,0.057,,0,385671
+signoff-spol-8,spol,sign-off OPEN (release 1.1 third record from an empty build folder; mutants open),0.400,0.000,0.044,,0,657243

@@ -124,7 +124,7 @@ Results of ``make check-views`` on the layouts of record, chan-route-10 and spol
      - -0.219 to -0.084
      - 0.012 ns
 
-On the layouts of chan-route-14 and spol-route-16 (release 1.1, third record) the partition's views pass at every corner, and the top's views read 8 ports beyond the tolerance at slow (``fe_diode_on``, ``scan_in[23]``, ``scan_out[3]``, ``scan_out[33]``, ``stokes_ready`` and three ``stokes_data`` bits), 4 at typical and 4 at fast, every one with less slack in the view than in sign-off, by up to 0.059 ns beyond the lower limit (``runs/signoff_6.rst``). On the layouts of chan-route-13 and spol-route-14 (second record) the partition's views read ``ring_tx_data[6]`` 0.010 ns beyond the lower limit of the tolerance at slow, and the top's views read 16 port slacks on 15 ports beyond it at slow (``runs/signoff_5.rst``). All but one err on the safe side, by up to 0.021 ns (``scan_out[1]``); the hold slack of ``scan_in[13]``, in a ``ring_clk`` chain, reads 0.599 ns in the view against 0.551 ns in sign-off, 0.010 ns beyond the upper limit. On the layouts of chan-route-12 and spol-route-13 (first record) the partition's views passed at every corner, and the top's views fail on 14 ports (``fe_blank``, ``ring_tx_data[4]``, ``ring_tx_frame``, ``scan_in[22]`` and ten ``scan_out`` bits), which read up to 0.020 ns beyond the lower limit of the tolerance, all with less slack than sign-off. Of the four paths that failed on release 1.0 (``scan_out[1]``, ``stokes_data[40]``, ``[45]`` and ``[57]``, up to 0.526 ns against a lower limit of -0.492 ns at slow), the three ``stokes_data`` paths are now within the tolerance and ``scan_out[1]`` is 0.001 ns outside it at typical. The tolerance was derived on the earlier layouts and was not widened. The miss stands in ``signoff/pending``.
+On the layouts of chan-route-14 and spol-route-16 (release 1.1, third record) the partition's views pass at every corner, and the top's views read 8 ports beyond the tolerance at slow (``fe_diode_on``, ``scan_in[23]``, ``scan_out[3]``, ``scan_out[33]``, ``stokes_ready`` and three ``stokes_data`` bits), 4 at typical and 4 at fast, every one with less slack in the view than in sign-off, by up to 0.059 ns beyond the lower limit (``runs/signoff_6.rst``). The four paths that failed on release 1.0 (``scan_out[1]``, ``stokes_data[40]``, ``[45]`` and ``[57]``) are within the tolerance at every corner. On the layouts of chan-route-13 and spol-route-14 (second record) the partition's views read ``ring_tx_data[6]`` 0.010 ns beyond the lower limit of the tolerance at slow, and the top's views read 16 port slacks on 15 ports beyond it at slow (``runs/signoff_5.rst``). All but one err on the safe side, by up to 0.021 ns (``scan_out[1]``); the hold slack of ``scan_in[13]``, in a ``ring_clk`` chain, reads 0.599 ns in the view against 0.551 ns in sign-off, 0.010 ns beyond the upper limit. On the layouts of chan-route-12 and spol-route-13 (first record) the partition's views passed at every corner, and the top's views fail on 14 ports (``fe_blank``, ``ring_tx_data[4]``, ``ring_tx_frame``, ``scan_in[22]`` and ten ``scan_out`` bits), which read up to 0.020 ns beyond the lower limit of the tolerance, all with less slack than sign-off. Of the four paths that failed on release 1.0 (``scan_out[1]``, ``stokes_data[40]``, ``[45]`` and ``[57]``, up to 0.526 ns against a lower limit of -0.492 ns at slow), the three ``stokes_data`` paths are now within the tolerance and ``scan_out[1]`` is 0.001 ns outside it at typical. The tolerance was derived on the earlier layouts and was not widened. The miss stands in ``signoff/pending``.
 
 Both abstracts matched their DEF without a difference: 148 pins of the partition (72 on the west and 36 on the east edge on Metal3, 38 on the south edge on Metal4, supply on TopMetal1) and 232 of the top (138 on the west edge on Metal3, 92 on the north edge on Metal4, supply on TopMetal2).
 

@@ -132,7 +132,7 @@ Links between copies
 Project checks
 --------------
 
-All passed except ``make check-views`` and ``make check-floorplan``. The partition's views now pass at every corner. The top's views read 8 ports beyond the tolerance at slow (``fe_diode_on``, ``scan_in[23]``, ``scan_out[3]``, ``scan_out[33]``, ``stokes_ready`` and three ``stokes_data`` bits), 4 at typical and 4 at fast, every one with less slack in the view than in sign-off, by up to 0.059 ns beyond the lower limit (the hold slack of ``stokes_ready`` at slow). None reads more slack than sign-off. The tolerance was not widened.
+All passed except ``make check-views`` and ``make check-floorplan``. The partition's views now pass at every corner. The top's views read 8 ports beyond the tolerance at slow (``fe_diode_on``, ``scan_in[23]``, ``scan_out[3]``, ``scan_out[33]``, ``stokes_ready`` and three ``stokes_data`` bits), 4 at typical and 4 at fast, every one with less slack in the view than in sign-off, by up to 0.059 ns beyond the lower limit (the hold slack of ``stokes_ready`` at slow). None reads more slack than sign-off. The four output paths that failed on release 1.0 (``scan_out[1]``, ``stokes_data[40]``, ``[45]`` and ``[57]``) are within the tolerance at every corner. The tolerance was not widened.
 
 ::
 

@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
 import fnmatch
-import math
-import os
 import sys
 
 from plan_common import (ROW_HEIGHT, SITE_WIDTH, port_bits, read_figures, read_lef_macros,
@@ -41,58 +39,8 @@ def orientation(macro, facing):
     return "MX" if edge == "S" else "R0"
 
 
-def partition_size(core_needed):
-    """Die of one partition such that the whole block is DIE_ASPECT to 1."""
-    aspect = setting("DIE_ASPECT")
-    strip = setting("STRIP_WIDTH")
-    channel = setting("ARRAY_CHANNEL")
-    low, high = 100.0, 5000.0
-    for _ in range(100):
-        height = (low + high) / 2
-        width = (aspect * (2 * height + channel) - strip - channel) / 2
-        core = (width - 2 * MARGIN_X) * (height - 2 * MARGIN_Y)
-        if core < core_needed:
-            low = height
-        else:
-            high = height
-    return width, high
-
-
-def pin_column(names, start, step):
-    return [(name, start + index * step) for index, name in enumerate(names)]
-
-
-def main(results, lef_files):
-    figures = read_figures(f"{results}/1_synth_count.rpt")
-    ports, instances = read_netlist(f"{results}/1_synth.v", "chan")
-    macros = read_lef_macros(lef_files)
-    roles = find_roles(instances)
-    halo = setting("MACRO_HALO")
-    pair_channel = setting("CHAN_PAIR_CHANNEL")
-
-    # area budget
-    flops = figures["flops"]
-    std_area = figures["std_cell_area_um2"]
-    scan_area = std_area - figures["flop_area_um2"] + flops * setting("SCAN_FLOP_AREA")
-    final_area = scan_area * (1 + setting("LAYOUT_GROWTH"))
-    free_area = final_area / (setting("CORE_UTILIZATION") / 100)
-    blocked_area = sum((macros[m].width + 2 * halo) * (macros[m].height + 2 * halo)
-                       for _, m in roles.values())
-    derived_width, derived_height = partition_size(free_area + blocked_area)
-    # the outline is frozen at RTL freeze and derived only while no setting holds it
-    if os.environ.get("DIE_WIDTH") and os.environ.get("DIE_HEIGHT"):
-        die_width, die_height = setting("DIE_WIDTH"), setting("DIE_HEIGHT")
-    else:
-        die_width, die_height = derived_width, derived_height
-
-    core_width = snap(die_width - 2 * MARGIN_X, SITE_WIDTH, up=True)
-    core_height = snap(die_height - 2 * MARGIN_Y, ROW_HEIGHT, up=True)
-    die_width = round(core_width + 2 * MARGIN_X, 3)
-    die_height = round(core_height + 2 * MARGIN_Y, 3)
-    core_top = MARGIN_Y + core_height
-    core_right = MARGIN_X + core_width
-
-    # facing pairs, flush with the north and east core edges
+def place_stack(roles, macros, core_right, core_top, halo, pair_channel):
+    """Facing pairs, flush with the north and east core edges."""
     placements = []
     channels = []
     top = core_top
@@ -113,6 +61,54 @@ def main(results, lef_files):
         channels.append((round(channel_x0, 3), round(channel_bottom, 3), round(core_right, 3),
                          round(channel_top, 3)))
         top = lower_y - 2 * halo
+    return placements, channels, top
+
+
+def pin_column(names, start, step):
+    return [(name, start + index * step) for index, name in enumerate(names)]
+
+
+def main(results, lef_files):
+    figures = read_figures(f"{results}/1_synth_count.rpt")
+    ports, instances = read_netlist(f"{results}/1_synth.v", "chan")
+    macros = read_lef_macros(lef_files)
+    roles = find_roles(instances)
+    halo = setting("MACRO_HALO")
+    pair_channel = setting("CHAN_PAIR_CHANNEL")
+
+    # Area budget. Synthesis's buffers are removed at the floorplan and placement
+    # builds its own, so the budget starts from the logic cells and flip-flops.
+    flops = figures["flops"]
+    std_area = figures["std_cell_area_um2"]
+    scan_area = figures["counted_area_um2"] - figures["flop_area_um2"] + flops * setting("SCAN_FLOP_AREA")
+    final_area = scan_area * (1 + setting("LAYOUT_GROWTH"))
+    free_area = final_area / (setting("CORE_UTILIZATION") / 100)
+
+    # The height is the block's: two partition rows and the channel between them.
+    # The width gives the free area. The macros stand flush with the north and east
+    # core edges, where their halos are clipped, so the area that they block is
+    # measured on the stack placed against a core of any width.
+    die_height = setting("DIE_HEIGHT")
+    core_height = snap(die_height - 2 * MARGIN_Y, ROW_HEIGHT, up=True)
+    die_height = round(core_height + 2 * MARGIN_Y, 3)
+    core_top = MARGIN_Y + core_height
+    wide = 4 * core_height
+    placements, channels, top = place_stack(roles, macros, MARGIN_X + wide, core_top, halo, pair_channel)
+    boxes = []
+    for inst, orient, x, y, facing in placements:
+        macro = macros[dict(instances)[inst]]
+        boxes.append((max(x - halo, MARGIN_X), max(y - halo, MARGIN_Y),
+                       min(x + macro.width + halo, MARGIN_X + wide), min(y + macro.height + halo, core_top)))
+    for first in range(len(boxes)):
+        for second in range(first + 1, len(boxes)):
+            a, b = boxes[first], boxes[second]
+            if min(a[2], b[2]) > max(a[0], b[0]) and min(a[3], b[3]) > max(a[1], b[1]):
+                raise SystemExit("plan: the macros' halos overlap")
+    blocked_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
+    core_width = snap((free_area + blocked_area) / core_height, SITE_WIDTH, up=True)
+    die_width = round(core_width + 2 * MARGIN_X, 3)
+    core_right = MARGIN_X + core_width
+    placements, channels, top = place_stack(roles, macros, core_right, core_top, halo, pair_channel)
     stack_bottom = top + 2 * halo
     if stack_bottom - MARGIN_Y < 0.25 * core_height:
         raise SystemExit("plan: the SRAM stack leaves under a quarter of the core for the port end")
@@ -171,9 +167,8 @@ def main(results, lef_files):
             ("std_cell_area_final_um2", f"{final_area:.0f}"),
             ("free_area_um2", f"{free_area:.0f}"),
             ("macro_area_um2", f"{macro_outline:.0f}"),
-            ("macro_area_with_halo_um2", f"{blocked_area:.0f}"),
+            ("macro_area_with_halo_in_core_um2", f"{blocked_area:.0f}"),
             ("die_um", f"{die_width:.2f} x {die_height:.2f}"),
-            ("die_derived_um", f"{derived_width:.2f} x {derived_height:.2f}"),
             ("core_um", f"{core_width:.2f} x {core_height:.2f}"),
             ("core_area_um2", f"{core_width * core_height:.0f}"),
             ("utilization_synth_pct", f"{100 * std_area / (core_width * core_height - blocked_area):.1f}"),

@@ -9,7 +9,7 @@ from plan_common import (ROW_HEIGHT, SITE_WIDTH, port_bits, read_figures, read_l
 
 MARGIN_X = 16 * SITE_WIDTH
 MARGIN_Y = 2 * ROW_HEIGHT
-WEST_PIN_PITCH = 8 * 0.42
+WEST_PIN_PITCH = 7 * 0.42
 NORTH_PIN_PITCH = 2 * SITE_WIDTH
 RING_PIN_PITCH = 4 * SITE_WIDTH
 # a scan flip-flop of either drive fits one slot
@@ -100,29 +100,29 @@ def main(results, lef_files):
     halo = setting("MACRO_HALO")
     channel = setting("ARRAY_CHANNEL")
     pair_channel = setting("ACCUM_PAIR_CHANNEL")
-    aspect = setting("DIE_ASPECT")
 
-    # die from the partition's outline: rows of partitions, strip wide enough for 1.6 to 1
+    # The block outline is frozen. The partitions stand in two rows flush with the
+    # east core edge, and the strip takes the width west of them.
     partition = macros["chan"]
-    die_height = 2 * partition.height + channel + 2 * MARGIN_Y
-    die_height = snap(die_height - 2 * MARGIN_Y, ROW_HEIGHT, up=True) + 2 * MARGIN_Y
-    array_width = 2 * partition.width + 2 * channel
-    strip_width = snap(aspect * die_height - array_width - 2 * MARGIN_X, SITE_WIDTH)
-    strip_east = MARGIN_X + strip_width
+    die_width = setting("DIE_WIDTH")
+    die_height = setting("DIE_HEIGHT")
+    core = (MARGIN_X, MARGIN_Y, round(die_width - MARGIN_X, 3), round(die_height - MARGIN_Y, 3))
 
     placements = []
     channels = []
 
     # partitions east of the strip
     # the channels are snapped down, so that they stay within the widest allowed
-    near_x = snap(strip_east + channel - MARGIN_X, SITE_WIDTH) + MARGIN_X
-    far_x = snap(near_x + partition.width + channel - MARGIN_X, SITE_WIDTH) + MARGIN_X
-    core_width = snap(far_x + partition.width - MARGIN_X, SITE_WIDTH, up=True)
-    die_width = round(core_width + 2 * MARGIN_X, 3)
-    die_height = round(die_height, 3)
-    core = (MARGIN_X, MARGIN_Y, round(die_width - MARGIN_X, 3), round(die_height - MARGIN_Y, 3))
+    far_x = snap(core[2] - partition.width - MARGIN_X, SITE_WIDTH) + MARGIN_X
+    near_x = snap(far_x - channel - partition.width - MARGIN_X, SITE_WIDTH, up=True) + MARGIN_X
+    strip_width = snap(near_x - channel - MARGIN_X, SITE_WIDTH, up=True)
+    strip_east = MARGIN_X + strip_width
     south_y = MARGIN_Y
     north_y = snap(south_y + partition.height + channel - MARGIN_Y, ROW_HEIGHT) + MARGIN_Y
+    if north_y + partition.height > core[3] + 1e-3:
+        raise SystemExit("plan: the north row of partitions stands outside the core")
+    if far_x - near_x - partition.width > channel + 1e-3 or strip_width <= 0:
+        raise SystemExit("plan: the partitions do not fit the block beside the strip")
     for name, row, column in PARTITIONS:
         find_instance(instances, name)
         x = near_x if column == "near" else far_x
@@ -167,16 +167,24 @@ def main(results, lef_files):
     if hub[1] - hub[0] < 300:
         raise SystemExit(f"plan: the hub between the accumulator blocks is {hub[1] - hub[0]:.0f} um high")
 
-    # leakage memory in the middle of the hub, pins down to the solve's logic
+    # Only the calibration unit reaches the leakage memory. The macro stands on the
+    # hub's south edge with its pins up, so that the solve has the whole hub above
+    # them, on the side where fewer nets cross between the hub and an accumulator
+    # block (378 against 516 on spol-route-16). It stands flush west, since the
+    # hub's east end holds the leg stations.
     leak_inst, leak_master = find_instance(instances, "*u_calib.u_leak.u_mem")
     leak_macro = macros[leak_master]
-    leak_orient = orientation(leak_macro, "S")
+    leak_orient = orientation(leak_macro, "N")
     leak_w, leak_h = turned_size(leak_macro, leak_orient)
-    leak_x = snap(MARGIN_X + (strip_width - leak_w) / 2 - MARGIN_X, SITE_WIDTH) + MARGIN_X
-    leak_y = snap((hub[0] + hub[1]) / 2 - MARGIN_Y, ROW_HEIGHT) + MARGIN_Y
-    placements.append((leak_inst, leak_orient, round(leak_x, 3), round(leak_y, 3), "S"))
-    channels.append((round(leak_x, 3), round(leak_y - pair_channel, 3), round(leak_x + leak_w, 3),
-                     round(leak_y, 3)))
+    leak_x = MARGIN_X
+    leak_y = snap(hub[0] + 2 * halo - MARGIN_Y, ROW_HEIGHT, up=True) + MARGIN_Y
+    if leak_x + leak_w > strip_east:
+        raise SystemExit("plan: the leakage memory is wider than the strip")
+    placements.append((leak_inst, leak_orient, round(leak_x, 3), round(leak_y, 3), "N"))
+    channels.append((round(leak_x, 3), round(leak_y + leak_h, 3), round(leak_x + leak_w, 3),
+                     round(leak_y + leak_h + pair_channel, 3)))
+    row_halo = channel / 2
+    solve = (leak_y + leak_h + row_halo, hub[1] - row_halo)
 
     # pins: west edge in the hub, north to south; ring and scan above the north pair channels
     bits = port_bits(ports)
@@ -204,7 +212,9 @@ def main(results, lef_files):
 
     pins = []
     hub_middle = (hub[0] + hub[1]) / 2
-    top = hub_middle + (len(west) - 1) * WEST_PIN_PITCH / 2
+    top = (solve[0] + solve[1]) / 2 + (len(west) - 1) * WEST_PIN_PITCH / 2
+    if top > solve[1] or top - (len(west) - 1) * WEST_PIN_PITCH < solve[0]:
+        raise SystemExit("plan: the west pins do not fit beside the hub above the leakage memory")
     pins += [(name, "Metal3", 0, round(top - index * WEST_PIN_PITCH, 3)) for index, name in enumerate(west)]
     north_channels = sorted(c for c in channels if c[1] > hub_middle and c[3] - c[1] > 300)
     for names, mouth, pitch in ((ring, north_channels[0], RING_PIN_PITCH),
@@ -270,6 +280,7 @@ def main(results, lef_files):
             ("strip_width_um", f"{strip_width:.2f}"),
             ("partition_um", f"{partition.width:.2f} x {partition.height:.2f}"),
             ("hub_um", f"{hub[0]:.2f} to {hub[1]:.2f}"),
+            ("solve_rows_um", f"{solve[0]:.2f} to {solve[1]:.2f}"),
             ("std_cell_area_synth_um2", f"{std_area:.0f}"),
             ("std_cell_area_final_um2", f"{final_area:.0f}"),
             ("free_area_um2", f"{core_area - blocked:.0f}"),
@@ -287,7 +298,7 @@ def main(results, lef_files):
         ("leg_flops", flop_columns.places),
         # No rows in the channels beside and between the partitions, which carry
         # only wires. A halo of half the channel leaves less than a row there.
-        ("row_halo", f"{{{channel / 2} {channel / 2}}}"),
+        ("row_halo", f"{{{row_halo} {row_halo}}}"),
     ])
 
 

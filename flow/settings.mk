@@ -7,14 +7,16 @@ spol_SYNTH_MODE = $(MODE)
 # floorplan
 CORE_UTILIZATION = 62
 SCAN_FLOP_AREA = 63.504
-# growth of the standard-cell area from scan swap to the routed layout, as measured
-chan_LAYOUT_GROWTH = 0.109
+# growth of the standard-cell area from the scan-swapped netlist to the routed
+# layout, measured on chan-route-14 (348,711 to 385,671 um2)
+chan_LAYOUT_GROWTH = 0.106
 spol_LAYOUT_GROWTH = 0.165
 DIE_ASPECT = 1.6
-# partition outline frozen at RTL freeze; the top's die follows from it
-chan_DIE_WIDTH = 1009.44
+# The block outline is frozen at RTL freeze. The partition takes its height
+# from it and its width from its area.
+spol_DIE_WIDTH = 3295.68
+spol_DIE_HEIGHT = 2060.10
 chan_DIE_HEIGHT = 1001.70
-STRIP_WIDTH = 1200
 ARRAY_CHANNEL = 40
 CHAN_PAIR_CHANNEL = 40
 ACCUM_PAIR_CHANNEL = 60

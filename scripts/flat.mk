@@ -46,3 +46,27 @@ sram-clock-lead:
 	@$(foreach level,$(LEVELS),$(call route_env,$(level)) LIB_FILES="$(call libs,$(level),slow)" FAST_LIB_FILES= \
 	  $(PNR_RUN) scripts/sram_clock_lead.tcl > $(FLAT_DIR)/sram_clock_lead_$(level).log 2>&1 && \
 	  grep "^sram clock lead:" $(FLAT_DIR)/sram_clock_lead_$(level).log | sed "s/^/$(level) /" &&) true
+
+# each top SRAM's longest pin net and the ECO stage's pin buffers on one routed layout
+SRAM_NETS_STAGE ?= 6_final
+.PHONY: sram-nets sram-nets-bad
+sram-nets:
+	@test -n "$(RUN)" || { echo "sram-nets names the run that it records: RUN=..."; exit 1; }
+	@mkdir -p $(FLAT_DIR)
+	@$(call route_env,spol) LIB_FILES="$(call libs,spol,slow)" FAST_LIB_FILES= SRAM_NETS_STAGE=$(SRAM_NETS_STAGE) \
+	  SRAM_NETS_OUT=$(FLAT_DIR)/sram_nets.tsv $(PNR_RUN) scripts/sram_nets.tcl > $(FLAT_DIR)/sram_nets.log 2>&1 || \
+	  { echo "sram nets: FAIL, see $(FLAT_DIR)/sram_nets.log"; exit 1; }
+	@grep "^sram nets:" $(FLAT_DIR)/sram_nets.log
+	@$(PYTHON) scripts/sram_nets.py --table $(FLAT_DIR)/sram_nets.tsv --run $(RUN) --out runs/sram_nets_$(RUN).rst
+
+# the placed layout has no wires, so the script must stop on it
+sram-nets-bad:
+	@mkdir -p $(FLAT_DIR)/bad
+	@if $(call route_env,spol) LIB_FILES="$(call libs,spol,slow)" FAST_LIB_FILES= SRAM_NETS_STAGE=5_place \
+	  SRAM_NETS_OUT=$(FLAT_DIR)/bad/sram_nets.tsv $(PNR_RUN) scripts/sram_nets.tcl > $(FLAT_DIR)/bad/sram_nets.log 2>&1; then \
+	  echo "sram nets on the placed layout: passed, which it must not"; exit 1; \
+	elif grep -q "has no routed wire" $(FLAT_DIR)/bad/sram_nets.log; then \
+	  echo "sram nets on the placed layout: stopped on a net without wires, as it must"; \
+	else \
+	  echo "sram nets on the placed layout: failed for another reason, see $(FLAT_DIR)/bad/sram_nets.log"; exit 1; \
+	fi

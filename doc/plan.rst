@@ -167,11 +167,55 @@ Every stream leg and every bin leg takes exactly three cycles for all four insta
 Floorplan
 ---------
 
-The outline is a 1.6:1 rectangle, long east to west, of at most 7.0 mm² (3,346 um by 2,091 um). The top region is a full-height strip on the west edge. Its north block holds sub-band 0's four accumulator SRAMs and its south block sub-band 1's, each as two facing pairs of rotated macros: the west macro R90 with its pins east, a 60 um channel, and the east macro R270 with its pins west. Rotation is needed because nine SRAMs 220 um high and pinned on one long side cannot be stacked with pin channels in the strip's height. The hub between the two blocks holds the west-edge pins and their registers, ``frame_ctrl``, both correlators, ``calib`` with the unrotated leakage SRAM, ``stokes_port``, the top's ring node and the leg stations beside the partitions. At ``FFT_LEN`` 128 the strip is 1,182 um wide, which makes the partitions 1,009 um by 1,002 um and the die 3,296 um by 2,060 um (6.79 mm²).
+The outline is a 1.6:1 rectangle, long east to west, of at most 7.0 mm² (3,346 um by 2,091 um). The top region is a full-height strip on the west edge. Its north block holds sub-band 0's four accumulator SRAMs and its south block sub-band 1's, each as two facing pairs of rotated macros: the west macro R90 with its pins east, a 60 um channel, and the east macro R270 with its pins west. Rotation is needed because nine SRAMs 220 um high and pinned on one long side cannot be stacked with pin channels in the strip's height. The hub between the two blocks holds the west-edge pins and their registers, ``frame_ctrl``, both correlators, ``calib`` with the unrotated leakage SRAM, ``stokes_port``, the top's ring node and the leg stations beside the partitions. The block outline is frozen at 3,295.68 um by 2,060.10 um (6.79 mm²). The partitions stand flush with its east core edge, and the strip takes the 1,205.76 um west of them.
+
+Only ``calib`` reaches the leakage SRAM, so the macro stands on the hub's south edge, 10 um above the south accumulator block, with its pins facing north, and the solve has every row of the hub above its pin edge. In release 1.1 the macro lay across the middle of the hub with its pins down, the placer put solve registers on both sides, and their nets to its pins ran round the macro for up to 1,221 um (``runs/sram_nets_spol-route-16.rst``). The south edge is taken rather than the north one because fewer nets cross between the hub and the south block (378 against 516 on spol-route-16), and the macro is flush west because the hub's east end holds the leg stations. It covers the mouth of the south block's western pair channel, whose nets to the hub then run over the macro on Metal5 and TopMetal1 or round its east end. The west pins, on seven Metal3 tracks (2.94 um), are centred on the hub's rows above the macro.
+
+The area that the smaller partitions give back goes to the strip, 24 um wider than in release 1.1. In the hub, the densest region of the top (78% to 87% of the area under the leakage SRAM's former place held cells on spol-route-16), it adds 16,100 um² of rows for the solve. In the accumulator blocks it widens both pair channels from 131 um to 143 um, since the back-to-back macros leave no other place for it there.
 
 The four partitions form a 2 by 2 array east of the strip, sub-band 0 in the north row and sub-band 1 in the south row, X in the near column and Y in the far column. The south row is mirrored so that every partition's port end faces the channel between the rows and the hub. The channels between partitions are 40 um wide, the most allowed, because the top's global routing failed at 20 um. They hold no rows. No SRAM faces a channel. Inside a partition the four SRAMs form two facing pairs stacked at the face away from the centre channel, so the feedthrough runs through logic rows at the port end.
 
 Partition utilization is the area of placed standard cells (fill and decap aside) over the core area less the SRAM outlines and their halos, and must read 62% on the final routed database.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition keeps the height of 1,001.70 um that the block outline gives two rows of partitions and the channel between them, and its width follows from its area. ``flow/plan_chan.py`` computes it from the synthesized netlist by this rule:
+
+1. The scan-swapped area is the area of the logic cells and flip-flops after synthesis, with each flip-flop taken at the area of the scan flip-flop (63.504 um²). Synthesis's buffers are left out, because the floorplan stage removes them and placement builds its own.
+2. The routed area is the scan-swapped area times the growth measured on the last routed partition.
+3. The core is the routed area at 62%, plus the SRAM outlines with their 5 um halos, counted inside the core only, since the macros stand flush with its north and east edges.
+4. The core's width is that area over the core's height, rounded up to the site grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - scan-swapped area
+     - 301,014 − 160,700 + 3,280 × 63.504 = 348,608 um²
+     - synthesis of 580e7f3 (348,711 um² measured on the scan netlist of chan-route-14)
+   * - growth to the routed layout
+     - 385,671 / 348,711 = 1.106
+     - chan-route-14
+   * - routed area
+     - 385,560 um²
+     - rule 2
+   * - free area at 62%
+     - 621,871 um²
+     - rule 3
+   * - SRAM outlines and halos in the core
+     - 346,612 um²
+     - rule 3
+   * - core
+     - 982.08 x 986.58 um (968,900 um²)
+     - rule 4
+   * - outline
+     - 997.44 x 1,001.70 um
+     - core and margins
+
+On chan-route-15, the first layout from this rule, the plan's formula reads 62.1% (386,161 um² of cells over 621,494 um²), against 60.9% on release 1.1's outline of 1,009.44 um by 1,001.70 um.
 
 Sizes
 -----
@@ -231,6 +275,8 @@ The outline at freeze is derived from the measured partition, as under `Sizes`_,
      - 3,295.68 x 2,060.10 um, 1.600:1
    * - die area
      - 6.789 mm², against 7.0 mm²
+
+The block outline has not changed since. Release 1.2 derives the partition's width again inside it (`Partition outline`_), which reads 62% where the frozen partition read 60.9% to 61.3%, and the strip widens by the difference.
 
 Layers and power
 ----------------

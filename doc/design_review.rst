@@ -162,3 +162,58 @@ The clock plan of :doc:`plan` (Clocking) was reviewed before any tree was built 
      - low
      - Port budgets and the port register skew limit stay as :doc:`constraints` derives them; the plan's aims are for all registers.
      - Sign-off clocks check (port skew).
+
+Floorplan review of release 1.2
+-------------------------------
+
+The floorplan of release 1.2 (:doc:`plan`, Floorplan and Partition outline) was reviewed with the requirements and the plan alone, on the plans that the floorplan scripts wrote for chan-route-15 and spol-route-17. The review recomputed the partition outline from the rule and found it exact (997.44 x 1,001.70 um, 62% within 1 point for any growth from 1.089 to 1.125), the die within 7.0 mm² at 1.600:1, every plain channel at 40 um or less (37.80, 39.84, 39.91 and 39.43 um) with no SRAM pin facing one, every macro's pins on the planned edge, and every leg at three register stages for all four copies. It found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The plan said that the far pair's clock trunk runs on TopMetal1, where the pairs differ by under 0.01 ns. TopMetal1 is vertical in the kit, and the trunk runs 1,546 um east along the row channel, so it lands on Metal5 or Metal3, about 0.1 ns later than a TopMetal1 wire would be.
+     - medium
+     - The plan now says that the router lays the trunk on the horizontal layers, and gives the pins' arrivals from extraction. The top's tree allows for whatever the pins read, since it is built after them.
+     - ``make flat-timing`` (the partitions' clock arrivals) and sign-off's clocks check of the top on the release layouts.
+   * - F2
+     - The leakage SRAM, 10 um above the south accumulator block, closes the mouth of that block's western pair channel (70,000 um² of rows). Its nets to the hub must run over the macro on TopMetal1, the only vertical layer there, or along the 10 um gap and round the macro's east end.
+     - medium
+     - Measured on the first global route: the overflow after repair was 207 tracks on 136 gcell edges, against 107 on 100 in release 1.1, mostly in the gap, and detailed routing ended with no violation. The longest net into that block's ``u_xx`` macro went from 218 to 803 um. If a later netlist overflows there, the macro moves up by rows, and the west pins shorten their pitch to fit.
+     - spol-route-17 (global and detailed route logs), ``runs/sram_nets_spol-route-17.rst``, sign-off's routing check.
+   * - F3
+     - The plan gave the top's density over the area free of SRAMs (about 60%), which counts the halos and plain channels. Over the rows alone the top's cells fill about 76%, and more in the hub.
+     - medium
+     - The plan gives the density over each region's rows, measured on the routed layouts. On spol-route-16 the hub's rows held 78.5% and the pair channels 82% to 86%; on spol-route-17, with the wider strip and the leakage SRAM at the hub's edge, 72.4% and 75%.
+     - spol-route-17, and the release run.
+   * - F4
+     - At the top an SRAM gate is placed 10 um outside its macro, inside the top's 20 um row halo, so the legalizer moves each gate to the first row, 20 um out.
+     - low
+     - No change. The lead is read after legalization, at the registers, and the gate's extra 10 um of wire is in the figures that ``make sram-clock-lead`` reports.
+     - ``make sram-clock-lead`` on the release layouts.
+   * - F5
+     - The far copies' 36 unused feedthrough inputs each have no stated driver, and the nearest top rows are 1 to 2 mm away across channels without rows.
+     - low
+     - The RTL ties them low (``rtl/spol/spol.sv``), and synthesis joins them to the top's constant-zero net, which the flow drives from tie cells in the strip. The nets are long but carry no transition, and they pass sign-off's routing and electrical checks.
+     - Sign-off structure, routing and electrical checks of the top.
+   * - F6
+     - With ``ring_rx`` at the partition's west end and ``ring_tx`` at its east end, the ring's hops between the copies run up to 1,964 um in channels without rows.
+     - low
+     - No change in this release. The hops are ``ring_clk`` paths at 32 ns, the partition's ring drivers are buffered at the port, and the hops pass flat timing and the top's electrical check.
+     - ``make flat-timing`` (the ring rows) and sign-off's electrical check.
+   * - F7
+     - The partition's Metal3 pins stand at a pitch of 1.92 um, which is four sites but 4.57 Metal3 tracks, so they do not sit on the track grid at a constant offset.
+     - low
+     - Open. The pins are legal and reached by the router (sign-off's routing check and the LEF pin check pass), and moving them would move every station slot at the top; the next change of the partition's pins takes four tracks (1.68 um).
+     - Sign-off's routing check of both levels and ``make check-views`` (the abstract's pins).
+   * - F8
+     - Several figures of the plan were stale against the new floorplan: the partition and top clock pin places, the trunk lengths, the pair channels' width and the outline in the freeze tables.
+     - low
+     - The plan's figures are rewritten from the release layouts.
+     - The release run.

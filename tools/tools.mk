@@ -3,6 +3,7 @@ PNR_EXE ?= laypnr
 SIM_EXE ?= poppy
 EQUIV_EXE ?= eqcheck
 PICTURE_EXE ?= openroad
+EXTRACT_EXE ?= openroad
 
 THREADS ?= 8
 
@@ -16,6 +17,12 @@ spol_SYNTH_CLOCK_GATING =
 # place and route
 PNR_RUN = $(PNR_EXE) -exit -no_splash -threads $(THREADS)
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_splash -threads 2
+
+# The views' parasitics are extracted by OpenROAD's extractor, as sign-off
+# extracts them. laypnr's own extraction of the same layout with the same rules
+# reads 7 to 10% more wire capacitance (clknet_0_clk of the top 0.555 against
+# 0.505 pF), which moved the views' port slacks by up to 0.1 ns at slow.
+EXTRACT_RUN = $(EXTRACT_EXE) -exit -no_splash -threads $(THREADS)
 
 # The tree builder spends skew on data paths unless it is bounded. 0.15 ns
 # stays under the 2% of the clk period that sign-off allows at port registers.

@@ -19,9 +19,9 @@ foreach line [split [read $source] "\n"] {
 close $source
 
 # The SDC counts each port delay from a register's clock arrival, and a view has
-# no register, so that arrival is added to the delays here. It launches an input
-# (late for setup, early for hold) and captures an output (early for setup, late
-# for hold).
+# no register, so that arrival is added to the delays here. Sign-off's timer takes
+# the reference arrival on the side of the check, late for setup and early for
+# hold, at outputs as at inputs, and credits no shared clock path at an output.
 set out $::env(VIEW_OUT)
 write_sdc $out.read.sdc
 set source [open $out.read.sdc]
@@ -58,10 +58,9 @@ foreach line $lines {
     set options [string map {" -min" "" " -max" ""} $options]
   }
   foreach side $sides {
-    if {$direction eq "input"} {
-      set shift [expr {$side eq "max" ? $late : $early}]
-    } else {
-      set shift [expr {$side eq "max" ? -$early : -$late}]
+    set shift [expr {$side eq "max" ? $late : $early}]
+    if {$direction eq "output"} {
+      set shift [expr {-$shift}]
     }
     set shifted [format %.6f [expr {$value + $shift}]]
     eval "set_${direction}_delay $shifted -$side $options"

@@ -155,6 +155,19 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# The kit's SRAM views lack is_macro_cell, so the router's timer takes their clock
+# pins for registers, and the mean clock arrival that the port budgets count from
+# takes them in, where sign-off leaves macros out. On the top that put the mean
+# 3.7 ps early and chose another reference register. The project's own timing
+# sessions read copies with the attribute set.
+MACRO_LIB_DIR = $(BUILD)/macro_libs
+marked_libs = $(foreach lib,$(1),$(if $(filter $(SRAM_DIR)/lib/%,$(lib)),$(MACRO_LIB_DIR)/$(notdir $(lib)),$(lib)))
+timing_libs = $(call marked_libs,$(call libs,$(1),$(2)))
+
+$(MACRO_LIB_DIR)/%.lib: $(SRAM_DIR)/lib/%.lib flow/macro_liberty.py
+	@mkdir -p $(MACRO_LIB_DIR)
+	$(PYTHON) flow/macro_liberty.py $< $@
+
 # Each level's abstract and timing views, one corner a session so that each keeps
 # its own delays. A view whose content is unchanged keeps its file time, so that
 # the top, which reads the partition's views, is not laid out again for nothing.
@@ -163,11 +176,17 @@ view_files = $(BUILD)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(
 
 define view_rules
 $(BUILD)/$(1)/views.sig: FORCE $(BUILD)/$(1)/6_final.sig
-	@$(STAMP) $$@ $(BUILD)/$(1)/6_final.sig flow/views.tcl flow/load.tcl flow/abstract.py $($(1)_SDC)
+	@$(STAMP) $$@ $(BUILD)/$(1)/6_final.sig flow/views.tcl flow/load.tcl flow/abstract.py \
+	  flow/views_parasitics.tcl flow/macro_liberty.py $($(1)_SDC)
 
-$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.sig $(BUILD)/$(1)/6_final.odb
+$(BUILD)/$(1)/views.spef: $(BUILD)/$(1)/views.sig $(BUILD)/$(1)/6_final.odb flow/rc_corners.tcl
+	LEF_FILES="$(call lefs,$(1))" TECH_LEF=$(TECH_LEF) RCX_RULES=$(RCX_RULES) RESULTS_DIR=$(BUILD)/$(1) \
+	  nice $(EXTRACT_RUN) flow/views_parasitics.tcl > $(BUILD)/$(1)/views_parasitics.log 2>&1
+
+$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.sig $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/views.spef \
+  $(foreach corner,$(VIEW_CORNERS),$(call marked_libs,$(call libs,$(1),$(corner))))
 	@for file in $(call view_files,$(1)); do if [ -f $$$$file ]; then cp -p $$$$file $$$$file.kept; fi; done
-	$(foreach corner,$(VIEW_CORNERS),$(call flow_env,$(1)) LIB_FILES="$(call libs,$(1),$(corner))" \
+	$(foreach corner,$(VIEW_CORNERS),$(call flow_env,$(1)) LIB_FILES="$(call timing_libs,$(1),$(corner))" \
 	  VIEW_CORNER=$(corner) nice $(PNR_RUN) flow/views.tcl > $(BUILD)/$(1)/views_$(corner).log 2>&1 &&) true
 	$(PYTHON) flow/abstract.py $(BUILD)/$(1)/$(1)_blocked.lef $(BUILD)/$(1)/$(1)_shapes.lef \
 	  $(BUILD)/$(1)/$(1).lef $($(1)_MAX_ROUTING_LAYER)
@@ -192,7 +211,7 @@ handoff: chan spol views
 	  cp $(BUILD)/$(level)/6_final.gds $(HANDOFF)/$(level)/$(level).gds && \
 	  cp $(BUILD)/$(level)/6_final.v $(HANDOFF)/$(level)/$(level).v && \
 	  cp $(BUILD)/$(level)/$(level).lef $(HANDOFF)/$(level)/ && \
-	  $(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(level)/6_final_$(corner).spef $(HANDOFF)/$(level)/$(level)_$(corner).spef && \
+	  $(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(level)/views_$(corner).spef $(HANDOFF)/$(level)/$(level)_$(corner).spef && \
 	    cp $(BUILD)/$(level)/$(level)_$(corner).lib $(BUILD)/$(level)/$(level)_$(corner).reference.rpt $(HANDOFF)/$(level)/ &&) \
 	  cp $($(level)_SDC) $(HANDOFF)/$(level)/$(level).sdc &&) true
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
@@ -219,7 +238,7 @@ view_timing = VIEW_LIBS="$(SC_LIB_$(2)) $(4)" VIEW_NETLIST=$(VIEWCHECK_DIR)/$(1)
   { echo "$(1) $(3) $(2): FAIL the timing session stopped, see $(VIEWCHECK_DIR)/$(5).log"; false; } && \
   $(PYTHON) scripts/check_views_timing.py compare --view $(VIEWCHECK_DIR)/$(5).tsv \
   --signoff $(BUILD)/signoff/$(1)/timing/$(3)/$(corner_name_$(2))/sta.tsv \
-  --reference $(BUILD)/$(1)/$(1)_$(2).reference.rpt --latency-share $(VIEW_LATENCY_SHARE) \
+  --reference $(BUILD)/$(1)/$(1)_$(2).reference.rpt --ends $(BUILD)/$(1)/$(1)_$(2).ends.rpt --latency-share $(VIEW_LATENCY_SHARE) \
   --floor $(VIEW_FLOOR) --drive-share $(VIEW_DRIVE_SHARE) --label "$(1) $(3) $(2)"
 
 view_shell = $(PYTHON) scripts/check_views_timing.py shell $(BUILD)/$(1)/$(1)_$(2).lib $(VIEWCHECK_DIR)/$(1)_$(2).v

@@ -27,7 +27,7 @@ set stage_input 6_final.odb
 source flow/load.tcl
 
 set corner $::env(VIEW_CORNER)
-read_spef $results/6_final_$corner.spef
+read_spef $results/views_$corner.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $results/${level}_$corner.lib
 report_clock_latency -digits 3 > $results/${level}_$corner.latency.rpt
 
@@ -52,6 +52,27 @@ foreach clock [all_clocks] {
   puts $reference "$name [get_full_name $pin] $early $late"
 }
 close $reference
+
+# Sign-off keeps one path for each endpoint, so an input whose worst path ends where
+# a register's path is worse has no figure of its own there. The endpoint of each
+# input's worst path is written beside the view for the check to tell those apart.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] 1
+  }
+}
+set ends [open $results/${level}_$corner.ends.rpt w]
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {[dict exists $clock_ports $name]} continue
+  foreach side {max min} {
+    foreach path [find_timing_paths -from $port -path_delay $side] {
+      puts $ends "$name\t$side\t[get_full_name [get_property $path endpoint]]"
+    }
+  }
+}
+close $ends
 
 # the outline blocked on every layer in use, and each shape alone, to be merged
 if {$corner eq "slow"} {

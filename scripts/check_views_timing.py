@@ -78,10 +78,12 @@ def view_slacks(path):
 
 
 def signoff_slacks(path):
-    """(direction, port, side) to the worst slack that sign-off recorded at a port."""
+    """(direction, port, side) to the worst slack that sign-off recorded at a port, and
+    (side, endpoint) to the worst slack and startpoint that it recorded at any endpoint."""
     kinds = {"setup": ("input", "max"), "hold": ("input", "min"),
              "output setup": ("output", "max"), "output hold": ("output", "min")}
     found = {}
+    endpoints = {}
     for line in open(path):
         words = line.rstrip("\n").split("\t")
         if words[0] != "slack":
@@ -89,6 +91,8 @@ def signoff_slacks(path):
         if len(words) != 7:
             raise SystemExit(f"views timing: unparsed slack line in {path}: {line!r}")
         _, side, kind, _, slack, endpoint, startpoint = words
+        if (side, endpoint) not in endpoints or float(slack) < endpoints[(side, endpoint)][0]:
+            endpoints[(side, endpoint)] = (float(slack), startpoint)
         if kind not in kinds:
             continue
         direction, expected = kinds[kind]
@@ -101,7 +105,20 @@ def signoff_slacks(path):
         found[key] = min(found.get(key, float("inf")), float(slack))
     if not found:
         raise SystemExit(f"views timing: no port slacks in {path}")
-    return found
+    return found, endpoints
+
+
+def input_ends(path):
+    """(port, side) to the endpoint of the input's worst path in the layout."""
+    ends = {}
+    for line in open(path):
+        words = line.rstrip("\n").split("\t")
+        if len(words) != 3 or words[1] not in ("min", "max"):
+            raise SystemExit(f"views timing: unparsed line in {path}: {line!r}")
+        ends[(words[0], words[1])] = words[2]
+    if not ends:
+        raise SystemExit(f"views timing: no input endpoints in {path}")
+    return ends
 
 
 def reference_arrivals(path):
@@ -138,10 +155,12 @@ def group_name(direction, port, clock):
 
 def compare(args):
     view = view_slacks(args.view)
-    signoff = signoff_slacks(args.signoff)
+    signoff, endpoints = signoff_slacks(args.signoff)
     arrivals = reference_arrivals(args.reference)
+    ends = input_ends(args.ends)
 
     misses = []
+    bracketed = []
     groups = {}
     for key in sorted(view):
         direction, port, side = key
@@ -154,7 +173,29 @@ def compare(args):
             continue
         low, high = window(direction, clock, drive, arrivals, args)
         difference = slack - signoff[key]
-        if not low <= difference <= high:
+        # Where the input's worst path ends at an endpoint whose worst path in sign-off
+        # starts elsewhere, sign-off's figure for the input is only an upper bound, and
+        # the endpoint's own worst slack a lower one.
+        hidden = None
+        if direction == "input":
+            if (port, side) not in ends:
+                misses.append(f"{port} {side}: no endpoint of its worst path in the layout")
+                continue
+            end = ends[(port, side)]
+            if (side, end) not in endpoints:
+                misses.append(f"{port} {side}: no slack at {end} in sign-off's facts")
+                continue
+            if endpoints[(side, end)][1] != port:
+                hidden = endpoints[(side, end)][0]
+        if hidden is not None:
+            if not (slack - hidden >= low and difference <= high):
+                misses.append(f"{port} {side}: view {slack:.3f} outside sign-off's {hidden:.3f} to "
+                              f"{signoff[key]:.3f} ns by more than [{low:+.3f}, {high:+.3f}], "
+                              f"its worst path hidden at {ends[(port, side)]}")
+            else:
+                bracketed.append(f"{port} {side}: view {slack:.3f} between sign-off's {hidden:.3f} at "
+                                 f"{ends[(port, side)]} and {signoff[key]:.3f} ns")
+        elif not low <= difference <= high:
             misses.append(f"{port} {side}: view {slack:.3f} against sign-off {signoff[key]:.3f} ns, "
                           f"{difference:+.3f} outside [{low:+.3f}, {high:+.3f}]")
         group = groups.setdefault((group_name(direction, port, clock), side),
@@ -165,7 +206,10 @@ def compare(args):
         group["ports"] += 1
         if abs(difference) > abs(group["worst"]):
             group["worst"] = difference
-        group["margin"] = min(group["margin"], difference - low, high - difference)
+        if hidden is None:
+            group["margin"] = min(group["margin"], difference - low, high - difference)
+        else:
+            group["margin"] = min(group["margin"], slack - hidden - low, high - difference)
     # ports that the SDC bounds without a budget, such as the resets
     unbudgeted = sorted({port for direction, port, side in signoff if (direction, port, side) not in view})
 
@@ -178,6 +222,8 @@ def compare(args):
               f"{group['view'] - group['signoff']:>+7.3f} {group['worst']:>+10.3f} {group['margin']:>7.3f}")
     if unbudgeted:
         print(f"{args.label}: not compared, without a port budget: {', '.join(unbudgeted)}")
+    for line in bracketed:
+        print(f"{args.label}: BOUND {line}")
     for miss in misses:
         print(f"{args.label}: MISS {miss}")
     verdict = "FAIL" if misses else "PASS"
@@ -195,6 +241,7 @@ def main():
     check.add_argument("--view", required=True)
     check.add_argument("--signoff", required=True)
     check.add_argument("--reference", required=True)
+    check.add_argument("--ends", required=True)
     check.add_argument("--latency-share", type=float, required=True)
     check.add_argument("--floor", type=float, required=True)
     check.add_argument("--drive-share", type=float, required=True)

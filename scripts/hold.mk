@@ -9,19 +9,21 @@ RUN ?=
 CHAN_RUN ?=
 # a buffer on an end that would meet this much without it is put down to the margin
 HOLD_CAUSE_MARGIN ?= 0.1
+# a sentence that the record adds to its account of the sessions
+HOLD_NOTE ?=
 
 hold_name = $(HOLD_DIR)/$(1)/$(2)_$(3)_$(4)
 hold_tables = $(foreach level,$(LEVELS),$(foreach corner,$(HOLD_CORNERS),$(foreach mode,$(HOLD_MODES), \
   $(foreach source,$(HOLD_SOURCES),$(call hold_name,$(level),$(corner),$(mode),$(source)).tsv))))
 
 # level, corner, mode, parasitics
-hold_env = $(call route_env,$(1)) LIB_FILES="$(call libs,$(1),$(2))" FAST_LIB_FILES= \
+hold_env = $(call route_env,$(1)) LIB_FILES="$(call timing_libs,$(1),$(2))" FAST_LIB_FILES= \
   HOLD_CORNER=$(2) SIGNOFF_MODE=$(3) HOLD_PARASITICS=$(4) \
   HOLD_SIGNOFF_SPEF=$(BUILD)/signoff/$(1)/parasitics/$(corner_name_$(2)).spef \
   HOLD_OUT=$(call hold_name,$(1),$(2),$(3),$(4)) HOLD_PATHS=$(if $(filter fast-signoff,$(2)-$(4)),1,0)
 
 define hold_rule
-$(call hold_name,$(1),$(2),$(3),$(4)).tsv: FORCE
+$(call hold_name,$(1),$(2),$(3),$(4)).tsv: FORCE $(filter $(MACRO_LIB_DIR)/%,$(call timing_libs,$(1),$(2)))
 	@mkdir -p $(HOLD_DIR)/$(1)
 	@$$(call hold_env,$(1),$(2),$(3),$(4)) nice $$(PNR_RUN) scripts/hold_causes.tcl \
 	  > $(call hold_name,$(1),$(2),$(3),$(4)).log 2>&1 || \
@@ -37,7 +39,7 @@ $(hold_tables): THREADS = $(HOLD_THREADS)
 hold_record = $(PYTHON) scripts/hold_causes.py --tables $(1) --build $(BUILD) --levels $(LEVELS) \
   --corners $(HOLD_CORNERS) --corner-names $(foreach corner,$(HOLD_CORNERS),$(corner)=$(corner_name_$(corner))) \
   --modes $(HOLD_MODES) --sources $(HOLD_SOURCES) \
-  --margin $(HOLD_CAUSE_MARGIN) --run "$(2)" --chan-run "$(3)"
+  --margin $(HOLD_CAUSE_MARGIN) --run "$(2)" --chan-run "$(3)" --note "$(HOLD_NOTE)"
 
 .PHONY: hold-causes hold-causes-bad
 

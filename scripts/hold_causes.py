@@ -418,9 +418,10 @@ def stage_rows(level, arguments, own):
             report = own[corner, mode]
             extracted = level.table(corner, mode, "signoff")["endpoints"]
             selected = [end for end, slack in report.items() if slack < SELECTED_BELOW]
-            if not selected:
-                raise RecordError(f"{level.name} {corner} {mode}: no endpoint below {SELECTED_BELOW} ns at sign-off")
             for source in arguments.sources:
+                if not selected:
+                    rows.append([corner, mode, STAGES.get(source, "sign-off's extraction"), 0] + [""] * 6)
+                    continue
                 slacks = level.table(corner, mode, source)["endpoints"]
                 missing = [end for end in selected if end not in slacks]
                 if missing:
@@ -496,14 +497,19 @@ def write_record(arguments, levels, out):
     text = []
     title = f"Hold buffers by endpoint and cause, {arguments.chan_run} and {arguments.run}"
     text += [title, "=" * len(title), ""]
-    command = (f"make -j2 hold-causes RUN={arguments.run} CHAN_RUN={arguments.chan_run}")
+    command = (f"make hold-causes RUN={arguments.run} CHAN_RUN={arguments.chan_run}")
     text.append(
         f"Written by ``{GENERATOR}`` with ``{command}`` from the routed layouts of {arguments.chan_run} and "
         f"{arguments.run}, their sign-off extraction and sign-off's timing reports. Each figure comes from a "
         "timing session of one level, corner and mode on the final database (``6_final.odb``) with the "
         "constraints in the sign-off modes (``func``, ``shift``), the clocks propagated, on-chip variation with "
-        "the constraints' 5% derate, and removal and clock gating checks on, as sign-off times them. The top "
+        "the constraints' 5% derate, and removal and clock gating checks on, as sign-off times them. The SRAMs "
+        "are read as macros, so that the port budgets count from the register that sign-off's rule picks, and "
+        "each output delay is restated against its clock with the reference register's late arrival for setup "
+        "and early arrival for hold, as sign-off's timer takes them. The top "
         "reads the partition through its Liberty view of the same corner.")
+    if arguments.note:
+        text[-1] += " " + arguments.note
     text.append("")
 
     rules = f"""Rules
@@ -669,7 +675,8 @@ Endpoint classes are taken in this order: scan (a scan flop's ``SCD`` or ``SCE``
             "must cover. The column of pins leaves out output ports. The last column is the 99th percentile against "
             "the session on sign-off's extraction, which differs from the stage's row by the parasitics alone. The "
             "row of sign-off's extraction is that session against sign-off's own report, so it holds what the "
-            "router's timer and constraints alone give.")
+            "router's timer and constraints alone give. A corner and mode without any endpoint below the limit "
+            "has empty rows.")
         section.append("")
         section.append(grid(["corner", "mode", "parasitics", "endpoints", "mean", "95%", "99%", "max",
                              "max, pins", "99%, same timer"], stages))
@@ -725,6 +732,7 @@ def main():
     parser.add_argument("--margin", type=float, required=True)
     parser.add_argument("--run", required=True)
     parser.add_argument("--chan-run", required=True)
+    parser.add_argument("--note", default="")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     try:

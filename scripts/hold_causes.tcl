@@ -75,6 +75,10 @@ if {[catch {read_sdc $::env(SDC_FILE)} message]} {
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
+source scripts/port_references.tcl
+if {[catch {restate_output_references $out.outputs.sdc} message]} {
+  fail $message
+}
 
 # A scratch global route of the final netlist with the global route stage's layer
 # adjustments. The router keeps the detailed wires and routes nothing while they

@@ -234,6 +234,55 @@ foreach name [dict keys $macro_gates] {
   }
 }
 
+# trunk repeaters from a clock port to the input of an end cell at x1 y1
+proc trunk {port load x1 y1 name} {
+  lassign [[$::block findBTerm $port] getFirstPinLocation] found px py
+  set x0 [expr {$px / double($::dbu)}]
+  set y0 [expr {$py / double($::dbu)}]
+  set count [expr {int(floor((abs($x1 - $x0) + abs($y1 - $y0)) / $::env(CLOCK_TRUNK_SPAN)))}]
+  for {set step $count} {$step >= 1} {incr step -1} {
+    set share [expr {double($step) / ($count + 1)}]
+    set repeater [insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -load_pins [get_pins [$load getName]] \
+      -location [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] \
+      -buffer_name ${name}_$step -net_name ${name}_$step]
+    set load [[$::block findInst [get_full_name $repeater]] findITerm A]
+  }
+  return $count
+}
+
+# ring_clk registers. Where placement leaves the ring node far from its pin, the
+# builder reaches it through a chain of single buffers, which can detour round
+# the macros (at the top once by 1 mm, with a fifth level). The chain is taken
+# out, the first branch becomes the root and a trunk from the pin feeds it.
+set ring_port [$block findBTerm ring_clk]
+if {$ring_port ne "NULL"} {
+  set ring_net [$ring_port getNet]
+  set chain {}
+  set branch ""
+  set load [single_load $ring_net]
+  while {$load ne "" && [buffer_input [$load getInst]] ne "NULL"} {
+    if {$branch ne ""} {
+      lappend chain $branch
+    }
+    set branch [$load getInst]
+    set load [single_load [output_net $branch]]
+  }
+  if {[llength $chain] > 0} {
+    set root_input [buffer_input $branch]
+    $root_input disconnect
+    $root_input connect $ring_net
+    foreach cell $chain {
+      set lower [output_net $cell]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $lower
+    }
+    $branch swapMaster [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+    lassign [pin_xy $root_input] x y
+    set count [trunk ring_clk $root_input $x $y ring_clk_registers_trunk]
+    puts "ring clock: [llength $chain] chained buffers taken out, [$branch getName] fed by $count trunk cells"
+  }
+}
+
 # Partition clock pins. The channel between the copies has no rows, so the trunk
 # runs from the clock pin to the strip's east edge at the pins' height and ends
 # there in one buffer for each column of copies.
@@ -267,18 +316,7 @@ foreach {port iterms} [array get partition_clocks] {
   set x1 [expr {$strip_east - 10.0}]
   set head [insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -load_pins $ends -location [list $x1 $height] \
     -buffer_name ${port}_columns -net_name ${port}_columns]
-  set load [[$block findInst [get_full_name $head]] findITerm A]
-  lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found px py
-  set x0 [expr {$px / double($dbu)}]
-  set y0 [expr {$py / double($dbu)}]
-  set count [expr {int(floor((abs($x1 - $x0) + abs($height - $y0)) / $::env(CLOCK_TRUNK_SPAN)))}]
-  for {set step $count} {$step >= 1} {incr step -1} {
-    set share [expr {double($step) / ($count + 1)}]
-    set repeater [insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -load_pins [get_pins [$load getName]] \
-      -location [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($height - $y0)}]] \
-      -buffer_name ${port}_trunk_$step -net_name ${port}_trunk_$step]
-    set load [[$block findInst [get_full_name $repeater]] findITerm A]
-  }
+  set count [trunk $port [[$block findInst [get_full_name $head]] findITerm A] $x1 $height ${port}_trunk]
   puts "partition clocks: $port reaches [llength $iterms] pins in [dict size $columns] columns through [expr {$count + 1}] trunk cells"
 }
 detailed_placement

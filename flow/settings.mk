@@ -56,6 +56,14 @@ CTS_ROOT_BUFFER = sg13g2_buf_16
 SRAM_CLOCK_BUFFER = sg13g2_buf_8
 SRAM_PAD_STEP = 0.16
 SRAM_LEAD_AIM = 0.9
+# Each request register must lead its macro's clock pin by the floor, in ns at
+# slow and at fast: the macros' largest hold at the clock slew below, with the
+# hold uncertainty, less the register's clock to output (doc/plan.rst, SRAM
+# clock lead).
+SRAM_LEAD_FLOOR_slow = 0.92
+SRAM_LEAD_FLOOR_fast = 0.37
+SRAM_CLOCK_SLEW_slow = 0.45
+SRAM_CLOCK_SLEW_fast = 0.17
 # an SRAM gate stands this far outside its macro's edge, in um
 SRAM_GATE_OFFSET = 10
 # partition clock pins at the top

@@ -12,7 +12,7 @@ flat_session = $(call flat_env,$(1),$(2),$(3)) nice $(PNR_RUN) scripts/flat_cons
   > $(3)/$(1)_$(2).log 2>&1 && \
   $(call flat_env,$(1),$(2),$(3)) nice $(PNR_RUN) scripts/flat_timing.tcl >> $(3)/$(1)_$(2).log 2>&1
 
-.PHONY: flat-timing flat-timing-bad bus-layers sram-clock-lead
+.PHONY: flat-timing flat-timing-bad bus-layers sram-clock-lead sram-clock-lead-bad
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
@@ -40,12 +40,31 @@ bus-layers:
 	  > $(FLAT_DIR)/bus_layers.txt
 	@cat $(FLAT_DIR)/bus_layers.txt
 
-# the SRAM clock pins' lead on their port registers, on each routed level at the slow corner
+# each request register's lead on its SRAM clock pin, on each routed level at both corners
+SRAM_LEAD_CORNERS = slow fast
+sram_lead_session = $(call route_env,$(1)) LIB_FILES="$(call libs,$(1),$(2))" FAST_LIB_FILES= CORNER=$(2) \
+  SPEF_FILE=$(BUILD)/$(1)/6_final_$(2).spef SRAM_LEAD_FLOOR=$(3) SRAM_CLOCK_SLEW=$(SRAM_CLOCK_SLEW_$(2)) \
+  $(PNR_RUN) scripts/sram_clock_lead.tcl > $(4) 2>&1
+
 sram-clock-lead:
 	@mkdir -p $(FLAT_DIR)
-	@$(foreach level,$(LEVELS),$(call route_env,$(level)) LIB_FILES="$(call libs,$(level),slow)" FAST_LIB_FILES= \
-	  $(PNR_RUN) scripts/sram_clock_lead.tcl > $(FLAT_DIR)/sram_clock_lead_$(level).log 2>&1 && \
-	  grep "^sram clock lead:" $(FLAT_DIR)/sram_clock_lead_$(level).log | sed "s/^/$(level) /" &&) true
+	@status=0; $(foreach level,$(LEVELS),$(foreach corner,$(SRAM_LEAD_CORNERS), \
+	  $(call sram_lead_session,$(level),$(corner),$(SRAM_LEAD_FLOOR_$(corner)),$(FLAT_DIR)/sram_clock_lead_$(level)_$(corner).log) || status=1; \
+	  grep "^sram clock lead:" $(FLAT_DIR)/sram_clock_lead_$(level)_$(corner).log | sed "s/^/$(level) /" || \
+	  echo "$(level) sram clock lead $(corner): FAIL no verdict, see $(FLAT_DIR)/sram_clock_lead_$(level)_$(corner).log";)) \
+	exit $$status
+
+# the check must reject a layout whose leads fall short, here by raising the floor 1 ns
+sram-clock-lead-bad:
+	@mkdir -p $(FLAT_DIR)/bad
+	@log=$(FLAT_DIR)/bad/sram_clock_lead_chan_slow.log; \
+	if $(call sram_lead_session,chan,slow,$(shell awk 'BEGIN { print $(SRAM_LEAD_FLOOR_slow) + 1 }'),$$log); then \
+	  echo "sram clock lead with a floor 1 ns higher: passed, which it must not"; exit 1; \
+	elif grep -q "below the floor" $$log; then \
+	  grep "^sram clock lead:" $$log; \
+	else \
+	  echo "sram clock lead with a floor 1 ns higher: failed for another reason, see $$log"; exit 1; \
+	fi
 
 # each top SRAM's longest pin net and the ECO stage's pin buffers on one routed layout
 SRAM_NETS_STAGE ?= 6_final

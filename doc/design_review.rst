@@ -120,8 +120,8 @@ The clock plan of :doc:`plan` (Clocking) was reviewed before any tree was built 
    * - K2
      - The floor of 0.77 ns was applied to the mean lead without the early derate on the register branch or the registers' spread; per register it is 0.81 ns at slow and 0.74 ns at fast, and the aim's lower end of 0.8 ns fails the 256x48 data hold by 0.05 to 0.1 ns.
      - medium
-     - The mean aim is 0.9 to 1.1 ns. ``make sram-clock-lead`` reports the least lead of a request register beside the mean.
-     - Open. On the layouts of ``runs/signoff_6.rst`` the least lead of a request register is 0.738 ns in the partition and 0.690 ns at the top (0.773 and 0.675 ns in ``runs/signoff_5.rst``), below the per-register floor of 0.81 ns at slow. In the second record hold repair put 101 buffers in the partition and 59 at the top directly in front of macro pins; they were not counted on the third.
+     - The floor is read again at the macro pins' clock slew (K9) and binds each request register, 0.92 ns at slow and 0.37 ns at fast, with the lead counted from the wrapper's gate. ``make sram-clock-lead`` checks it at both corners and fails below it (``make sram-clock-lead-bad`` shows the failure).
+     - Open. On release 1.1's layouts the check fails at both levels, with least leads of 0.815 ns in the partition and 0.795 ns at the top at slow (0.336 and 0.329 ns at fast), and hold repair covers the difference. Padding each wrapper to the floor passed the check at both levels (0.976 and 0.970 ns at slow, 0.407 and 0.408 ns at fast) and took the partition's hold buffers from 278 to 126, but moved the top's latest register from 2.20 to 2.61 ns, past its skew aim (``runs/clock_trials_3.rst``).
    * - K3
      - The top's root buffer drives 10 gates, the ungated tree and the partition trunk, at least 12 loads against the fanout limit of 8.
      - medium
@@ -155,8 +155,8 @@ The clock plan of :doc:`plan` (Clocking) was reviewed before any tree was built 
    * - K9
      - The SRAM window was read from Liberty at a clock slew of 0.06 ns, while the macro pin hangs on the gate's output with no slew target.
      - low
-     - Each SRAM gate is placed 10 um outside its macro's edge at the clock pins. The window was not read again at the pins' slew.
-     - Open. The partition's macro pins see 0.21 to 0.33 ns of clock slew at sign-off's slow corner (trial t7 of ``runs/clock_trials_2.rst``), since ``sg13g2_slgcp_1`` drives them and the first padding buffer, and at 0.35 ns the 256x48 macro's address hold reads 0.26 ns longer than at 0.06 ns, so the window's floor is optimistic by up to that much; hold repair covers the difference, and sign-off's hold and slew checks pass. Earlier, one trial with all of a wrapper's padding buffers beside its gate broke the slew limit at ``u_pfb.u_history_near`` (0.676 ns against 0.595 ns).
+     - Each SRAM gate is placed 10 um outside its macro's edge at the clock pins. The window is read again at 0.45 ns of clock slew at slow and 0.17 ns at fast, above the 0.40 and 0.15 ns that the pins see at sign-off (:doc:`plan`, SRAM clock lead), and the floor rises from 0.77 to 0.92 ns.
+     - ``make sram-clock-lead``, which fails where a macro clock pin's slew exceeds the slew that the floor was read at; on the layouts of ``runs/clock_trials_3.rst`` the pins read at most 0.44 ns at slow and 0.16 ns at fast with the flow's extraction.
    * - K10
      - Port registers have only block-wide latency and skew aims, while sign-off checks skew at port registers.
      - low

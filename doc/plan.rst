@@ -105,7 +105,7 @@ Every figure in this section is at the slow corner with the 5% late derate, as s
      - the same
    * - ``ring_clk``
      - pin beside ``clk`` (514.56, 0.36 um), 93 registers of the ring node, a tree of its own
-     - pin on the north edge (273.12, 2059.74 um), 110 registers and the 4 partition ``ring_clk`` pins, which take a trunk like ``clk``'s; the ring hops between the levels are ``ring_clk`` paths at a 32 ns period
+     - pin on the north edge (273.12, 2059.74 um), 102 registers under a ``sg13g2_buf_16`` root at their first branch, and the 4 partition ``ring_clk`` pins, which take a trunk like ``clk``'s; the ring hops between the levels are ``ring_clk`` paths at a 32 ns period
    * - insertion aim (mean at registers)
      - 1.2 ns at most
      - 2.5 ns at most
@@ -115,10 +115,14 @@ Every figure in this section is at the slow corner with the 5% late derate, as s
 
 The gated datapath sets the partition's depth. Its 2,571 registers need 322 leaf clusters and three levels above them, so its registers sit behind the root buffer, the gate and four buffer levels: 0.08 ns of pin wire, 0.17 ns at the root, 0.21 ns in the gate and 4 x 0.17 ns, 1.14 ns in all. The insertion aim of 1.2 ns leaves about 0.06 ns for the upper levels' wires, which run up to 500 um across the L-shaped logic area, so the aim is tight and holds only if the gates sit at the top of the tree. The ungated registers and the SRAM wrappers' registers are balanced to the datapath by the tree builder, within its skew bound of 0.15 ns.
 
+The top's ring node is placed where placement finds room between the pin and the partitions, and its 102 registers need three levels. Where they lie far from the pin, the tree builder keeps its root beside the pin and reaches them through a chain of buffers that drive one load each. On spol-route-16 the registers lay 1.6 mm from the pin and that chain ran through a ``sg13g2_buf_4`` at the west edge (82, 1240 um), 1 mm out of the way, so the registers sat five stages deep at 1.385 ns against four stages and 0.785 ns on spol-route-15. ``flow/cts.tcl`` takes such a chain out, gives the first branch a ``sg13g2_buf_16`` and feeds it from the pin by a trunk of its own, one ``sg13g2_buf_16`` every 400 um as for the partitions.
+
 SRAM clock lead
 ~~~~~~~~~~~~~~~
 
-Each SRAM wrapper registers the request, clocks the macro one edge later and captures the read data at the macro pins on the following edge. The lead is the mean arrival at the wrapper's request and capture registers less the arrival at the macro's clock pin, as ``make sram-clock-lead`` reports it. Its window follows from the macros' Liberty tables at a clock slew of 0.06 ns and a data slew of 0.11 ns, the request registers' clock-to-output (``sg13g2_sdfrbpq_1``, 0.30 ns at slow and 0.13 ns at fast into a short net), the hold uncertainty of 0.05 ns and the setup uncertainty of 0.25 ns.
+Each SRAM wrapper registers the request, clocks the macro one edge later and captures the read data at the macro pins on the following edge. The lead of a request register is its early clock arrival less the late arrival at the macro's clock pin, both counted from the wrapper's gate, because the timer takes the derate off the path that they share. The mean lead is taken over the request and capture registers with late arrivals. ``make sram-clock-lead`` reports both on each routed level at slow and at fast.
+
+The window follows from the macros' Liberty tables at the clock slew that the macro pins see. Each pin hangs on its gate's output with the first padding buffer, and on release 1.1's third record the pins saw 0.20 to 0.35 ns of clock slew at slow and 0.08 to 0.14 ns at fast in the partition, and 0.22 to 0.40 ns and 0.09 to 0.15 ns at the top, with sign-off's extraction. The flow's own extraction reads up to 0.44 ns and 0.16 ns. The tables are therefore read at 0.45 ns at slow and 0.17 ns at fast, with a data slew of 0.11 ns and 0.05 ns, the request registers' clock-to-output (``sg13g2_sdfrbpq_1``, 0.30 ns at slow and 0.13 ns at fast into a short net), the hold uncertainty of 0.05 ns and the setup uncertainty of 0.25 ns. ``scripts/sram_window.py`` reads the hold tables and prints the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -128,27 +132,29 @@ Each SRAM wrapper registers the request, clocks the macro one edge later and cap
      - figures
      - lead
    * - lowest
-     - request register to macro ``A_DIN``, hold at slow
-     - hold 1.006 ns (256x48), 0.963 ns (256x32, 512x32), 0.742 ns (256x16); 1.006 + 0.05 - 0.95 x 0.30
-     - at least 0.77 ns
-   * - lowest
-     - the same at fast
-     - hold 0.376 ns; 0.376 + 0.05 - 0.95 x 0.13 = 0.30 ns at fast, where the clock runs at 0.43 times its slow delay
-     - at least 0.70 ns
-   * - lowest
      - request register to macro ``A_ADDR``, hold at slow
-     - hold 0.802 ns; 0.802 + 0.05 - 0.95 x 0.30
-     - at least 0.57 ns
+     - hold 1.154 ns at every macro (0.798 ns at 0.06 ns of clock slew); 1.154 + 0.05 - 0.95 x 0.30
+     - at least 0.92 ns at slow
+   * - lowest
+     - request register to macro ``A_DIN`` and ``A_BM``, hold at slow
+     - hold 1.112 ns (256x48), 1.061 to 1.075 ns (256x32, 512x32, 512x64), 0.849 ns (256x16)
+     - at least 0.88 ns at slow
+   * - lowest
+     - request register to macro ``A_ADDR``, hold at fast
+     - hold 0.438 ns; 0.438 + 0.05 - 0.95 x 0.13
+     - at least 0.37 ns at fast
    * - highest
      - macro ``A_DOUT`` to capture register, hold at fast
-     - access 1.886 ns at fast, less 0.05 ns, 1.84 ns at fast
+     - access 1.886 ns at fast, less 0.05 ns, 1.84 ns at fast, where the clock runs at 0.43 times its slow delay
      - at most 4.2 ns
    * - not binding
      - macro ``A_DOUT`` to capture register, setup at slow
      - 1.05 x 5.568 + 0.39 + 0.25 - 8.0 = -1.51 ns
      - at least -1.5 ns
 
-The window is therefore 0.77 to 4.2 ns. The lowest bound is a hold condition of each request register, whose clock branch below the gate is not shared with the macro's pin and so takes the early derate, and the registers spread around their mean: counted per request register, the least lead is 0.81 ns at slow and 0.74 ns at fast in slow-corner terms, and with a spread of 0.1 ns the mean must reach about 0.9 ns. The plan aims at a mean of 0.9 to 1.1 ns, and the wrappers' registers, two stages below their gate where the datapath has none, get their own skew allowance of 0.35 ns against the datapath; the hold that this moves onto the paths into the request registers is counted in the hold record of each run. Below 0.77 ns the repair puts hold buffers in front of the macros' data pins, which release 1.0 shows (its leads were 0.28 to 0.71 ns in the partition). The lead is built after the tree: each wrapper's gate is taken up to the net of the root buffer, the macro's clock pins hang straight on the gate's output, and the wrapper's registers get ``sg13g2_buf_8`` buffers ahead of the tree that the builder made for the gate's net, until their mean arrival on the placement estimate reaches the later of the other registers' mean and the macro's clock pin plus 0.9 ns. The arrival is read at the registers themselves, below that tree. The first buffer stands beside the gate and drives the wire to the registers.
+The floor binds each request register at each corner: 0.92 ns at slow and 0.37 ns at fast (``SRAM_LEAD_FLOOR_slow`` and ``SRAM_LEAD_FLOOR_fast`` in ``flow/settings.mk``). ``make sram-clock-lead`` fails where a request register falls below the floor or a macro clock pin's slew exceeds the slew at which the floor was read. At high clock slew the address hold binds at every macro. At 0.06 ns of clock slew the data hold of the 256x48 macro bound instead and gave 0.77 ns, which the plan took for the mean lead until release 1.1.
+
+The lead is built after the tree. Each wrapper's gate is taken up towards the net of the root buffer, the macro's clock pins hang straight on the gate's output, and the wrapper's registers get ``sg13g2_buf_8`` buffers ahead of the tree that the builder made for the gate's net, until their mean arrival on the placement estimate reaches the later of the other registers' mean and the macro's clock pin plus 0.9 ns. The arrival is read at the registers themselves, below that tree. The first buffer stands beside the gate and drives the wire to the registers. A mean of 0.9 ns leaves the least lead of a request register 0.1 to 0.15 ns short of the floor, and hold repair puts buffers in front of the macro pins for the difference. Padding every wrapper until its least lead reaches the floor, which halves the partition's hold buffers, moves the wrappers' registers about 0.16 ns later in the partition and 0.41 ns later at the top, where the skew aim of 0.40 ns is then missed (``runs/clock_trials_3.rst``). The floor holds within the skew aims only if the macros are clocked earlier.
 
 The top meets the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -115,7 +115,7 @@ Every figure in this section is at the slow corner with the 5% late derate, as s
 
 The gated datapath sets the partition's depth. Its 2,571 registers need 322 leaf clusters and three levels above them, so its registers sit behind the root buffer, the gate and four buffer levels: 0.08 ns of pin wire, 0.17 ns at the root, 0.21 ns in the gate and 4 x 0.17 ns, 1.14 ns in all. The insertion aim of 1.2 ns leaves about 0.06 ns for the upper levels' wires, which run up to 500 um across the L-shaped logic area, so the aim is tight and holds only if the gates sit at the top of the tree. The ungated registers and the SRAM wrappers' registers are balanced to the datapath by the tree builder, within its skew bound of 0.15 ns.
 
-The top's ring node is placed where placement finds room between the pin and the partitions, and its 102 registers need three levels. Where they lie far from the pin, the tree builder keeps its root beside the pin and reaches them through a chain of buffers that drive one load each. On spol-route-16 the registers lay 1.6 mm from the pin and that chain ran through a ``sg13g2_buf_4`` at the west edge (82, 1240 um), 1 mm out of the way, so the registers sat five stages deep at 1.385 ns against four stages and 0.785 ns on spol-route-15. ``flow/cts.tcl`` takes such a chain out, gives the first branch a ``sg13g2_buf_16`` and feeds it from the pin by a trunk of its own, one ``sg13g2_buf_16`` every 400 um as for the partitions.
+The top's ring node is placed where placement finds room between the pin and the partitions, and its 102 registers need three levels. Where they lie far from the pin, the tree builder keeps its root beside the pin and reaches them through a chain of buffers that drive one load each. On spol-route-16 the registers lay 1.6 mm from the pin and that chain ran through a ``sg13g2_buf_4`` at the west edge (82, 1240 um), 1 mm out of the way, so the registers sat five stages deep at 1.385 ns against four stages and 0.785 ns on spol-route-15. ``flow/cts.tcl`` takes such a chain out, gives the first branch a ``sg13g2_buf_16`` and feeds it from the pin by a trunk of its own, one ``sg13g2_buf_16`` every 400 um as for the partitions. On spol-route-16's placement that put the registers at 1.091 ns (``runs/clock_trials_3.rst``).
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~

@@ -58,3 +58,6 @@ chan-route-14,chan,routed (clock gates on register enables from synthesis),0.546
 spol-route-16,spol,routed (as spol-route-15; partition views of chan-route-14),0.391,0.000,0.013,,0,657243
 signoff-chan-8,chan,sign-off PASS (release 1.1 third record from an empty build folder),0.658,0.000,0.057,,0,385671
 signoff-spol-8,spol,sign-off OPEN (release 1.1 third record from an empty build folder; mutants open),0.400,0.000,0.044,,0,657243
+spol-ring-1,spol,routed (spol-route-16's placement with the ring node's trunk; sign-off timing and clocks only),0.231,0.000,0.043,,0,654828
+chan-lead-1,chan,routed (SRAM wrappers padded to the lead floor; flow's extraction; sign-off not run),,,0.044,,,
+spol-lead-1,spol,routed (SRAM wrappers padded to the lead floor on chan-lead-1's views; flow's extraction; sign-off not run),0.229,0.000,0.002,,0,655666

@@ -162,6 +162,54 @@ detailed_placement
 clock_tree_synthesis -sink_clustering_size 8 -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) {*}$::env(CTS_TOOL_ARGS)
 
+# trunk repeaters from a clock port to the input of an end cell at x1 y1
+proc trunk {port load x1 y1 name} {
+  lassign [[$::block findBTerm $port] getFirstPinLocation] found px py
+  set x0 [expr {$px / double($::dbu)}]
+  set y0 [expr {$py / double($::dbu)}]
+  set count [expr {int(floor((abs($x1 - $x0) + abs($y1 - $y0)) / $::env(CLOCK_TRUNK_SPAN)))}]
+  for {set step $count} {$step >= 1} {incr step -1} {
+    set share [expr {double($step) / ($count + 1)}]
+    set repeater [insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -load_pins [get_pins [$load getName]] \
+      -location [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] \
+      -buffer_name ${name}_$step -net_name ${name}_$step]
+    set load [[$::block findInst [get_full_name $repeater]] findITerm A]
+  }
+  return $count
+}
+
+# The root buffer stands at the centre of the loads that it drives and takes a
+# trunk from the pin. The builder can leave it by the pin: at the top it once
+# stood 600 um from its loads, and repair then put two more buffer levels on
+# that wire ahead of every gate.
+set clock_port [$block findBTerm clk]
+set root_input [single_load [$clock_port getNet]]
+if {$root_input ne "" && [[[$root_input getInst] getMaster] getName] eq $::env(CTS_ROOT_BUFFER)} {
+  set root [$root_input getInst]
+  set x 0.0
+  set y 0.0
+  set loads 0
+  foreach iterm [[output_net $root] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [pin_xy $iterm] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+      incr loads
+    }
+  }
+  set x [expr {$x / $loads}]
+  set y [expr {$y / $loads}]
+  lassign [$root getLocation] rx ry
+  set away [expr {abs($x - $rx / double($dbu)) + abs($y - $ry / double($dbu))}]
+  if {$away > $::env(CLOCK_TRUNK_SPAN) / 2.0} {
+    $root setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    set count [trunk clk $root_input $x $y clk_root_trunk]
+    puts [format "clock root: %s moved %.0f um to the centre of its %d loads, fed by %d trunk cells" \
+      [$root getName] $away $loads $count]
+  }
+  detailed_placement
+}
+
 # SRAM branches. Each macro clock pin goes back on its gate's output, and the
 # gate is taken up towards the root buffer's net as far as the fanout limit
 # lets it, so that the macro is clocked as early as the tree allows. Its request
@@ -212,6 +260,72 @@ foreach name [dict keys $macro_gates] {
   }
   set count [llength [dict get $wrapper_loads $name]]
   dict set wrapper_centres $name [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Where the root's net has no room for every SRAM gate, the gates that climbed
+# first took it and the rest hung a level or two lower, which at the top put the
+# south block's macros 0.48 ns after the north block's, and their padded
+# registers at the far end of the skew. The gates then share branch buffers on
+# the root's net instead, split by height, so that every macro is clocked at
+# the same depth.
+set root_net [output_net [[single_load [$clock_port getNet]] getInst]]
+set root_loads [expr {[llength [$root_net getITerms]] - 1}]
+set gate_names [dict keys $macro_gates]
+set gate_count [llength $gate_names]
+set branches [expr {($gate_count + $::env(CLOCK_FANOUT) - 1) / $::env(CLOCK_FANOUT)}]
+set gates_on_root 0
+foreach name $gate_names {
+  if {[[[$block findInst $name] findITerm CLK] getNet] eq $root_net} {
+    incr gates_on_root
+  }
+}
+set share_branches [expr {$root_loads - $gates_on_root + $gate_count > $::env(CLOCK_FANOUT)}]
+if {$share_branches} {
+  set by_height [lsort -real -index 1 [lmap name $gate_names {
+    lassign [[$block findInst $name] getLocation] gx gy
+    list $name $gy $gx
+  }]]
+  set per_branch [expr {($gate_count + $branches - 1) / $branches}]
+  for {set index 0} {$index < $branches} {incr index} {
+    set group [lrange $by_height [expr {$index * $per_branch}] [expr {($index + 1) * $per_branch - 1}]]
+    set pins {}
+    set x 0.0
+    set y 0.0
+    foreach entry $group {
+      set clock_input [[$block findInst [lindex $entry 0]] findITerm CLK]
+      lappend pins [get_pins [$clock_input getName]]
+      set x [expr {$x + [lindex $entry 2] / double($dbu)}]
+      set y [expr {$y + [lindex $entry 1] / double($dbu)}]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    foreach entry $group {
+      set clock_input [[$block findInst [lindex $entry 0]] findITerm CLK]
+      set lower [$clock_input getNet]
+      $clock_input disconnect
+      $clock_input connect $root_net
+      while {$lower ne $root_net && [llength [$lower getITerms]] == 1} {
+        set driver [driver_inst $lower]
+        if {$driver eq "" || [buffer_input $driver] eq "NULL"} {
+          break
+        }
+        set upper [[buffer_input $driver] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $lower
+        set lower $upper
+      }
+    }
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $pins -location [list $x $y] \
+      -buffer_name sram_gate_branch_$index -net_name sram_gate_branch_$index
+  }
+  puts "sram clocks: $gate_count gates on $branches branch buffers of the root's net"
+}
+
+foreach name $gate_names {
+  if {$share_branches} {
+    break
+  }
+  set gate [$block findInst $name]
 
   # up to the net of the buffer that the port drives
   set clock_input [$gate findITerm CLK]
@@ -234,21 +348,6 @@ foreach name [dict keys $macro_gates] {
   }
 }
 
-# trunk repeaters from a clock port to the input of an end cell at x1 y1
-proc trunk {port load x1 y1 name} {
-  lassign [[$::block findBTerm $port] getFirstPinLocation] found px py
-  set x0 [expr {$px / double($::dbu)}]
-  set y0 [expr {$py / double($::dbu)}]
-  set count [expr {int(floor((abs($x1 - $x0) + abs($y1 - $y0)) / $::env(CLOCK_TRUNK_SPAN)))}]
-  for {set step $count} {$step >= 1} {incr step -1} {
-    set share [expr {double($step) / ($count + 1)}]
-    set repeater [insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -load_pins [get_pins [$load getName]] \
-      -location [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] \
-      -buffer_name ${name}_$step -net_name ${name}_$step]
-    set load [[$::block findInst [get_full_name $repeater]] findITerm A]
-  }
-  return $count
-}
 
 # ring_clk registers. Where placement leaves the ring node far from its pin, the
 # builder reaches it through a chain of single buffers, which can detour round

@@ -60,6 +60,10 @@ route_env = $(call flow_env,$(1)) FAST_LIB_FILES="$(call libs,$(1),fast)" RCX_RU
   GRT_ADJUST_UPPER=$(GRT_ADJUST_UPPER) ANTENNA_CELL=$(ANTENNA_CELL) ANTENNA_MARGIN=$(ANTENNA_MARGIN) \
   FILL_CELLS="$(FILL_CELLS)" DRT_END_ITER=$(DRT_END_ITER) DRT_SEED=$(DRT_SEED)
 
+reset_env = RESET_SYNCS="$(RESET_SYNCS)" RESET_LEAF_FANOUT=$(RESET_LEAF_FANOUT) RESET_TRUNK_FANOUT=$(RESET_TRUNK_FANOUT) \
+  RESET_LEAF_BUFFER=$(RESET_LEAF_BUFFER) RESET_BUFFER=$(RESET_BUFFER) RESET_TRUNK_BUFFER=$(RESET_TRUNK_BUFFER) \
+  RESET_ROOT_BUFFER=$(RESET_ROOT_BUFFER)
+
 plan_settings = CORE_UTILIZATION=$(CORE_UTILIZATION) SCAN_FLOP_AREA=$(SCAN_FLOP_AREA) \
   LAYOUT_GROWTH=$($(1)_LAYOUT_GROWTH) DIE_ASPECT=$(DIE_ASPECT) \
   DIE_WIDTH=$($(1)_DIE_WIDTH) DIE_HEIGHT=$($(1)_DIE_HEIGHT) \
@@ -104,10 +108,11 @@ $(BUILD)/$(1)/4_stitch.odb: $(BUILD)/$(1)/4_stitch.sig $(BUILD)/$(1)/3_scan.odb
 	$(call flow_env,$(1)) nice $(PNR_RUN) flow/stitch.tcl > $(BUILD)/$(1)/4_stitch.log 2>&1
 
 $(BUILD)/$(1)/5_place.sig: FORCE $(BUILD)/$(1)/4_stitch.sig
-	@$(STAMP) $$@ $(BUILD)/$(1)/4_stitch.sig flow/place.tcl flow/load.tcl flow/report.tcl $($(1)_SDC)
+	@$(STAMP) $$@ $(BUILD)/$(1)/4_stitch.sig flow/place.tcl flow/reset_tree.tcl flow/load.tcl flow/report.tcl $($(1)_SDC) \
+	  -- "$(reset_env)"
 
 $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/5_place.sig $(BUILD)/$(1)/4_stitch.odb
-	$(call flow_env,$(1)) nice $(PNR_RUN) flow/place.tcl > $(BUILD)/$(1)/5_place.log 2>&1
+	$(call flow_env,$(1)) $(reset_env) nice $(PNR_RUN) flow/place.tcl > $(BUILD)/$(1)/5_place.log 2>&1
 
 $(BUILD)/$(1)/6_1_cts.sig: FORCE $(BUILD)/$(1)/5_place.sig
 	@$(STAMP) $$@ $(BUILD)/$(1)/5_place.sig flow/cts.tcl flow/load.tcl flow/report.tcl \

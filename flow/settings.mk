@@ -41,6 +41,15 @@ chan_SETUP_SLACK_MARGIN = 0.0
 # and a margin of 0.2 ns still left one multiplier path 2 ps short there.
 spol_SETUP_SLACK_MARGIN = 0.3
 
+# reset trees, built on the placed design (doc/plan.rst, Reset distribution)
+RESET_SYNCS = u_core_reset u_ring_reset
+RESET_LEAF_FANOUT = 8
+RESET_TRUNK_FANOUT = 4
+RESET_LEAF_BUFFER = sg13g2_buf_4
+RESET_BUFFER = sg13g2_buf_8
+RESET_TRUNK_BUFFER = sg13g2_buf_16
+RESET_ROOT_BUFFER = sg13g2_buf_16
+
 # clock tree
 # The leaves take sg13g2_buf_1, which draws a third of the internal power of
 # sg13g2_buf_4, and no level below the root takes sg13g2_buf_16 (doc/plan.rst,

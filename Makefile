@@ -352,3 +352,4 @@ doc-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
 	  > $(BUILD)/$(level)/doc_picture.log 2>&1 &&) true
 include scripts/flat.mk
 include scripts/hold.mk
+include scripts/reset_tree.mk

@@ -165,6 +165,51 @@ The top does not pad its own registers to the partitions. Its registers sit at t
 
 ``flow/cts.tcl`` builds the trees: it finds the clock gates, SRAM clock pins and partition clock pins by query, moves the gates, takes the macro and partition pins off their nets, has the tree builder build the register trees with ``sg13g2_buf_1`` leaves and ``sg13g2_buf_2`` to ``sg13g2_buf_8`` above them under a ``sg13g2_buf_16`` root, and then hangs the macros and partitions back as above. Release 1.0's trees, with 16 to 22 stages at both levels, are tabulated in ``runs/clock_tree_spol-route-12.rst`` and release 1.1's in ``runs/clock_tree_spol-route-14.rst`` (second record) and ``runs/clock_tree_spol-route-16.rst`` (third record), and the trials toward this plan in ``runs/clock_trials_1.rst`` and ``runs/clock_trials_2.rst``. The review of this plan is in :doc:`design_review` (Clock plan review).
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Each level has two reset synchronizers, ``u_core_reset`` on ``clk`` and ``u_ring_reset`` on ``ring_clk``. Each passes its reset through two flip-flops and a multiplexer, the test bypass, which forwards the reset pin itself while ``test_mode`` is high. The bypass output reaches the asynchronous clear pin of every register of its domain. The core reset has as many sinks as a clock, and its tree is planned the same way. ``flow/reset_tree.tcl`` builds it at the start of the placement stage from the first placement, before the last global placement, which then places each buffer with its loads. The tree's cells and nets are marked to be left alone, so no repair changes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - partition ``chan``
+     - top ``spol``
+   * - clear pins
+     - core 3,152, ring 42
+     - core 4,873, ring 51
+   * - synchronizer
+     - both flip-flops and the bypass start at the centre of the clear pins, with the root beside them
+     - the same
+   * - leaves
+     - at most 8 clear pins, ``sg13g2_buf_4``, clustered by recursive bisection of the placed pins: 394 (core), 6 (ring)
+     - 610 (core), 7 (ring)
+   * - second level
+     - at most 8 leaves, ``sg13g2_buf_8``: 50
+     - 77
+   * - upper levels
+     - at most 4 loads, ``sg13g2_buf_16``: 13 and 4
+     - 20, 5 and 2
+   * - root
+     - one ``sg13g2_buf_16`` driven by the bypass
+     - the same
+   * - depth aim (cells from the synchronizer's output to a clear pin, bypass included)
+     - core 6, ring 3, the same at every clear pin
+     - core 7, ring 3
+   * - slew aim
+     - 0.30 ns at slow on every pin of the tree
+     - the same
+   * - recovery and removal aim
+     - recovery at least 2.0 ns at slow and removal at least 0.3 ns at fast, in ``func``; recovery in ``shift`` within the bound on the reset pin
+     - the same
+
+The leaves take Liberty's fanout limit of 8. A leaf drives eight clear pins of 4.8 fF and about 50 um of wire (0.17 fF/um), about 0.05 pF, which ``sg13g2_buf_4`` drives within the slew aim at slow. The second level's nets span clusters of 64 clear pins, up to about 200 um, so they take ``sg13g2_buf_8``. The upper levels span several hundred um (the top's strip is 1,182 um by 2,060 um), so their fanout is halved to 4 and they take ``sg13g2_buf_16``, which keeps each net's wire near 0.2 pF.
+
+Every clear pin sits at the same depth, so the reset arrives at all of them within the wire spread of one level. The removal margin then follows from the clock spread and the tree's delay, not from where repair happened to put buffers. Release 1.1's trees, built by repair, reached clear pins through 3 to 23 cells at the top and 5 to 14 in the partition. At fast, the shallowest pins had 0.26 ns of removal slack at the top, and at slow the deepest had 1.03 ns of recovery slack, with slews up to 1.42 ns. The tree's delay at slow is about 0.2 ns a level, about 1.4 ns for the top's core tree against the 8.0 ns period. In ``shift`` the reset pin reaches every clear pin through the bypass and the same tree, within the bound of 4.0 ns in the partition and 8.0 ns at the top (:doc:`constraints`, Exceptions).
+
+The router takes the reset nets on the signal layers, because the flow gives a layer range of its own only to clock nets. The upper levels' wires are kept short by their fanout instead. ``make reset-tree`` reports every tree's clear pins, depth, cells, worst slew and worst recovery and removal slack at slow and fast in both modes, on sign-off's parasitics. Release 1.1 and the first trees built to this plan are compared in ``runs/reset_tree_1.rst``.
+
 Bus legs
 --------
 

@@ -3,6 +3,8 @@
 # parasitics (RESET_TREE_PARASITICS=flow for the flow's)
 RESET_TREE_DIR ?= $(BUILD)/reset_tree
 RESET_TREE_PARASITICS ?= signoff
+# the sign-off run whose parasitics are read, one folder a level
+RESET_TREE_SIGNOFF ?= $(BUILD)/signoff
 RESET_TREE_LABEL ?= $(notdir $(abspath $(BUILD)))
 RESET_TREE_CORNERS = slow fast
 RESET_TREE_MODES = func shift
@@ -13,7 +15,7 @@ reset_tree_name = $(RESET_TREE_DIR)/$(1)/$(2)_$(3)
 reset_tree_env = $(call route_env,$(1)) LIB_FILES="$(call libs,$(1),$(2))" FAST_LIB_FILES= \
   RESET_SYNCS="$(RESET_SYNCS)" RESET_TREE_CORNER=$(2) SIGNOFF_MODE=$(3) \
   RESET_TREE_PARASITICS=$(RESET_TREE_PARASITICS) \
-  RESET_TREE_SIGNOFF_SPEF=$(BUILD)/signoff/$(1)/parasitics/$(corner_name_$(2)).spef \
+  RESET_TREE_SIGNOFF_SPEF=$(RESET_TREE_SIGNOFF)/$(1)/parasitics/$(corner_name_$(2)).spef \
   RESET_TREE_OUT=$(call reset_tree_name,$(1),$(2),$(3)).tsv
 
 define reset_tree_rule

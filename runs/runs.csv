@@ -61,3 +61,6 @@ signoff-spol-8,spol,sign-off OPEN (release 1.1 third record from an empty build 
 spol-ring-1,spol,routed (spol-route-16's placement with the ring node's trunk; sign-off timing and clocks only),0.231,0.000,0.043,,0,654828
 chan-lead-1,chan,routed (SRAM wrappers padded to the lead floor; flow's extraction; sign-off not run),,,0.044,,,
 spol-lead-1,spol,routed (SRAM wrappers padded to the lead floor on chan-lead-1's views; flow's extraction; sign-off not run),0.229,0.000,0.002,,0,655666
+chan-route-15,chan,routed (reset trees built after the last global placement; sign-off power 16.076 mW over its limit),0.420,0.000,0.032,,0,389258
+chan-route-16,chan,routed (reset trees built to the plan before the last global placement),0.525,0.000,0.031,,0,391344
+spol-route-17,spol,routed (reset trees built to the plan; partition views of chan-route-16),0.240,0.000,0.045,,0,662029

@@ -166,7 +166,7 @@ The clock plan of :doc:`plan` (Clocking) was reviewed before any tree was built 
 Floorplan review of release 1.2
 -------------------------------
 
-The floorplan of release 1.2 (:doc:`plan`, Floorplan and Partition outline) was reviewed with the requirements and the plan alone, on the plans that the floorplan scripts wrote for chan-route-15 and spol-route-17. The review recomputed the partition outline from the rule and found it exact (997.44 x 1,001.70 um, 62% within 1 point for any growth from 1.089 to 1.125), the die within 7.0 mm² at 1.600:1, every plain channel at 40 um or less (37.80, 39.84, 39.91 and 39.43 um) with no SRAM pin facing one, every macro's pins on the planned edge, and every leg at three register stages for all four copies. It found the faults below.
+The floorplan of release 1.2 (:doc:`plan`, Floorplan and Partition outline) was reviewed with the requirements and the plan alone, on the plans that the floorplan scripts wrote for chan-route-17 and spol-route-18. The review recomputed the partition outline from the rule and found it exact (997.44 x 1,001.70 um, 62% within 1 point for any growth from 1.089 to 1.125), the die within 7.0 mm² at 1.600:1, every plain channel at 40 um or less (37.80, 39.84, 39.91 and 39.43 um) with no SRAM pin facing one, every macro's pins on the planned edge, and every leg at three register stages for all four copies. It found the faults below.
 
 .. list-table::
    :header-rows: 1
@@ -186,12 +186,12 @@ The floorplan of release 1.2 (:doc:`plan`, Floorplan and Partition outline) was 
      - The leakage SRAM, 10 um above the south accumulator block, closes the mouth of that block's western pair channel (70,000 um² of rows). Its nets to the hub must run over the macro on TopMetal1, the only vertical layer there, or along the 10 um gap and round the macro's east end.
      - medium
      - Measured on the first global route: the overflow after repair was 207 tracks on 136 gcell edges, against 107 on 100 in release 1.1, mostly in the gap, and detailed routing ended with no violation. The longest net into that block's ``u_xx`` macro went from 218 to 803 um. If a later netlist overflows there, the macro moves up by rows, and the west pins shorten their pitch to fit.
-     - spol-route-17 (global and detailed route logs), ``runs/sram_nets_spol-route-17.rst``, sign-off's routing check.
+     - spol-route-18 (global and detailed route logs), ``runs/sram_nets_spol-route-18.rst``, sign-off's routing check.
    * - F3
      - The plan gave the top's density over the area free of SRAMs (about 60%), which counts the halos and plain channels. Over the rows alone the top's cells fill about 76%, and more in the hub.
      - medium
-     - The plan gives the density over each region's rows, measured on the routed layouts. On spol-route-16 the hub's rows held 78.5% and the pair channels 82% to 86%; on spol-route-17, with the wider strip and the leakage SRAM at the hub's edge, 72.4% and 75%.
-     - spol-route-17, and the release run.
+     - The plan gives the density over each region's rows, measured on the routed layouts. On spol-route-16 the hub's rows held 78.5% and the pair channels 82% to 86%; on spol-route-18, with the wider strip and the leakage SRAM at the hub's edge, 72.4% and 75%.
+     - spol-route-18, and the release run.
    * - F4
      - At the top an SRAM gate is placed 10 um outside its macro, inside the top's 20 um row halo, so the legalizer moves each gate to the first row, 20 um out.
      - low

@@ -266,7 +266,7 @@ The partition keeps the height of 1,001.70 um that the block outline gives two r
      - 997.44 x 1,001.70 um
      - core and margins
 
-On chan-route-15, the first layout from this rule, the plan's formula reads 62.1% (386,161 um² of cells over 621,494 um²), against 60.9% on release 1.1's outline of 1,009.44 um by 1,001.70 um.
+On chan-route-17, the first layout from this rule, the plan's formula reads 62.1% (386,161 um² of cells over 621,494 um²), against 60.9% on release 1.1's outline of 1,009.44 um by 1,001.70 um.
 
 Sizes
 -----

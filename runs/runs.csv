@@ -64,3 +64,5 @@ spol-lead-1,spol,routed (SRAM wrappers padded to the lead floor on chan-lead-1's
 chan-route-15,chan,routed (reset trees built after the last global placement; sign-off power 16.076 mW over its limit),0.420,0.000,0.032,,0,389258
 chan-route-16,chan,routed (reset trees built to the plan before the last global placement),0.525,0.000,0.031,,0,391344
 spol-route-17,spol,routed (reset trees built to the plan; partition views of chan-route-16),0.240,0.000,0.045,,0,662029
+chan-route-17,chan,routed (partition outline from the measured area: 997.44 x 1001.70 um; utilization 62.1%; sign-off power 16.039 mW over its limit),0.587,0.000,0.003,,0,386161
+spol-route-18,spol,routed (new floorplan: wider strip and the leakage memory on the hub's south edge; partition views of chan-route-17; sign-off skew 0.451 ns over its target),0.384,0.000,0.055,207,0,655904

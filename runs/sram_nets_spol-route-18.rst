@@ -1,7 +1,7 @@
-SRAM pin nets of spol-route-17
+SRAM pin nets of spol-route-18
 ==============================
 
-Written by ``make sram-nets RUN=spol-route-17`` (scripts/sram_nets.tcl) from the routed top of spol-route-17. A net reaches behind its macro when one of its other terminals stands in the macro's shadow past its middle, seen from the pin edge, so that the net must run round the macro. The ECO pin buffers are the ``sram_pin_*`` buffers that the ECO stage puts beside an SRAM input whose slew is too high.
+Written by ``make sram-nets RUN=spol-route-18`` (scripts/sram_nets.tcl) from the routed top of spol-route-18. A net reaches behind its macro when one of its other terminals stands in the macro's shadow past its middle, seen from the pin edge, so that the net must run round the macro. The ECO pin buffers are the ``sram_pin_*`` buffers that the ECO stage puts beside an SRAM input whose slew is too high.
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,7 @@ from plan_common import (ROW_HEIGHT, SITE_WIDTH, port_bits, read_figures, read_l
 
 MARGIN_X = 16 * SITE_WIDTH
 MARGIN_Y = 2 * ROW_HEIGHT
-WEST_PIN_PITCH = 7 * 0.42
+WEST_PIN_PITCH = 6 * 0.42
 NORTH_PIN_PITCH = 2 * SITE_WIDTH
 RING_PIN_PITCH = 4 * SITE_WIDTH
 # a scan flip-flop of either drive fits one slot
@@ -176,14 +176,19 @@ def main(results, lef_files):
     leak_macro = macros[leak_master]
     leak_orient = orientation(leak_macro, "N")
     leak_w, leak_h = turned_size(leak_macro, leak_orient)
+    # It covers the mouth of the south block's western pair channel, so it stands
+    # above a gap of three rows between the two halos, through which that
+    # channel's nets reach the hub. With the macro 10 um above the block they
+    # crossed over it on Metal5 and TopMetal1, and an ECO reroute there once
+    # left 439 violations.
+    row_halo = channel / 2
     leak_x = MARGIN_X
-    leak_y = snap(hub[0] + 2 * halo - MARGIN_Y, ROW_HEIGHT, up=True) + MARGIN_Y
+    leak_y = snap(hub[0] + 2 * row_halo + 3 * ROW_HEIGHT - MARGIN_Y, ROW_HEIGHT, up=True) + MARGIN_Y
     if leak_x + leak_w > strip_east:
         raise SystemExit("plan: the leakage memory is wider than the strip")
     placements.append((leak_inst, leak_orient, round(leak_x, 3), round(leak_y, 3), "N"))
     channels.append((round(leak_x, 3), round(leak_y + leak_h, 3), round(leak_x + leak_w, 3),
                      round(leak_y + leak_h + pair_channel, 3)))
-    row_halo = channel / 2
     solve = (leak_y + leak_h + row_halo, hub[1] - row_halo)
 
     # pins: west edge in the hub, north to south; ring and scan above the north pair channels

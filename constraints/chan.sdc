@@ -127,6 +127,11 @@ if {$sdc_mode eq "synth"} {
   # come from the reset synchronizers, so the pins get the same 4.0 ns as inputs.
   set_input_delay {*}$clk_reference -max [expr {$clk_period - 4.0}] [get_ports rst_n]
   set_input_delay {*}$ring_reference -max [expr {$ring_period - 4.0}] [get_ports ring_rst_n]
+  # Each pin also reaches the other domain's sync_2ff, where the bound between the
+  # clocks would count from the same edge as the input delay. The bound there is
+  # the input delay plus the same 4.0 ns, so that ring_rst_n is not read as 20 ns late.
+  set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
+  set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
 } else {
   set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -41,6 +41,8 @@ The ``flow`` mode exists so that placement and repair see the scan paths. With `
 
 The ``synth`` mode is the partition's ``flow`` mode with both reset pins timed as inputs, each with an input delay of its clock's period less 4.0 ns, and with ``test_mode`` timed. Synthesis puts a register's enable on a clock gate only where the register's clear is timed to its clock, and the ``set_max_delay`` and ``set_false_path -hold`` on the reset pins of the other modes would leave every register of the partition ungated (``runs/clock_gating_1.rst``). The input delay gives the reset the same 4.0 ns inside the partition as the bound does.
 
+Each reset pin also feeds the other domain's ``sync_2ff`` (``u_ring.u_sync_ring_reset`` on ``clk`` and ``u_ring.u_sync_core_reset`` on ``ring_clk``). On that path the 8.0 ns bound between the clocks counts from the same edge as the input delay, so ``ring_rst_n`` arrived at 28.0 ns against 7.79 ns required, and the synthesis log named that miss of about 20 ns as the partition's worst path. In ``synth`` each reset pin is therefore bounded into the other domain by its own clock's period, which is its input delay plus the same 4.0 ns (see `Exceptions`_).
+
 Port budgets
 ------------
 
@@ -285,5 +287,17 @@ The layout's ``flow`` mode adds two exceptions that no sign-off mode reads:
    * - ``set_false_path -from test_mode``
      - both, ``flow``
      - ``test_mode`` is held constant in both sign-off modes, so its paths exist only in this mode. Through the reset bypass they reached every reset pin, and the ECO stage's repair chased them with chains of buffers on the reset nets (``runs/clock_trials_1.rst``).
+
+The partition's ``synth`` mode, which only synthesis reads, times ``test_mode`` and the reset pins (see `Clocks and modes`_) and has one exception of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - level, mode
+     - reason
+   * - ``set_max_delay -ignore_clock_latency`` from ``rst_n`` to ``ring_clk`` (8.0 ns) and from ``ring_rst_n`` to ``clk`` (32.0 ns)
+     - partition, ``synth``
+     - The reset pins carry an input delay of their own clock's period less 4.0 ns in this mode, and the bound between the clocks counts from the same edge. Each pin's path into the other domain's ``sync_2ff`` is bounded to its input delay plus 4.0 ns, the share that every other mode gives the partition.
 
 No other path is cut. Sign-off's crossing check holds the netlist to the schemes listed in ``signoff/chan.toml`` and ``signoff/spol.toml``: a synchronizer for the request and acknowledge, qualified data for the held words, and the reset scheme for both reset pins in ``func``. In ``shift`` the reset pins reach every flip-flop through the bypass, which is listed on its reason alone.

@@ -97,6 +97,11 @@ The plan was reviewed against the requirements by working concrete cases through
      - medium
      - The ECO stage repairs hold once more in a session of the fast corner alone, with a margin of 0.03 ns.
      - Sign-off slack check of the partition.
+   * - C10
+     - The reset bypass of every ``reset_sync`` (``u_core_reset`` and ``u_ring_reset`` at both levels) chooses under ``test_mode`` between the reset pin and the synchronizer's ``stage2``, and drives the clear of every flip-flop of its domain. Synthesis was free to build the choice from any cells and warned that it could pulse when its select and an arm turn together. A pulse low while ``test_mode`` turns with both arms high would clear the whole domain, though the reset stays released before and after.
+     - medium
+     - The choice is the kit's ``sg13g2_mux2_1``, placed in ``reset_sync`` as ``u_bypass``. With both arms equal, the cell has no transistor path that could drive its output to the other value, so ``test_mode`` alone cannot make it pulse. Its arms do not turn with the select in a way that matters: ``stage2`` changes only at a clock edge, which the tester keeps one shift period away from a change of ``test_mode`` (:doc:`integration`, Scan), or when the reset pin asserts and clears it. A reset pin that turns with ``test_mode`` therefore leaves the output either asserted or released before any clock edge, and neither clears a register that the reset did not. Synthesis had already chosen the same cell at both levels, so the fix adds no cell.
+     - Both equivalence proofs, ``make scan-shift``, the reset tests and the testbench, and synthesis of both levels, which no longer warns.
 
 Clock plan review
 -----------------

@@ -305,6 +305,16 @@ RTL freeze
 
 The RTL is frozen. Its last change packed the solve's one-bit stage pipes, so that the sign-off command's comparison of the final netlist with the RTL pairs their registers (``runs/spol_route_2.rst``). From freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and its commit names that reason.
 
+.. list-table::
+   :header-rows: 1
+
+   * - change after freeze
+     - reason
+   * - ``ring_link`` answers reset to a request whose load a short core reset interrupted
+     - The reset tests from a random start failed, review case C6 of :doc:`design_review`.
+   * - ``reset_sync`` places the kit's ``sg13g2_mux2_1`` as its reset bypass instead of a ``?:``
+     - Synthesis warned at both levels that the choice in front of every clear was built of cells that could pulse, review case C10 of :doc:`design_review`.
+
 The outline at freeze is derived from the measured partition, as under `Sizes`_, and checked on the routed layouts by ``make check-floorplan`` (runs chan-route-10 and spol-route-11).
 
 .. list-table::

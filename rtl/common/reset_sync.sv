@@ -18,7 +18,14 @@ module reset_sync (
     end
   end
 
-  // scan controls the flops' resets straight from the pin
-  assign rst_n_sync = test_mode ? rst_n : stage2;
+  // Scan controls the flops' resets straight from the pin. The kit's multiplexer is
+  // placed by hand, because it cannot pulse when test_mode turns with both arms equal,
+  // while a choice built of gates in front of every clear could.
+  sg13g2_mux2_1 u_bypass (
+    .A0(stage2),
+    .A1(rst_n),
+    .S (test_mode),
+    .X (rst_n_sync)
+  );
 
 endmodule

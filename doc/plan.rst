@@ -314,6 +314,8 @@ The RTL is frozen. Its last change packed the solve's one-bit stage pipes, so th
      - The reset tests from a random start failed, review case C6 of :doc:`design_review`.
    * - ``reset_sync`` places the kit's ``sg13g2_mux2_1`` as its reset bypass instead of a ``?:``
      - Synthesis warned at both levels that the choice in front of every clear was built of cells that could pulse, review case C10 of :doc:`design_review`.
+   * - ``calib`` declares ``cross_real_held`` and ``cross_imag_held`` ahead of their first use
+     - Synthesis of the top warned that both were used ahead of their declaration. The equivalence proofs show that the move changes nothing.
 
 The outline at freeze is derived from the measured partition, as under `Sizes`_, and checked on the routed layouts by ``make check-floorplan`` (runs chan-route-10 and spol-route-11).
 

@@ -500,6 +500,8 @@ module calib #(
   logic signed [33:0] product_a;
   logic signed [33:0] product_b;
   logic signed [31:0] product_leak;
+  logic signed [16:0] cross_real_held;
+  logic signed [16:0] cross_imag_held;
 
   assign left_a_next  = ({17{phase[2]}} & off_real_next) | ({17{phase[3]}} & off_imag)
                       | ({17{phase[0]}} & x_mantissa_held) | ({17{phase[1]}} & y_mantissa_held);
@@ -515,8 +517,6 @@ module calib #(
   logic signed [16:0] cross_real_mantissa;
   logic signed [16:0] cross_imag_mantissa;
   logic signed [9:0]  cross_exponent;
-  logic signed [16:0] cross_real_held;
-  logic signed [16:0] cross_imag_held;
   logic signed [9:0]  cross_exponent_held;
   logic signed [16:0] cross_real_next;
   logic signed [16:0] cross_imag_next;

@@ -66,3 +66,5 @@ chan-route-16,chan,routed (reset trees built to the plan before the last global 
 spol-route-17,spol,routed (reset trees built to the plan; partition views of chan-route-16),0.240,0.000,0.045,,0,662029
 chan-route-17,chan,routed (partition outline from the measured area: 997.44 x 1001.70 um; utilization 62.1%; sign-off power 16.039 mW over its limit),0.587,0.000,0.003,,0,386161
 spol-route-18,spol,routed (new floorplan: wider strip and the leakage memory on the hub's south edge; partition views of chan-route-17; sign-off skew 0.451 ns over its target),0.384,0.000,0.055,207,0,655904
+synth-2,chan,synthesis (reset pins bounded into the other domain; reset bypass cell),0.010,,,,,302246
+synth-2,spol,synthesis (reset bypass cell; partition views of synth-2),0.030,,,,,517524

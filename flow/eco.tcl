@@ -72,6 +72,10 @@ if {!$hold_pass} {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
         continue
       }
+      # a buffer on a macro clock pin would delay the macro behind its registers
+      if {[[$iterm getNet] getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        continue
+      }
       set pin [get_pins [$iterm getName]]
       if {[get_property $pin slew_max] <= $::env(ECO_SRAM_PIN_SLEW)} {
         continue

@@ -29,7 +29,9 @@ Both levels were synthesized with ``make synth`` at 3 threads from commit 989db6
 
 The partition's worst path by the estimate is now a twiddle product of FFT stage 0 (``u_fft.g_stage[0].g_twiddle.u_twiddle.product_ri[22]``), met by 0.01 ns, and synthesis reports that the clock is loose there. It lost 458 cells and 5,046 um2, 288 of the cells buffers. The top's worst path by the estimate runs from the ``yy`` accumulator's read register to its write data (``g_band[0].u_accum.u_yy``), met by 0.03 ns. The top gained 467 cells and 2,752 um2 with the same RTL but for the two moved declarations and the bypass cell, which it had before. Its synthesis also read the new partition's timing view, and the two causes were not separated.
 
-Both routed layouts prove equal to the RTL (``make equiv``), and so do release 1.1's routed layouts of both levels against the changed RTL, which shows that the RTL changes alter no function. ``make scan-shift`` passes on 7 and 35 chains, the reset tests pass at all four seeds, and ``make four-state`` and ``make legs`` pass. The sign-off command passed ``lock``, ``design`` and ``bench`` at both levels, and its mutant check caught 26 of 30 in the partition.
+Both routed layouts prove equal to the RTL (``make equiv``), and so do release 1.1's routed layouts of both levels against the changed RTL, which shows that the RTL changes alter no function. ``make scan-shift`` passes on 7 and 35 chains, the reset tests pass at all four seeds, and ``make four-state`` and ``make legs`` pass. The sign-off command passed ``lock``, ``design`` and ``bench`` at both levels, and its mutant check caught 26 of 30 in the partition, as in release 1.1.
+
+At the top the mutant check caught 22 of 30 against 23 in release 1.1. It drew the same mutants and gave each the same verdict but one. Mutant 11 (``rtl/spol/calib_convert.sv``, line 17, bit 3 of the clamp constant 55 inverted in ``u_calib.u_convert_b.distance``) was set aside in release 1.1, where its spread proof succeeded in 15.7 s, and a further mutant drawn in its place (31, the leakage memory's read enable inverted) was caught. Here the same spread proof ran into its CPU limit, so mutant 11 counts as a survivor and no further mutant is drawn. The testbench catches no fewer mutants, but the figure is one below the release's floor. A control run with ``reset_sync`` as in release 1.1 and the other changes kept proved the spread of mutant 11 in 13.6 s and gave 23 of 30, so the bypass cell, which every clear of the proof's model now passes through, is what slows that proof.
 
 Not checked
 -----------

@@ -68,3 +68,5 @@ chan-route-17,chan,routed (partition outline from the measured area: 997.44 x 10
 spol-route-18,spol,routed (new floorplan: wider strip and the leakage memory on the hub's south edge; partition views of chan-route-17; sign-off skew 0.451 ns over its target),0.384,0.000,0.055,207,0,655904
 synth-2,chan,synthesis (reset pins bounded into the other domain; reset bypass cell),0.010,,,,,302246
 synth-2,spol,synthesis (reset bypass cell; partition views of synth-2),0.030,,,,,517524
+chan-route-18,chan,routed (all release 1.2 changes but the ECO clock pin rule; sign-off timing and power only: power 15.936 mW; latency 1.437 ns; skew 0.276 ns; utilization 62.6%),0.546,0.000,0.048,,0,389200
+spol-route-19,spol,routed (as chan-route-18; partition views of chan-route-18; sign-off timing and power only: own power 16.875 mW; latency 2.103 ns; skew 0.375 ns),0.313,0.000,0.001,,0,662004

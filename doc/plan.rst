@@ -86,8 +86,8 @@ Every figure in this section is at the slow corner with the 5% late derate, as s
      - partition ``chan``
      - top ``spol``
    * - root
-     - ``clk`` pin at the middle of the south edge (495.36, 0.36 um); one ``sg13g2_buf_16``, which the tree builder places between the pin and the gates; beside the pin it clocked the datapath 0.09 ns earlier and the macros 0.14 ns later
-     - ``clk`` pin at the west edge at mid-height (0.36, 1030.68 um); one ``sg13g2_buf_16``, placed by the tree builder at the hub, and the partition trunk, also driven from the pin; the gates hang below the root's net where it already has 8 loads, since the 10 gates, the ungated tree and the trunk exceed the fanout limit on one net
+     - ``clk`` pin at the middle of the south edge (486.72, 0.36 um); one ``sg13g2_buf_16``, which the tree builder places between the pin and the gates; beside the pin it clocked the datapath 0.09 ns earlier and the macros 0.14 ns later
+     - ``clk`` pin at the west edge in the middle of the west pins (0.36, 1,151.64 um); one ``sg13g2_buf_16`` root, which ``flow/cts.tcl`` moves to the centre of its loads when the tree builder leaves it more than half a trunk span (200 um) away, fed from the pin by a trunk; the partition trunk, also driven from the pin; where the root's net has no room for every SRAM gate within the fanout limit, the gates share branch buffers of the root's net (9 gates on 2 branch buffers in release 1.2)
    * - sinks
      - 3,187 registers and 7 SRAM clock pins behind 5 gates of the RTL: ``u_dp_gate`` 2,571 registers, each SRAM wrapper's gate 68 to 118 registers and its macro, about 200 registers ungated; of these, 53 registers with an enable sit behind 12 gates that synthesis adds, 3 to 5 registers each (``runs/clock_gating_1.rst``)
      - 4,908 registers, 9 SRAMs and the 4 partition ``clk`` pins; 10 gates: ``u_calib.u_gate`` 1,780 registers, 8 accumulator gates 150 each, ``u_calib.u_leak`` 139
@@ -104,8 +104,8 @@ Every figure in this section is at the slow corner with the 5% late derate, as s
      - before the tree is built, each SRAM wrapper's gate is placed 10 um outside its macro's edge at the clock pins, so that they hang on a short net, and every other gate at the centre of its registers, so that it drives one short net
      - the same
    * - ``ring_clk``
-     - pin beside ``clk`` (514.56, 0.36 um), 93 registers of the ring node, a tree of its own
-     - pin on the north edge (273.12, 2059.74 um), 102 registers under a ``sg13g2_buf_16`` root at their first branch, and the 4 partition ``ring_clk`` pins, which take a trunk like ``clk``'s; the ring hops between the levels are ``ring_clk`` paths at a 32 ns period
+     - pin beside ``clk`` (505.92, 0.36 um), 93 registers of the ring node, a tree of its own
+     - pin on the north edge (281.28, 2,059.74 um), 102 registers under a ``sg13g2_buf_16`` root at their first branch, and the 4 partition ``ring_clk`` pins, which take a trunk like ``clk``'s; the ring hops between the levels are ``ring_clk`` paths at a 32 ns period
    * - insertion aim (mean at registers)
      - 1.2 ns at most
      - 2.5 ns at most
@@ -218,11 +218,11 @@ Every stream leg and every bin leg takes exactly three cycles for all four insta
 Floorplan
 ---------
 
-The outline is a 1.6:1 rectangle, long east to west, of at most 7.0 mm² (3,346 um by 2,091 um). The top region is a full-height strip on the west edge. Its north block holds sub-band 0's four accumulator SRAMs and its south block sub-band 1's, each as two facing pairs of rotated macros: the west macro R90 with its pins east, a 60 um channel, and the east macro R270 with its pins west. Rotation is needed because nine SRAMs 220 um high and pinned on one long side cannot be stacked with pin channels in the strip's height. The hub between the two blocks holds the west-edge pins and their registers, ``frame_ctrl``, both correlators, ``calib`` with the unrotated leakage SRAM, ``stokes_port``, the top's ring node and the leg stations beside the partitions. The block outline is frozen at 3,295.68 um by 2,060.10 um (6.79 mm²). The partitions stand flush with its east core edge, and the strip takes the 1,205.76 um west of them.
+The outline is a 1.6:1 rectangle, long east to west, of at most 7.0 mm² (3,346 um by 2,091 um). The top region is a full-height strip on the west edge. Its north block holds sub-band 0's four accumulator SRAMs and its south block sub-band 1's, each as two facing pairs of rotated macros: the west macro R90 with its pins east, a 60 um channel, and the east macro R270 with its pins west. Rotation is needed because nine SRAMs 220 um high and pinned on one long side cannot be stacked with pin channels in the strip's height. The hub between the two blocks holds the west-edge pins and their registers, ``frame_ctrl``, both correlators, ``calib`` with the unrotated leakage SRAM, ``stokes_port``, the top's ring node and the leg stations beside the partitions. The block outline is frozen at 3,295.68 um by 2,060.10 um (6.79 mm²). The partitions stand flush with its east core edge, and the strip takes what is west of them, 1,215.36 um with release 1.2's partition outline.
 
-Only ``calib`` reaches the leakage SRAM, so the macro stands on the hub's south edge, 10 um above the south accumulator block, with its pins facing north, and the solve has every row of the hub above its pin edge. In release 1.1 the macro lay across the middle of the hub with its pins down, the placer put solve registers on both sides, and their nets to its pins ran round the macro for up to 1,221 um (``runs/sram_nets_spol-route-16.rst``). The south edge is taken rather than the north one because fewer nets cross between the hub and the south block (378 against 516 on spol-route-16), and the macro is flush west because the hub's east end holds the leg stations. It covers the mouth of the south block's western pair channel, whose nets to the hub then run over the macro on Metal5 and TopMetal1 or round its east end. The west pins, on seven Metal3 tracks (2.94 um), are centred on the hub's rows above the macro.
+Only ``calib`` reaches the leakage SRAM, so the macro stands on the hub's south edge with its pins facing north, and the solve has every row of the hub above its pin edge. It stands 51.6 um above the south accumulator block, which leaves three rows between the two row halos for the nets of the pair channel that it covers. At 10 um above the block, on the first integrated run, those nets crossed the macro on Metal5 and TopMetal1, and the ECO stage's second reroute stopped with 439 violations, most of them over the macro. In release 1.1 the macro lay across the middle of the hub with its pins down, the placer put solve registers on both sides, and their nets to its pins ran round the macro for up to 1,221 um (``runs/sram_nets_spol-route-16.rst``). The south edge is taken rather than the north one because fewer nets cross between the hub and the south block (378 against 516 on spol-route-16), and the macro is flush west because the hub's east end holds the leg stations. It covers the mouth of the south block's western pair channel, whose nets to the hub then run over the macro on Metal5 and TopMetal1 or round its east end. The west pins, on six Metal3 tracks (2.52 um), are centred on the hub's rows above the macro (956.00 um to 1,344.58 um).
 
-The area that the smaller partitions give back goes to the strip, 24 um wider than in release 1.1. In the hub, the densest region of the top (78% to 87% of the area under the leakage SRAM's former place held cells on spol-route-16), it adds 16,100 um² of rows for the solve. In the accumulator blocks it widens both pair channels from 131 um to 143 um, since the back-to-back macros leave no other place for it there.
+The area that the smaller partitions give back goes to the strip, 33.6 um wider than in release 1.1 (1,215.36 um against 1,181.76 um). In the hub, the densest region of the top (78% to 87% of the area under the leakage SRAM's former place held cells on spol-route-16), it adds 22,600 um² of rows for the solve. In the accumulator blocks it widens both pair channels from 131 um to 148.4 um, since the back-to-back macros leave no other place for it there. The strip's width follows the partition's, which follows each synthesis of the partition: release 1.2's synthesis (with the reset bounds of :doc:`constraints`) gave a scan-swapped area 2,505 um² smaller than release 1.1's, which took 4.80 um off each partition and gave 9.60 um to the strip after the first runs of this floorplan (chan-route-17 and spol-route-18, at 997.44 um and 1,205.76 um).
 
 The four partitions form a 2 by 2 array east of the strip, sub-band 0 in the north row and sub-band 1 in the south row, X in the near column and Y in the far column. The south row is mirrored so that every partition's port end faces the channel between the rows and the hub. The channels between partitions are 40 um wide, the most allowed, because the top's global routing failed at 20 um. They hold no rows. No SRAM faces a channel. Inside a partition the four SRAMs form two facing pairs stacked at the face away from the centre channel, so the feedthrough runs through logic rows at the port end.
 
@@ -245,25 +245,25 @@ The partition keeps the height of 1,001.70 um that the block outline gives two r
      - value
      - source
    * - scan-swapped area
-     - 301,014 − 160,700 + 3,280 × 63.504 = 348,608 um²
-     - synthesis of 580e7f3 (348,711 um² measured on the scan netlist of chan-route-14)
+     - 298,501 − 160,691 + 3,280 × 63.504 = 346,103 um²
+     - synthesis of release 1.2 (release 1.1's synthesis gave 348,608 um², and 348,711 um² on the scan netlist of chan-route-14)
    * - growth to the routed layout
      - 385,671 / 348,711 = 1.106
      - chan-route-14
    * - routed area
-     - 385,560 um²
+     - 382,790 um²
      - rule 2
    * - free area at 62%
-     - 621,871 um²
+     - 617,404 um²
      - rule 3
    * - SRAM outlines and halos in the core
      - 346,612 um²
      - rule 3
    * - core
-     - 982.08 x 986.58 um (968,900 um²)
+     - 977.28 x 986.58 um (964,165 um²)
      - rule 4
    * - outline
-     - 997.44 x 1,001.70 um
+     - 992.64 x 1,001.70 um
      - core and margins
 
 On chan-route-17, the first layout from this rule, the plan's formula reads 62.1% (386,161 um² of cells over 621,494 um²), against 60.9% on release 1.1's outline of 1,009.44 um by 1,001.70 um.

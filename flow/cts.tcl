@@ -158,6 +158,11 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+set gate_spots [dict create]
+foreach name [dict keys $macro_gates] {
+  dict set gate_spots $name [[$block findInst $name] getLocation]
+}
+
 # the kit's fanout limit of 8 holds on clock nets too
 clock_tree_synthesis -sink_clustering_size 8 -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) {*}$::env(CTS_TOOL_ARGS)
@@ -243,6 +248,14 @@ foreach pair $macro_clocks {
   lassign $pair iterm net
   $iterm connect $net
 }
+
+# The tree builder moves each SRAM gate to the centre of its registers, which
+# put two of the top's gates 250 and 500 um from their macros and the clock pin
+# 0.4 ns later. The gates go back beside the pins.
+dict for {name spot} $gate_spots {
+  [$block findInst $name] setLocation {*}$spot
+}
+detailed_placement
 
 set wrapper_loads [dict create]
 set wrapper_centres [dict create]
@@ -348,6 +361,15 @@ foreach name $gate_names {
   }
 }
 
+# Each SRAM gate drives its macro's clock pins and one small buffer beside it,
+# which feeds the wrapper's registers. With the registers' buffer on its net as
+# well, the gate took 0.4 to 0.5 ns in the partition.
+dict for {name loads} $wrapper_loads {
+  lassign [[$block findInst $name] getLocation] gx gy
+  insert_buffer -buffer_cell $::env(SRAM_GATE_BUFFER) -load_pins $loads \
+    -location [list [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}]] \
+    -buffer_name sram_register_head -net_name sram_register_head
+}
 
 # ring_clk registers. Where placement leaves the ring node far from its pin, the
 # builder reaches it through a chain of single buffers, which can detour round

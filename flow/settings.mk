@@ -75,6 +75,8 @@ SRAM_CLOCK_SLEW_slow = 0.45
 SRAM_CLOCK_SLEW_fast = 0.17
 # an SRAM gate stands this far outside its macro's edge, in um
 SRAM_GATE_OFFSET = 10
+# the one load of an SRAM gate beside its macro pins
+SRAM_GATE_BUFFER = sg13g2_buf_4
 # partition clock pins at the top
 CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 CLOCK_TRUNK_SPAN = 400

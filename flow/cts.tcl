@@ -364,11 +364,13 @@ foreach name $gate_names {
 # Each SRAM gate drives its macro's clock pins and one small buffer beside it,
 # which feeds the wrapper's registers. With the registers' buffer on its net as
 # well, the gate took 0.4 to 0.5 ns in the partition.
+set wrapper_heads [dict create]
 dict for {name loads} $wrapper_loads {
   lassign [[$block findInst $name] getLocation] gx gy
-  insert_buffer -buffer_cell $::env(SRAM_GATE_BUFFER) -load_pins $loads \
+  set head [insert_buffer -buffer_cell $::env(SRAM_GATE_BUFFER) -load_pins $loads \
     -location [list [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}]] \
-    -buffer_name sram_register_head -net_name sram_register_head
+    -buffer_name sram_register_head -net_name sram_register_head]
+  dict set wrapper_heads $name [get_full_name $head]
 }
 
 # ring_clk registers. Where placement leaves the ring node far from its pin, the
@@ -444,8 +446,8 @@ detailed_placement
 
 # The wrappers' registers sit below the tree that the builder made for the
 # gate's net, so their arrival is read at the registers themselves. Each
-# wrapper's registers are padded until they reach the other registers' mean, or
-# the planned lead after the macro's clock pin if that is later.
+# wrapper's registers are padded until they reach the other registers' mean and
+# each request register leads the macro's clock pin by the floor.
 proc clock_leaves {net} {
   set leaves {}
   foreach iterm [$net getITerms] {
@@ -467,21 +469,53 @@ estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 
+# The lead is counted from the gate's output, whose shared path the timer takes
+# out of the derate. The session times both corners, so its late arrival is the
+# slow corner's and its early one the fast corner's, and the other edge of each
+# is scaled by the derates of flow/load.tcl.
+set derate_ratio [expr {0.95 / 1.05}]
+proc least_leads {requests gate macro_pins} {
+  set gate_late [get_property $gate arrival_max_rise]
+  set gate_early [get_property $gate arrival_min_rise]
+  set pin_slow 0.0
+  set pin_fast 0.0
+  foreach pin $macro_pins {
+    set pin_slow [expr {max($pin_slow, [get_property $pin arrival_max_rise] - $gate_late)}]
+    set pin_fast [expr {max($pin_fast, ([get_property $pin arrival_min_rise] - $gate_early) / $::derate_ratio)}]
+  }
+  set slow ""
+  set fast ""
+  foreach register $requests {
+    set lead [expr {$::derate_ratio * ([get_property $register arrival_max_rise] - $gate_late) - $pin_slow}]
+    if {$slow eq "" || $lead < $slow} {
+      set slow $lead
+    }
+    set lead [expr {[get_property $register arrival_min_rise] - $gate_early - $pin_fast}]
+    if {$fast eq "" || $lead < $fast} {
+      set fast $lead
+    }
+  }
+  list $slow $fast
+}
+
 set wrapper_registers [dict create]
-set wrapper_aims [dict create]
+set wrapper_requests [dict create]
 set wrapper_names {}
 dict for {name loads} $wrapper_loads {
   set gate [$block findInst $name]
   set leaves [clock_leaves [[$gate findITerm GCLK] getNet]]
   dict set wrapper_registers $name $leaves
+  set requests {}
   foreach pin $leaves {
     dict set wrapper_names [get_full_name $pin] 1
+    if {[string match *.u_port_* [get_full_name $pin]] && ![string match *dout* [get_full_name $pin]]} {
+      lappend requests $pin
+    }
   }
-  set macro_pins {}
-  foreach iterm [dict get $macro_gates $name] {
-    lappend macro_pins [get_pins [$iterm getName]]
+  if {[llength $requests] == 0} {
+    error "sram clocks: no request register below $name"
   }
-  dict set wrapper_aims $name [expr {[mean_arrival $macro_pins] + $::env(SRAM_LEAD_AIM)}]
+  dict set wrapper_requests $name $requests
 }
 set others {}
 foreach pin [all_registers -clock clk -clock_pins] {
@@ -491,27 +525,67 @@ foreach pin [all_registers -clock clk -clock_pins] {
 }
 set target [mean_arrival $others]
 
+proc padded {pins requests gate macro_pins} {
+  lassign [least_leads $requests $gate $macro_pins] slow fast
+  expr {[mean_arrival $pins] >= $::target - $::env(SRAM_PAD_STEP) / 2.0 && \
+    $slow >= $::env(SRAM_LEAD_FLOOR_SLOW) + $::env(SRAM_LEAD_MARGIN_SLOW) && \
+    $fast >= $::env(SRAM_LEAD_FLOOR_FAST) + $::env(SRAM_LEAD_MARGIN_FAST)}
+}
+
 dict for {name loads} $wrapper_loads {
   set pins [dict get $wrapper_registers $name]
-  set aim [expr {max($target, [dict get $wrapper_aims $name])}]
+  set requests [dict get $wrapper_requests $name]
+  set gate [get_pins [[[$block findInst $name] findITerm GCLK] getName]]
+  set macro_pins {}
+  foreach iterm [dict get $macro_gates $name] {
+    lappend macro_pins [get_pins [$iterm getName]]
+  }
   lassign [dict get $wrapper_centres $name] x y
+  set head [$block findInst [dict get $wrapper_heads $name]]
+  lassign [$head getLocation] gx gy
+  set gx [expr {$gx / double($dbu)}]
+  set gy [expr {$gy / double($dbu)}]
   set stages 0
   set pad ""
-  while {[mean_arrival $pins] < $aim - $::env(SRAM_PAD_STEP) / 2.0 && $stages < 8} {
-    set pad [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $loads -location [list $x $y] \
+  while {$stages < 8} {
+    if {[padded $pins $requests $gate $macro_pins]} {
+      break
+    }
+
+    # A pad takes about 0.1 ns. Where one more would overshoot, a weaker cell
+    # in the pad by the gate, which drives the wire to the registers, may add
+    # just enough.
+    if {$pad ne ""} {
+      set newest [$block findInst [get_full_name $pad]]
+      foreach cell $::env(SRAM_PAD_TRIMS) {
+        $newest swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        if {[padded $pins $requests $gate $macro_pins]} {
+          break
+        }
+      }
+      if {[padded $pins $requests $gate $macro_pins]} {
+        break
+      }
+      $newest swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+      estimate_parasitics -placement
+    }
+
+    # the newest pad stands by the gate and drives the wire to the registers
+    set previous $pad
+    set pad [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $loads -location [list $gx $gy] \
       -buffer_name sram_register_clock -net_name sram_register_clock]
+    if {$previous ne ""} {
+      [$block findInst [get_full_name $previous]] setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    }
     set loads [get_pins [get_full_name $pad]/A]
     estimate_parasitics -placement
     incr stages
   }
-  # the first pad stands by the gate and drives the wire to the registers
-  if {$pad ne ""} {
-    lassign [[$block findInst $name] getLocation] gx gy
-    [$block findInst [get_full_name $pad]] setLocation $gx $gy
-    estimate_parasitics -placement
-  }
-  puts [format "sram clocks: %s, %d registers at %.3f ns after %d buffers, aim %.3f ns, others at %.3f ns" \
-    $name [llength $pins] [mean_arrival $pins] $stages $aim $target]
+  lassign [least_leads $requests $gate $macro_pins] slow fast
+  set last [expr {$pad eq "" ? "none" : [get_property $pad ref_name]}]
+  puts [format "sram clocks: %s, %d registers at %.3f ns after %d buffers, the last %s, others at %.3f ns, least lead %.3f ns slow, %.3f ns fast" \
+    $name [llength $pins] [mean_arrival $pins] $stages $last $target $slow $fast]
 }
 detailed_placement
 

@@ -60,11 +60,9 @@ spol_CTS_BUFFERS = $(chan_CTS_BUFFERS)
 spol_CTS_LEAF_BUFFER = $(chan_CTS_LEAF_BUFFER)
 CTS_ROOT_BUFFER = sg13g2_buf_16
 # The SRAM wrappers' registers are padded with these to the other registers'
-# mean, or to the planned lead after the macro's clock pin (doc/plan.rst, SRAM
-# clock lead).
+# mean and to the lead floor below (doc/plan.rst, SRAM clock lead).
 SRAM_CLOCK_BUFFER = sg13g2_buf_8
 SRAM_PAD_STEP = 0.16
-SRAM_LEAD_AIM = 0.9
 # Each request register must lead its macro's clock pin by the floor, in ns at
 # slow and at fast: the macros' largest hold at the clock slew below, with the
 # hold uncertainty, less the register's clock to output (doc/plan.rst, SRAM
@@ -73,10 +71,15 @@ SRAM_LEAD_FLOOR_slow = 0.92
 SRAM_LEAD_FLOOR_fast = 0.37
 SRAM_CLOCK_SLEW_slow = 0.45
 SRAM_CLOCK_SLEW_fast = 0.17
+# the tree stage pads to the floor and this margin for routing
+SRAM_LEAD_MARGIN_slow = 0.02
+SRAM_LEAD_MARGIN_fast = 0.01
 # an SRAM gate stands this far outside its macro's edge, in um
 SRAM_GATE_OFFSET = 10
 # the one load of an SRAM gate beside its macro pins
 SRAM_GATE_BUFFER = sg13g2_buf_4
+# weaker cells for the pad by the gate, tried in turn before one more pad
+SRAM_PAD_TRIMS = sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
 # partition clock pins at the top
 CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 CLOCK_TRUNK_SPAN = 400

@@ -299,6 +299,7 @@ if {$share_branches} {
     list $name $gy $gx
   }]]
   set per_branch [expr {($gate_count + $branches - 1) / $branches}]
+  set branch_inputs {}
   for {set index 0} {$index < $branches} {incr index} {
     set group [lrange $by_height [expr {$index * $per_branch}] [expr {($index + 1) * $per_branch - 1}]]
     set pins {}
@@ -328,10 +329,22 @@ if {$share_branches} {
         set lower $upper
       }
     }
-    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $pins -location [list $x $y] \
-      -buffer_name sram_gate_branch_$index -net_name sram_gate_branch_$index
+    set branch [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $pins -location [list $x $y] \
+      -buffer_name sram_gate_branch_$index -net_name sram_gate_branch_$index]
+    lappend branch_inputs [get_pins [get_full_name $branch]/A]
   }
-  puts "sram clocks: $gate_count gates on $branches branch buffers of the root's net"
+  puts "sram clocks: $gate_count gates on $branches branch buffers"
+
+  # The root's net is full and slow, so the branches take a root buffer of their
+  # own beside it, on its input.
+  set root [driver_inst $root_net]
+  lassign [$root getLocation] rx ry
+  set gate_root [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $branch_inputs \
+    -location [list [expr {$rx / double($dbu)}] [expr {$ry / double($dbu)}]] \
+    -buffer_name sram_gate_root -net_name sram_gate_root]
+  set gate_root_input [[$block findInst [get_full_name $gate_root]] findITerm A]
+  $gate_root_input disconnect
+  $gate_root_input connect [[buffer_input $root] getNet]
 }
 
 foreach name $gate_names {

@@ -538,29 +538,33 @@ foreach pin [all_registers -clock clk -clock_pins] {
 }
 set target [mean_arrival $others]
 
+# The other registers' mean binds only in the second round below.
+set with_mean 0
 proc padded {pins requests gate macro_pins} {
   lassign [least_leads $requests $gate $macro_pins] slow fast
-  expr {[mean_arrival $pins] >= $::target - $::env(SRAM_PAD_STEP) / 2.0 && \
+  expr {(!$::with_mean || [mean_arrival $pins] >= $::target - $::env(SRAM_PAD_STEP) / 2.0) && \
     $slow >= $::env(SRAM_LEAD_FLOOR_SLOW) + $::env(SRAM_LEAD_MARGIN_SLOW) && \
     $fast >= $::env(SRAM_LEAD_FLOOR_FAST) + $::env(SRAM_LEAD_MARGIN_FAST)}
 }
 
-dict for {name loads} $wrapper_loads {
-  set pins [dict get $wrapper_registers $name]
-  set requests [dict get $wrapper_requests $name]
+set wrapper_pads [dict create]
+proc pad_wrapper {name} {
+  set block $::block
+  set dbu $::dbu
+  set pins [dict get $::wrapper_registers $name]
+  set requests [dict get $::wrapper_requests $name]
   set gate [get_pins [[[$block findInst $name] findITerm GCLK] getName]]
   set macro_pins {}
-  foreach iterm [dict get $macro_gates $name] {
+  foreach iterm [dict get $::macro_gates $name] {
     lappend macro_pins [get_pins [$iterm getName]]
   }
-  lassign [dict get $wrapper_centres $name] x y
-  set head [$block findInst [dict get $wrapper_heads $name]]
-  lassign [$head getLocation] gx gy
+  lassign [dict get $::wrapper_centres $name] x y
+  lassign [[$block findInst [dict get $::wrapper_heads $name]] getLocation] gx gy
   set gx [expr {$gx / double($dbu)}]
   set gy [expr {$gy / double($dbu)}]
-  set stages 0
-  set pad ""
-  while {$stages < 8} {
+  set loads [dict get $::wrapper_loads $name]
+  set pads [expr {[dict exists $::wrapper_pads $name] ? [dict get $::wrapper_pads $name] : {}}]
+  while {[llength $pads] < 8} {
     if {[padded $pins $requests $gate $macro_pins]} {
       break
     }
@@ -568,8 +572,8 @@ dict for {name loads} $wrapper_loads {
     # A pad takes about 0.1 ns. Where one more would overshoot, a weaker cell
     # in the pad by the gate, which drives the wire to the registers, may add
     # just enough.
-    if {$pad ne ""} {
-      set newest [$block findInst [get_full_name $pad]]
+    if {[llength $pads] > 0} {
+      set newest [$block findInst [lindex $pads end]]
       foreach cell $::env(SRAM_PAD_TRIMS) {
         $newest swapMaster [[ord::get_db] findMaster $cell]
         estimate_parasitics -placement
@@ -581,24 +585,68 @@ dict for {name loads} $wrapper_loads {
         break
       }
       $newest swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
-      estimate_parasitics -placement
+      [$block findInst [lindex $pads end]] setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
     }
 
     # the newest pad stands by the gate and drives the wire to the registers
-    set previous $pad
     set pad [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $loads -location [list $gx $gy] \
       -buffer_name sram_register_clock -net_name sram_register_clock]
-    if {$previous ne ""} {
-      [$block findInst [get_full_name $previous]] setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-    }
+    lappend pads [get_full_name $pad]
     set loads [get_pins [get_full_name $pad]/A]
     estimate_parasitics -placement
-    incr stages
   }
+  dict set ::wrapper_loads $name $loads
+  dict set ::wrapper_pads $name $pads
+}
+
+foreach name [dict keys $wrapper_loads] {
+  pad_wrapper $name
+}
+
+# Where the floor puts the wrappers' registers after the others, the others take
+# buffer stages below the root until their mean reaches the wrappers', as far as
+# the level's insertion aim allows (doc/plan.rst, Clock trees).
+set padded_pins {}
+dict for {name pins} $wrapper_registers {
+  lappend padded_pins {*}$pins
+}
+set other_loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && ![dict exists $macro_gates [[$iterm getInst] getName]]} {
+    lappend other_loads [get_pins [$iterm getName]]
+  }
+}
+set root [driver_inst $root_net]
+lassign [$root getLocation] rx ry
+set other_stages 0
+while {$other_stages < 4 && $target < [mean_arrival $padded_pins] - $::env(SRAM_PAD_STEP) / 2.0 && \
+    $target + $::env(SRAM_PAD_STEP) <= $::env(CLOCK_LATENCY_AIM)} {
+  set stage [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $other_loads \
+    -location [list [expr {$rx / double($dbu)}] [expr {$ry / double($dbu)}]] \
+    -buffer_name clock_balance -net_name clock_balance]
+  set other_loads [get_pins [get_full_name $stage]/A]
+  estimate_parasitics -placement
+  set target [mean_arrival $others]
+  incr other_stages
+}
+puts [format "sram clocks: the other registers at %.3f ns after %d stages, the wrappers' at %.3f ns" \
+  $target $other_stages [mean_arrival $padded_pins]]
+
+set with_mean 1
+foreach name [dict keys $wrapper_loads] {
+  pad_wrapper $name
+  set pins [dict get $wrapper_registers $name]
+  set requests [dict get $wrapper_requests $name]
+  set gate [get_pins [[[$block findInst $name] findITerm GCLK] getName]]
+  set macro_pins {}
+  foreach iterm [dict get $macro_gates $name] {
+    lappend macro_pins [get_pins [$iterm getName]]
+  }
+  set pads [dict get $wrapper_pads $name]
   lassign [least_leads $requests $gate $macro_pins] slow fast
-  set last [expr {$pad eq "" ? "none" : [get_property $pad ref_name]}]
+  set last [expr {[llength $pads] == 0 ? "none" : [[[$block findInst [lindex $pads end]] getMaster] getName]}]
   puts [format "sram clocks: %s, %d registers at %.3f ns after %d buffers, the last %s, others at %.3f ns, least lead %.3f ns slow, %.3f ns fast" \
-    $name [llength $pins] [mean_arrival $pins] $stages $last $target $slow $fast]
+    $name [llength $pins] [mean_arrival $pins] [llength $pads] $last $target $slow $fast]
 }
 detailed_placement
 

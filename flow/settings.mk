@@ -80,6 +80,9 @@ SRAM_GATE_OFFSET = 10
 SRAM_GATE_BUFFER = sg13g2_buf_4
 # weaker cells for the pad by the gate, tried in turn before one more pad
 SRAM_PAD_TRIMS = sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+# insertion aims, the mean at the registers in ns (doc/plan.rst, Clock trees)
+chan_CLOCK_LATENCY_AIM = 1.2
+spol_CLOCK_LATENCY_AIM = 2.5
 # partition clock pins at the top
 CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 CLOCK_TRUNK_SPAN = 400

@@ -158,6 +158,11 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+set gate_spots [dict create]
+foreach name [dict keys $macro_gates] {
+  dict set gate_spots $name [[$block findInst $name] getLocation]
+}
+
 # the kit's fanout limit of 8 holds on clock nets too
 clock_tree_synthesis -sink_clustering_size 8 -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) {*}$::env(CTS_TOOL_ARGS)
@@ -244,6 +249,14 @@ foreach pair $macro_clocks {
   $iterm connect $net
 }
 
+# The tree builder moves each SRAM gate to the centre of its registers, which
+# put two of the top's gates 250 and 500 um from their macros and the clock pin
+# 0.4 ns later. The gates go back beside the pins.
+dict for {name spot} $gate_spots {
+  [$block findInst $name] setLocation {*}$spot
+}
+detailed_placement
+
 set wrapper_loads [dict create]
 set wrapper_centres [dict create]
 foreach name [dict keys $macro_gates] {
@@ -286,6 +299,7 @@ if {$share_branches} {
     list $name $gy $gx
   }]]
   set per_branch [expr {($gate_count + $branches - 1) / $branches}]
+  set branch_inputs {}
   for {set index 0} {$index < $branches} {incr index} {
     set group [lrange $by_height [expr {$index * $per_branch}] [expr {($index + 1) * $per_branch - 1}]]
     set pins {}
@@ -315,10 +329,22 @@ if {$share_branches} {
         set lower $upper
       }
     }
-    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $pins -location [list $x $y] \
-      -buffer_name sram_gate_branch_$index -net_name sram_gate_branch_$index
+    set branch [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $pins -location [list $x $y] \
+      -buffer_name sram_gate_branch_$index -net_name sram_gate_branch_$index]
+    lappend branch_inputs [get_pins [get_full_name $branch]/A]
   }
-  puts "sram clocks: $gate_count gates on $branches branch buffers of the root's net"
+  puts "sram clocks: $gate_count gates on $branches branch buffers"
+
+  # The root's net is full and slow, so the branches take a root buffer of their
+  # own beside it, on its input.
+  set root [driver_inst $root_net]
+  lassign [$root getLocation] rx ry
+  set gate_root [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $branch_inputs \
+    -location [list [expr {$rx / double($dbu)}] [expr {$ry / double($dbu)}]] \
+    -buffer_name sram_gate_root -net_name sram_gate_root]
+  set gate_root_input [[$block findInst [get_full_name $gate_root]] findITerm A]
+  $gate_root_input disconnect
+  $gate_root_input connect [[buffer_input $root] getNet]
 }
 
 foreach name $gate_names {
@@ -348,6 +374,17 @@ foreach name $gate_names {
   }
 }
 
+# Each SRAM gate drives its macro's clock pins and one small buffer beside it,
+# which feeds the wrapper's registers. With the registers' buffer on its net as
+# well, the gate took 0.4 to 0.5 ns in the partition.
+set wrapper_heads [dict create]
+dict for {name loads} $wrapper_loads {
+  lassign [[$block findInst $name] getLocation] gx gy
+  set head [insert_buffer -buffer_cell $::env(SRAM_GATE_BUFFER) -load_pins $loads \
+    -location [list [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}]] \
+    -buffer_name sram_register_head -net_name sram_register_head]
+  dict set wrapper_heads $name [get_full_name $head]
+}
 
 # ring_clk registers. Where placement leaves the ring node far from its pin, the
 # builder reaches it through a chain of single buffers, which can detour round
@@ -422,8 +459,8 @@ detailed_placement
 
 # The wrappers' registers sit below the tree that the builder made for the
 # gate's net, so their arrival is read at the registers themselves. Each
-# wrapper's registers are padded until they reach the other registers' mean, or
-# the planned lead after the macro's clock pin if that is later.
+# wrapper's registers are padded until they reach the other registers' mean and
+# each request register leads the macro's clock pin by the floor.
 proc clock_leaves {net} {
   set leaves {}
   foreach iterm [$net getITerms] {
@@ -445,21 +482,53 @@ estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 
+# The lead is counted from the gate's output, whose shared path the timer takes
+# out of the derate. The session times both corners, so its late arrival is the
+# slow corner's and its early one the fast corner's, and the other edge of each
+# is scaled by the derates of flow/load.tcl.
+set derate_ratio [expr {0.95 / 1.05}]
+proc least_leads {requests gate macro_pins} {
+  set gate_late [get_property $gate arrival_max_rise]
+  set gate_early [get_property $gate arrival_min_rise]
+  set pin_slow 0.0
+  set pin_fast 0.0
+  foreach pin $macro_pins {
+    set pin_slow [expr {max($pin_slow, [get_property $pin arrival_max_rise] - $gate_late)}]
+    set pin_fast [expr {max($pin_fast, ([get_property $pin arrival_min_rise] - $gate_early) / $::derate_ratio)}]
+  }
+  set slow ""
+  set fast ""
+  foreach register $requests {
+    set lead [expr {$::derate_ratio * ([get_property $register arrival_max_rise] - $gate_late) - $pin_slow}]
+    if {$slow eq "" || $lead < $slow} {
+      set slow $lead
+    }
+    set lead [expr {[get_property $register arrival_min_rise] - $gate_early - $pin_fast}]
+    if {$fast eq "" || $lead < $fast} {
+      set fast $lead
+    }
+  }
+  list $slow $fast
+}
+
 set wrapper_registers [dict create]
-set wrapper_aims [dict create]
+set wrapper_requests [dict create]
 set wrapper_names {}
 dict for {name loads} $wrapper_loads {
   set gate [$block findInst $name]
   set leaves [clock_leaves [[$gate findITerm GCLK] getNet]]
   dict set wrapper_registers $name $leaves
+  set requests {}
   foreach pin $leaves {
     dict set wrapper_names [get_full_name $pin] 1
+    if {[string match *.u_port_* [get_full_name $pin]] && ![string match *dout* [get_full_name $pin]]} {
+      lappend requests $pin
+    }
   }
-  set macro_pins {}
-  foreach iterm [dict get $macro_gates $name] {
-    lappend macro_pins [get_pins [$iterm getName]]
+  if {[llength $requests] == 0} {
+    error "sram clocks: no request register below $name"
   }
-  dict set wrapper_aims $name [expr {[mean_arrival $macro_pins] + $::env(SRAM_LEAD_AIM)}]
+  dict set wrapper_requests $name $requests
 }
 set others {}
 foreach pin [all_registers -clock clk -clock_pins] {
@@ -469,27 +538,115 @@ foreach pin [all_registers -clock clk -clock_pins] {
 }
 set target [mean_arrival $others]
 
-dict for {name loads} $wrapper_loads {
-  set pins [dict get $wrapper_registers $name]
-  set aim [expr {max($target, [dict get $wrapper_aims $name])}]
-  lassign [dict get $wrapper_centres $name] x y
-  set stages 0
-  set pad ""
-  while {[mean_arrival $pins] < $aim - $::env(SRAM_PAD_STEP) / 2.0 && $stages < 8} {
-    set pad [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $loads -location [list $x $y] \
+# The other registers' mean binds only in the second round below.
+set with_mean 0
+proc padded {pins requests gate macro_pins} {
+  lassign [least_leads $requests $gate $macro_pins] slow fast
+  expr {(!$::with_mean || [mean_arrival $pins] >= $::target - $::env(SRAM_PAD_STEP) / 2.0) && \
+    $slow >= $::env(SRAM_LEAD_FLOOR_SLOW) + $::env(SRAM_LEAD_MARGIN_SLOW) && \
+    $fast >= $::env(SRAM_LEAD_FLOOR_FAST) + $::env(SRAM_LEAD_MARGIN_FAST)}
+}
+
+set wrapper_pads [dict create]
+proc pad_wrapper {name} {
+  set block $::block
+  set dbu $::dbu
+  set pins [dict get $::wrapper_registers $name]
+  set requests [dict get $::wrapper_requests $name]
+  set gate [get_pins [[[$block findInst $name] findITerm GCLK] getName]]
+  set macro_pins {}
+  foreach iterm [dict get $::macro_gates $name] {
+    lappend macro_pins [get_pins [$iterm getName]]
+  }
+  lassign [dict get $::wrapper_centres $name] x y
+  lassign [[$block findInst [dict get $::wrapper_heads $name]] getLocation] gx gy
+  set gx [expr {$gx / double($dbu)}]
+  set gy [expr {$gy / double($dbu)}]
+  set loads [dict get $::wrapper_loads $name]
+  set pads [expr {[dict exists $::wrapper_pads $name] ? [dict get $::wrapper_pads $name] : {}}]
+  while {[llength $pads] < 8} {
+    if {[padded $pins $requests $gate $macro_pins]} {
+      break
+    }
+
+    # A pad takes about 0.1 ns. Where one more would overshoot, a weaker cell
+    # in the pad by the gate, which drives the wire to the registers, may add
+    # just enough.
+    if {[llength $pads] > 0} {
+      set newest [$block findInst [lindex $pads end]]
+      foreach cell $::env(SRAM_PAD_TRIMS) {
+        $newest swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        if {[padded $pins $requests $gate $macro_pins]} {
+          break
+        }
+      }
+      if {[padded $pins $requests $gate $macro_pins]} {
+        break
+      }
+      $newest swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+      [$block findInst [lindex $pads end]] setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    }
+
+    # the newest pad stands by the gate and drives the wire to the registers
+    set pad [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $loads -location [list $gx $gy] \
       -buffer_name sram_register_clock -net_name sram_register_clock]
+    lappend pads [get_full_name $pad]
     set loads [get_pins [get_full_name $pad]/A]
     estimate_parasitics -placement
-    incr stages
   }
-  # the first pad stands by the gate and drives the wire to the registers
-  if {$pad ne ""} {
-    lassign [[$block findInst $name] getLocation] gx gy
-    [$block findInst [get_full_name $pad]] setLocation $gx $gy
-    estimate_parasitics -placement
+  dict set ::wrapper_loads $name $loads
+  dict set ::wrapper_pads $name $pads
+}
+
+foreach name [dict keys $wrapper_loads] {
+  pad_wrapper $name
+}
+
+# Where the floor puts the wrappers' registers after the others, the others take
+# buffer stages below the root until their mean reaches the wrappers', as far as
+# the level's insertion aim allows (doc/plan.rst, Clock trees).
+set padded_pins {}
+dict for {name pins} $wrapper_registers {
+  lappend padded_pins {*}$pins
+}
+set other_loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && ![dict exists $macro_gates [[$iterm getInst] getName]]} {
+    lappend other_loads [get_pins [$iterm getName]]
   }
-  puts [format "sram clocks: %s, %d registers at %.3f ns after %d buffers, aim %.3f ns, others at %.3f ns" \
-    $name [llength $pins] [mean_arrival $pins] $stages $aim $target]
+}
+set root [driver_inst $root_net]
+lassign [$root getLocation] rx ry
+set other_stages 0
+while {$other_stages < 4 && $target < [mean_arrival $padded_pins] - $::env(SRAM_PAD_STEP) / 2.0 && \
+    $target + $::env(SRAM_PAD_STEP) <= $::env(CLOCK_LATENCY_AIM)} {
+  set stage [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $other_loads \
+    -location [list [expr {$rx / double($dbu)}] [expr {$ry / double($dbu)}]] \
+    -buffer_name clock_balance -net_name clock_balance]
+  set other_loads [get_pins [get_full_name $stage]/A]
+  estimate_parasitics -placement
+  set target [mean_arrival $others]
+  incr other_stages
+}
+puts [format "sram clocks: the other registers at %.3f ns after %d stages, the wrappers' at %.3f ns" \
+  $target $other_stages [mean_arrival $padded_pins]]
+
+set with_mean 1
+foreach name [dict keys $wrapper_loads] {
+  pad_wrapper $name
+  set pins [dict get $wrapper_registers $name]
+  set requests [dict get $wrapper_requests $name]
+  set gate [get_pins [[[$block findInst $name] findITerm GCLK] getName]]
+  set macro_pins {}
+  foreach iterm [dict get $macro_gates $name] {
+    lappend macro_pins [get_pins [$iterm getName]]
+  }
+  set pads [dict get $wrapper_pads $name]
+  lassign [least_leads $requests $gate $macro_pins] slow fast
+  set last [expr {[llength $pads] == 0 ? "none" : [[[$block findInst [lindex $pads end]] getMaster] getName]}]
+  puts [format "sram clocks: %s, %d registers at %.3f ns after %d buffers, the last %s, others at %.3f ns, least lead %.3f ns slow, %.3f ns fast" \
+    $name [llength $pins] [mean_arrival $pins] [llength $pads] $last $target $slow $fast]
 }
 detailed_placement
 

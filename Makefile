@@ -305,7 +305,7 @@ SIGNOFF ?= signoff
 SIGNOFF_THREADS ?= 8
 # --record renews runs/signoff.csv from this run's figures
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = signoff-chan signoff-spol check-views equiv check-floorplan flat-timing bus-layers \
+SIGNOFF_STEPS = signoff-chan signoff-spol check-views equiv check-floorplan flat-timing sram-clock-lead bus-layers \
   chan-bench legs legs-netlist four-state scan-shift reset-tests
 
 .PHONY: signoff signoff-chan signoff-spol

@@ -70,3 +70,7 @@ synth-2,chan,synthesis (reset pins bounded into the other domain; reset bypass c
 synth-2,spol,synthesis (reset bypass cell; partition views of synth-2),0.030,,,,,517524
 chan-route-18,chan,routed (all release 1.2 changes but the ECO clock pin rule; sign-off timing and power only: power 15.936 mW; latency 1.437 ns; skew 0.276 ns; utilization 62.6%),0.546,0.000,0.048,,0,389200
 spol-route-19,spol,routed (as chan-route-18; partition views of chan-route-18; sign-off timing and power only: own power 16.875 mW; latency 2.103 ns; skew 0.375 ns),0.313,0.000,0.001,,0,662004
+chan-lead-2,chan,routed (SRAM gates beside their macros after the tree builder; wrappers padded to the lead floor; sign-off timing and power only: power 15.931 mW; latency 1.472 ns; skew 0.450 ns; least SRAM lead 0.960 ns at slow),0.707,0.000,0.029,,0,385631
+spol-lead-2,spol,routed (as chan-lead-2; partition views of chan-lead-2; sign-off timing and power only: own power 16.728 mW; latency 1.849 ns; skew 0.592 ns; least SRAM lead 0.981 ns at slow),0.470,0.000,0.006,,0,661296
+spol-lead-3,spol,routed (spol-lead-2 with the SRAM branches on a root of their own and three balancing stages below the root; sign-off timing and power only: own power 16.901 mW; latency 2.057 ns; skew 0.316 ns; least SRAM lead 0.979 ns at slow),0.471,0.000,0.065,,0,658533
+chan-lead-3,chan,routed (trial: chan-lead-2 with two balancing stages past the insertion aim; sign-off timing and power only: power 15.965 mW; latency 1.617 ns; skew 0.239 ns; least SRAM lead 0.964 ns at slow),0.521,0.000,0.050,,0,383468

@@ -79,11 +79,13 @@ Trial chan-lead-3 built the partition with the balancing stages allowed up to 1.
    "sign-off power, mW", "15.936", "15.931", "15.965"
    "hold buffers", "372", "196", "193"
 
-The partition can hold the floor within its skew aim only by moving its latency 0.18 ns further from its aim, or within its latency only by missing its skew aim by 0.15 ns. The top was not built on chan-lead-3's views.
+The partition can hold the floor within its skew aim only by moving its latency 0.18 ns further from its aim, or within its latency only by missing its skew aim by 0.15 ns.
+
+The top was built once more on chan-lead-3's views (spol-lead-4). Placed again, its builder left the root with a single load, which the stage moved 649 um and fed by one trunk cell, and the other registers took one balancing stage. The check passed (0.976 ns at slow, 0.390 ns at fast), and sign-off read setup 0.227 ns, hold 0.069 ns, latency 1.992 ns, skew 0.376 ns and 16.749 mW of the top's own power, so the block draws 16.749 + 4 x 15.965 = 80.61 mW. It has 158 hold buffers and 40 SRAM clock buffers.
 
 What failed or was not checked
 ------------------------------
 
-On chan-lead-2 the partition's skew rose from 0.276 to 0.450 ns, against its target of 0.30 ns, and its latency from 1.437 to 1.472 ns. The latest registers are the request and capture registers of ``u_pfb.u_history_near`` and ``u_pfb.u_coefficients`` at 1.89 to 1.91 ns on the flow's extraction. The floor holds within the other registers there only if the macros are clocked about 0.2 ns earlier, which the partition's floorplan and clock gate do not allow (above), or if the other registers take the balancing stages of chan-lead-3. The top was built on chan-lead-2's views and meets every target checked here.
+On chan-lead-2 the partition's skew rose from 0.276 to 0.450 ns, against its target of 0.30 ns, and its latency from 1.437 to 1.472 ns. The latest registers are the request and capture registers of ``u_pfb.u_history_near`` and ``u_pfb.u_coefficients`` at 1.89 to 1.91 ns on the flow's extraction. The floor holds within the other registers there only if the macros are clocked about 0.2 ns earlier, which the partition's floorplan and clock gate do not allow (above), or if the other registers take the balancing stages of chan-lead-3. The top was built on chan-lead-2's views and meets every target checked here, as it does on chan-lead-3's. Its setup on spol-lead-4 is 0.227 ns, near the specification's 0.2 ns.
 
 Only sign-off's timing, clocks and power checks were run, on the reference and on these layouts. Flat timing, ``make check-views``, the equivalence proof, routing and DRC checks and a whole sign-off run were not. The routed leads exceeded the estimate by 0.02 to 0.04 ns at slow, so the registers trail the floor by more than the margin.

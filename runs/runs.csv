@@ -74,3 +74,4 @@ chan-lead-2,chan,routed (SRAM gates beside their macros after the tree builder; 
 spol-lead-2,spol,routed (as chan-lead-2; partition views of chan-lead-2; sign-off timing and power only: own power 16.728 mW; latency 1.849 ns; skew 0.592 ns; least SRAM lead 0.981 ns at slow),0.470,0.000,0.006,,0,661296
 spol-lead-3,spol,routed (spol-lead-2 with the SRAM branches on a root of their own and three balancing stages below the root; sign-off timing and power only: own power 16.901 mW; latency 2.057 ns; skew 0.316 ns; least SRAM lead 0.979 ns at slow),0.471,0.000,0.065,,0,658533
 chan-lead-3,chan,routed (trial: chan-lead-2 with two balancing stages past the insertion aim; sign-off timing and power only: power 15.965 mW; latency 1.617 ns; skew 0.239 ns; least SRAM lead 0.964 ns at slow),0.521,0.000,0.050,,0,383468
+spol-lead-4,spol,routed (as spol-lead-3; partition views of chan-lead-3; one balancing stage; sign-off timing and power only: own power 16.749 mW; latency 1.992 ns; skew 0.376 ns; least SRAM lead 0.976 ns at slow),0.227,0.000,0.069,,0,657363

@@ -186,7 +186,7 @@ All eight runs also pass in the project's simulator, in four states with the kit
 Mutants
 -------
 
-The sign-off command's mutant check (``signoff run signoff/spol.toml --only mutants``) draws 30 mutants over all modules, of which 26 must be caught, and 20 in control logic, of which 14 must be caught. It runs every mutant from all ones. Three attempts were made, each on its own footing, and each gives 23 of 30 over all modules, three short of the bar, and 19 of 20 in control logic, which meets its bar.
+The sign-off command's mutant check (``signoff run signoff/spol.toml --only mutants``) draws 30 mutants over all modules, of which 26 must be caught, and 20 in control logic, of which 14 must be caught. It runs every mutant from all ones. Three attempts were made on release 1.1, each on its own footing, and each gives 23 of 30 over all modules, three short of the bar, and 19 of 20 in control logic, which meets its bar. Release 1.2 reads 22 of 30 for the reason given at the end of this section.
 
 .. list-table::
    :header-rows: 1
@@ -250,6 +250,8 @@ The first two mutants are equivalent to the design, and so is the clamp of 55 in
 The other six were each applied by hand to a copy of the RTL, confined to the instance that the check names, and all eight runs of attempt 3 were simulated with every top-level output recorded at every ``clk`` and ``ring_clk`` edge, from all ones as the check starts them and from two random starts (Verilator). No output differed from the unchanged design in any cycle of any run, and no run failed. The partitions' ``b_data`` was recorded as well: the lost delay-flop reset and the late FFT memory gate changed it only in spectra presented with ``b_valid`` low, and the tap 3 gate changed no bin. No limit sequence of attempt 3 let a stale word, a lost memory access or an unreset register reach a valid spectrum, so no design fault was found.
 
 The bar cannot be reached with tests on this draw. Two survivors are equivalent to the design, ``gain_xy_shift`` and ``u_bin3_station2`` are equivalent in every sequence that the specification allows, the three partition mutants change only spectra that the specification keeps out of every integration (:doc:`interface`, Spectrum validity), which no port shows, and the eighth is a control mutant beyond the 19 that meet the control bar. The shortfall stays listed in ``signoff/pending`` with the figure 23 of 30.
+
+From release 1.2 the check catches 22 of 30. It draws the same mutants and gives every one the same verdict but the clamp of 55 in ``rtl/spol/calib_convert.sv:17`` (mutant 11). Its proof that the mutant changes nothing, which set it aside in 15.7 s before, now runs into the proof's CPU limit, so the mutant counts as a survivor and the caught replacement (31, the leakage memory's read enable inverted) is no longer drawn. The cause is the kit's ``sg13g2_mux2_1`` that ``reset_sync`` places as its reset bypass (:doc:`design_review`, C10). The check cuts cell instances out of its proof model, so every clear of the design becomes a free input there. With ``reset_sync`` as before and the other changes kept, the proof ended in 13.6 s and the check gave 23 of 30 (``runs/synth_resets_1.rst``). The check's ``patience`` setting does not lengthen that proof: with ``patience = 3`` at the top the limit stayed 33 s of CPU and the result 22 of 30. The testbench catches every mutant that it caught before, and the bypass cell stays, since a design change to move a mutant's verdict is not made. The figure 22 of 30 stands in ``signoff/pending``.
 
 What is not checked
 -------------------

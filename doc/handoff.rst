@@ -188,4 +188,4 @@ On those terms the top's views failed on release 1.1's three records, on 14, 15 
 
 Both abstracts matched their DEF without a difference: 148 pins of the partition (72 on the west and 36 on the east edge on Metal3, 38 on the south edge on Metal4, supply on TopMetal1) and 232 of the top (138 on the west edge on Metal3, 92 on the north edge on Metal4, supply on TopMetal2).
 
-``make check-views-bad`` shows that each check fails on a wrong view. It moves ``adc0_data[0]`` in the top's abstract by 1.68 um, half the west pin pitch, along its edge, and adds 0.5 ns to every value of that pin's setup arc in the top's slow view (``tests/checks/wrong_views.py``). It passes only if both checks pass the real views, the abstract check names the moved pin and the timing check names the pin's setup slack, in the mode ``func`` at the slow corner. On the layouts of chan-route-14 and spol-route-16 the first reported the pin's rectangle 1.68 um from the DEF's, and the second a difference of -0.481 ns against a limit of -0.071 ns.
+``make check-views-bad`` shows that each check fails on a wrong view. It moves ``adc0_data[0]`` in the top's abstract by 1.68 um along its edge, two thirds of the west pin pitch of 2.52 um, and adds 0.5 ns to every value of that pin's setup arc in the top's slow view (``tests/checks/wrong_views.py``). It passes only if both checks pass the real views, the abstract check names the moved pin and the timing check names the pin's setup slack, in the mode ``func`` at the slow corner. On the layouts of chan-route-14 and spol-route-16 the first reported the pin's rectangle 1.68 um from the DEF's, and the second a difference of -0.481 ns against a limit of -0.071 ns.

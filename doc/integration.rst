@@ -14,14 +14,14 @@ Placement
 
 The die spans (0, 0) to (3,295.68, 2,060.10) um and the core (7.68, 7.56) to (3,288.00, 2,052.54) um, so the core keeps 16 sites from the west and east edges and two rows from the south and north edges (``flow/plan_spol.py``, and the die area of ``build/spol/6_final.def``). The GDS top cell ``spol`` has the same outline. The outline is also the sign-off limit on the die area in ``signoff/spol.limits.toml``.
 
-The block must be placed in R0. The west pins run from north to south in the order that the ADC and readout teams use, and any rotation or mirror moves them off the west edge or reverses that order. Inside the block, a strip 1,181.76 um wide on the west holds the accumulator SRAMs in a north and a south block, with the west-edge pins, their registers, the control and the solve in the hub between them. The four partitions form a 2 by 2 array east of the strip (:doc:`plan`, Floorplan).
+The block must be placed in R0. The west pins run from north to south in the order that the ADC and readout teams use, and any rotation or mirror moves them off the west edge or reverses that order. Inside the block, a strip 1,215.36 um wide on the west holds the accumulator SRAMs in a north and a south block, with the west-edge pins, their registers, the control and the solve in the hub between them. The four partitions form a 2 by 2 array east of the strip (:doc:`plan`, Floorplan).
 
 The chip routes nothing across the block. The top routes signals on Metal2 to TopMetal1, the partitions on Metal2 to Metal5, and TopMetal2 carries the block's supply straps. The block's parasitics were extracted with nothing above it, so a chip wire over the block would change timing that sign-off has closed.
 
 Pins
 ----
 
-Every signal pin sits on the die edge. The west pins are on Metal3 at a pitch of 3.36 um (eight Metal3 tracks), in one column centred on the hub. The north pins are on Metal4, in two groups. The ring pins and the two scan controls are at a pitch of 1.92 um (four Metal4 tracks) above the mouth of the western pair channel of the north accumulator block, and the chain pins at 0.96 um (two tracks) above the eastern one. The order and pitches are set in ``flow/plan_spol.py``, and the order below was read back from the routed DEF of spol-route-11.
+Every signal pin sits on the die edge. The west pins are on Metal3 at a pitch of 2.52 um (six Metal3 tracks), in one column centred on the hub's rows above the leakage SRAM, from 956.00 um to 1,344.58 um. The north pins are on Metal4, in two groups. The ring pins and the two scan controls are at a pitch of 1.92 um (four Metal4 tracks) above the mouth of the western pair channel of the north accumulator block, and the chain pins at 0.96 um (two tracks) above the eastern one. The order and pitches are set in ``flow/plan_spol.py``, and the order below was read back from the routed DEF of spol-route-11.
 
 West edge, from north to south, all on Metal3:
 

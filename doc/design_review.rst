@@ -200,8 +200,8 @@ The floorplan of release 1.2 (:doc:`plan`, Floorplan and Partition outline) was 
    * - F4
      - At the top an SRAM gate is placed 10 um outside its macro, inside the top's 20 um row halo, so the legalizer moves each gate to the first row, 20 um out.
      - low
-     - No change. The lead is read after legalization, at the registers, and the gate's extra 10 um of wire is in the figures that ``make sram-clock-lead`` reports.
-     - ``make sram-clock-lead`` on the release layouts.
+     - The case understated the move. On the release's first layouts the tree builder, legalizing its own buffers over the gates, had carried them 50 to 130 um from their macros in the partition and up to 530 um at the top (``g_band[1].u_accum.u_yy``), whose clock pins then read 0.85 ns of slew at slow and failed sign-off's electrical check once the ECO stage no longer buffered them. Holding the gates in place while the builder ran kept them beside the macros but changed the top's tree, whose skew rose to 0.479 ns (branch ``sram-gate-hold``). ``flow/cts.tcl`` now puts each gate back beside its macro after the builder, with one ``sg13g2_buf_4`` as its other load (:doc:`plan`, SRAM clock lead).
+     - ``make sram-clock-lead`` and sign-off's electrical check on the release layouts.
    * - F5
      - The far copies' 36 unused feedthrough inputs each have no stated driver, and the nearest top rows are 1 to 2 mm away across channels without rows.
      - low

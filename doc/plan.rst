@@ -154,12 +154,19 @@ The window follows from the macros' Liberty tables at the clock slew that the ma
 
 The floor binds each request register at each corner: 0.92 ns at slow and 0.37 ns at fast (``SRAM_LEAD_FLOOR_slow`` and ``SRAM_LEAD_FLOOR_fast`` in ``flow/settings.mk``). ``make sram-clock-lead`` fails where a request register falls below the floor or a macro clock pin's slew exceeds the slew at which the floor was read. At high clock slew the address hold binds at every macro. At 0.06 ns of clock slew the data hold of the 256x48 macro bound instead and gave 0.77 ns, which the plan took for the mean lead until release 1.1.
 
-The lead is built after the tree. Each wrapper's gate is taken up towards the net of the root buffer, the macro's clock pins hang straight on the gate's output, and the wrapper's registers get ``sg13g2_buf_8`` buffers ahead of the tree that the builder made for the gate's net, until their mean arrival on the placement estimate reaches the later of the other registers' mean and the macro's clock pin plus 0.9 ns. The arrival is read at the registers themselves, below that tree. The first buffer stands beside the gate and drives the wire to the registers. A mean of 0.9 ns leaves the least lead of a request register 0.1 to 0.15 ns short of the floor, and hold repair puts buffers in front of the macro pins for the difference. Padding every wrapper until its least lead reaches the floor, which halves the partition's hold buffers, moves the wrappers' registers about 0.16 ns later in the partition and 0.41 ns later at the top, where the skew aim of 0.40 ns is then missed (``runs/clock_trials_3.rst``). The floor holds within the skew aims only if the macros are clocked earlier.
+The lead is built after the tree, in four steps of ``flow/cts.tcl``:
+
+1. The tree builder moves the SRAM gates while it legalizes its own buffers, in release 1.2's first layouts by 50 to 130 um in the partition and by up to 530 um at the top (``g_band[1].u_accum.u_yy``), whose clock pins then read 0.85 ns of slew at slow. Each gate goes back beside its macro's clock pins after the builder, and a ``sg13g2_buf_4`` beside it becomes its one other load, so that the gate drives about 0.02 pF.
+2. Each wrapper's gate is taken up towards the root. At the top, where the root's net has no room, the gates share two branch buffers, which hang on a root buffer of their own beside the root and on its input.
+3. The wrapper's registers get ``sg13g2_buf_8`` buffers ahead of the builder's tree below the gate until the least lead of every request register on the placement estimate reaches the floor plus 0.02 ns at slow and 0.01 ns at fast (``SRAM_LEAD_MARGIN_slow`` and ``SRAM_LEAD_MARGIN_fast``), and the mean of the wrapper's registers reaches the other registers' mean. Where one more buffer would overshoot, the buffer beside the gate is tried as ``sg13g2_buf_4``, ``sg13g2_buf_2`` and ``sg13g2_buf_1`` first.
+4. Where the floor puts the wrappers after the other registers, the other registers take ``sg13g2_buf_16`` stages between the root and its loads until their mean reaches the wrappers', as far as the level's insertion aim allows (``chan_CLOCK_LATENCY_AIM`` and ``spol_CLOCK_LATENCY_AIM``, 1.2 ns and 2.5 ns).
+
+With the lead counted from the gate, 0.92 ns at slow needs 0.92 x 1.05 / 0.95 = 1.02 ns of late delay from the gate's output to the earliest request register, so the wrappers' registers sit about 1.1 ns after the gate's output. The gate's output cannot come much earlier: the root, the wire to gates that stand 500 to 850 um from the partition's ``clk`` pin and the kit's one clock gate (``sg13g2_slgcp_1``, 0.18 ns unloaded) put it at about 0.65 ns in the partition and 1.0 to 1.15 ns at the top. In the partition, which is past its insertion aim and takes no balancing stage, the wrappers therefore sit 0.2 to 0.3 ns after the other registers, and that is the partition's skew. The trials are in ``runs/clock_trials_4.rst``, the padding to the floor that missed the top's skew aim in ``runs/clock_trials_3.rst``.
 
 The top meets the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A partition's timing view gives the insertion from its ``clk`` pin to its registers (the view's clock tree path, 1.35 to 2.10 ns on release 1.0, and about 1.2 ns for a tree built to this plan). The four ``clk`` pins face the row channel between the copies, at x = 1,724.6 um (near copies) and 2,773.9 um (far copies), 1,700 to 2,800 um from the top's ``clk`` pin. The channel has no rows, so no buffer can stand between the copies: the partition pins are taken off the top's tree and fed by a trunk of their own, ``sg13g2_buf_16`` every 400 um from the root to the strip's east edge at the channel's height, which ends in two buffers, one for each pair of copies. The near pair's wires run 545 um and the far pair's 1,594 um, each about 0.3 pF, so the far pair's buffer drives TopMetal1, where the difference between the pairs is under 0.01 ns; the delay and slew at each pin are taken from extraction at both corners.
+A partition's timing view gives the insertion from its ``clk`` pin to its registers (the view's clock tree path, 1.35 to 2.10 ns on release 1.0, and about 1.2 ns for a tree built to this plan). The four ``clk`` pins face the row channel between the copies, at x = 1,749.60 um (near copies) and 2,782.08 um (far copies), 1,750 to 2,900 um from the top's ``clk`` pin. The channel has no rows, so no buffer can stand between the copies: the partition pins are taken off the top's tree and fed by a trunk of their own, ``sg13g2_buf_16`` every 400 um from the root to the strip's east edge at the channel's height, which ends in two buffers, one for each pair of copies. On the release 1.2 layout the trunk has three ``sg13g2_buf_16`` from the pin to the strip's east edge, the near pair's wires run 557 um and the far pair's 1,612 um, each about 0.3 pF. The router lays the far pair's wire on the horizontal layers (:doc:`design_review`, F1), and the delay and slew at each pin are taken from extraction at both corners.
 
 The top does not pad its own registers to the partitions. Its registers sit at their own tree's insertion, about 1.6 ns for 4,908 registers behind a gate and four levels, and the partitions' registers at the trunk's arrival plus their own insertion, about 0.8 + 1.2 = 2.0 ns. The difference of about 0.4 ns is skew on the links between the levels. A leg from the top into a partition gains it for setup and loses it for hold (0.17 ns at fast), and a leg out of a partition loses it for setup, against more than 2 ns of setup slack on every leg register (:doc:`bus_plan`). The hold that it costs falls on the top's launch registers of the stream legs, about 36 bits a copy.
 

@@ -75,3 +75,10 @@ spol-lead-2,spol,routed (as chan-lead-2; partition views of chan-lead-2; sign-of
 spol-lead-3,spol,routed (spol-lead-2 with the SRAM branches on a root of their own and three balancing stages below the root; sign-off timing and power only: own power 16.901 mW; latency 2.057 ns; skew 0.316 ns; least SRAM lead 0.979 ns at slow),0.471,0.000,0.065,,0,658533
 chan-lead-3,chan,routed (trial: chan-lead-2 with two balancing stages past the insertion aim; sign-off timing and power only: power 15.965 mW; latency 1.617 ns; skew 0.239 ns; least SRAM lead 0.964 ns at slow),0.521,0.000,0.050,,0,383468
 spol-lead-4,spol,routed (as spol-lead-3; partition views of chan-lead-3; one balancing stage; sign-off timing and power only: own power 16.749 mW; latency 1.992 ns; skew 0.376 ns; least SRAM lead 0.976 ns at slow),0.227,0.000,0.069,,0,657363
+spol-route-20,spol,routed (first record attempt of release 1.2 from commit d6954df; the partition came out as chan-route-18; sign-off electrical check failed on the clock pins of g_band[1].u_accum.u_yy at 0.854 ns of slew at slow, whose gate the tree builder had moved 530 um; stopped during the DRC check),0.212,0.000,0.035,,0,661966
+chan-gate-1,chan,routed (trial on branch sram-gate-hold: SRAM gates held in place while the tree builder runs; sign-off timing and power only: power 15.869 mW; latency 1.443 ns; skew 0.249 ns),0.654,0.000,0.052,,,
+spol-gate-1,spol,routed (trial on branch sram-gate-hold; partition views of chan-gate-1; sign-off timing and power only: own power 16.751 mW; latency 1.804 ns; skew 0.479 ns over its target; one net without parasitics),0.320,0.000,0.052,,,
+chan-route-20,chan,routed (release 1.2 record; SRAM gates back beside their macros; wrappers padded to the lead floor at both corners; utilization 62.5%),0.602,0.000,0.013,,0,385631
+spol-route-21,spol,routed (release 1.2 record; partition views of chan-route-20; SRAM branches on a root of their own and balancing stages below the root),0.304,0.000,0.064,1024,0,658533
+signoff-chan-9,chan,sign-off PASS (release 1.2 record from an empty build folder),0.707,0.000,0.029,,0,385631
+signoff-spol-9,spol,sign-off OPEN (release 1.2 record from an empty build folder; mutants open at 22 of 30),0.471,0.000,0.065,,0,658533

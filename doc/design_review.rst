@@ -126,7 +126,7 @@ The clock plan of :doc:`plan` (Clocking) was reviewed before any tree was built 
      - The floor of 0.77 ns was applied to the mean lead without the early derate on the register branch or the registers' spread; per register it is 0.81 ns at slow and 0.74 ns at fast, and the aim's lower end of 0.8 ns fails the 256x48 data hold by 0.05 to 0.1 ns.
      - medium
      - The floor is read again at the macro pins' clock slew (K9) and binds each request register, 0.92 ns at slow and 0.37 ns at fast, with the lead counted from the wrapper's gate. ``make sram-clock-lead`` checks it at both corners and fails below it (``make sram-clock-lead-bad`` shows the failure).
-     - Open. On release 1.1's layouts the check fails at both levels, with least leads of 0.815 ns in the partition and 0.795 ns at the top at slow (0.336 and 0.329 ns at fast), and hold repair covers the difference. Padding each wrapper to the floor passed the check at both levels (0.976 and 0.970 ns at slow, 0.407 and 0.408 ns at fast) and took the partition's hold buffers from 278 to 126, but moved the top's latest register from 2.20 to 2.61 ns, past its skew aim (``runs/clock_trials_3.rst``).
+     - ``make sram-clock-lead`` on the release layouts chan-route-20 and spol-route-21 (``runs/signoff_7.rst``): least leads of 0.960 and 0.979 ns at slow and 0.403 and 0.396 ns at fast. On release 1.1's layouts the check failed at both levels (0.815 and 0.795 ns at slow). The floor is built by the tree stage since release 1.2 (:doc:`plan`, SRAM clock lead), and it costs the partition's skew, 0.450 ns against its target of 0.30 ns (``runs/clock_trials_4.rst``).
    * - K3
      - The top's root buffer drives 10 gates, the ungated tree and the partition trunk, at least 12 loads against the fanout limit of 8.
      - medium
@@ -190,13 +190,13 @@ The floorplan of release 1.2 (:doc:`plan`, Floorplan and Partition outline) was 
    * - F2
      - The leakage SRAM, 10 um above the south accumulator block, closes the mouth of that block's western pair channel (70,000 um² of rows). Its nets to the hub must run over the macro on TopMetal1, the only vertical layer there, or along the 10 um gap and round the macro's east end.
      - medium
-     - Measured on the first global route: the overflow after repair was 207 tracks on 136 gcell edges, against 107 on 100 in release 1.1, mostly in the gap, and detailed routing ended with no violation. The longest net into that block's ``u_xx`` macro went from 218 to 803 um. If a later netlist overflows there, the macro moves up by rows, and the west pins shorten their pitch to fit.
-     - spol-route-18 (global and detailed route logs), ``runs/sram_nets_spol-route-18.rst``, sign-off's routing check.
+     - Measured on the first global route: the overflow after repair was 207 tracks on 136 gcell edges, against 107 on 100 in release 1.1, mostly in the gap, and detailed routing ended with no violation. The longest net into that block's ``u_xx`` macro went from 218 to 803 um. If a later netlist overflows there, the macro moves up by rows, and the west pins shorten their pitch to fit. The first integrated run then stopped with 439 ECO violations over the macro, so the macro stands 51.6 um above the block and the west pins went to 2.52 um. On the release layout the overflow after repair is 1,024 tracks on 750 edges, all with free tracks, the tightest area over the macro, detailed routing and the ECO stage end clean, and the leakage SRAM's longest pin net is 338.5 um.
+     - spol-route-18 and spol-route-21 (global and detailed route logs), ``runs/sram_nets_spol-route-18.rst``, ``runs/sram_nets_spol-route-21.rst``, sign-off's routing check.
    * - F3
      - The plan gave the top's density over the area free of SRAMs (about 60%), which counts the halos and plain channels. Over the rows alone the top's cells fill about 76%, and more in the hub.
      - medium
-     - The plan gives the density over each region's rows, measured on the routed layouts. On spol-route-16 the hub's rows held 78.5% and the pair channels 82% to 86%; on spol-route-18, with the wider strip and the leakage SRAM at the hub's edge, 72.4% and 75%.
-     - spol-route-18, and the release run.
+     - The plan gives the density over each region's rows, measured on the routed layouts. On spol-route-16 the hub's rows held 78.5% and the pair channels 82% to 86%; on spol-route-18, with the wider strip and the leakage SRAM at the hub's edge, 72.4% and 75%; on the release layout spol-route-21, 73.4% and 72.7% to 75.5%.
+     - spol-route-18 and spol-route-21.
    * - F4
      - At the top an SRAM gate is placed 10 um outside its macro, inside the top's 20 um row halo, so the legalizer moves each gate to the first row, 20 um out.
      - low
@@ -220,5 +220,5 @@ The floorplan of release 1.2 (:doc:`plan`, Floorplan and Partition outline) was 
    * - F8
      - Several figures of the plan were stale against the new floorplan: the partition and top clock pin places, the trunk lengths, the pair channels' width and the outline in the freeze tables.
      - low
-     - The plan's figures are rewritten from the release layouts.
-     - The release run.
+     - The plan gives the clock pin places, the trunk lengths, the pair channels and the partition outline of the release layouts (chan-route-20 and spol-route-21). The tables of the RTL freeze keep the figures at freeze, and the text below them gives release 1.2's.
+     - The release run (``runs/signoff_7.rst``).

@@ -161,7 +161,7 @@ The lead is built after the tree, in four steps of ``flow/cts.tcl``:
 3. The wrapper's registers get ``sg13g2_buf_8`` buffers ahead of the builder's tree below the gate until the least lead of every request register on the placement estimate reaches the floor plus 0.02 ns at slow and 0.01 ns at fast (``SRAM_LEAD_MARGIN_slow`` and ``SRAM_LEAD_MARGIN_fast``), and the mean of the wrapper's registers reaches the other registers' mean. Where one more buffer would overshoot, the buffer beside the gate is tried as ``sg13g2_buf_4``, ``sg13g2_buf_2`` and ``sg13g2_buf_1`` first.
 4. Where the floor puts the wrappers after the other registers, the other registers take ``sg13g2_buf_16`` stages between the root and its loads until their mean reaches the wrappers', as far as the level's insertion aim allows (``chan_CLOCK_LATENCY_AIM`` and ``spol_CLOCK_LATENCY_AIM``, 1.2 ns and 2.5 ns).
 
-With the lead counted from the gate, 0.92 ns at slow needs 0.92 x 1.05 / 0.95 = 1.02 ns of late delay from the gate's output to the earliest request register, so the wrappers' registers sit about 1.1 ns after the gate's output. The gate's output cannot come much earlier: the root, the wire to gates that stand 500 to 850 um from the partition's ``clk`` pin and the kit's one clock gate (``sg13g2_slgcp_1``, 0.18 ns unloaded) put it at about 0.65 ns in the partition and 1.0 to 1.15 ns at the top. In the partition, which is past its insertion aim and takes no balancing stage, the wrappers therefore sit 0.2 to 0.3 ns after the other registers, and that is the partition's skew. The trials are in ``runs/clock_trials_4.rst``, the padding to the floor that missed the top's skew aim in ``runs/clock_trials_3.rst``.
+With the lead counted from the gate, 0.92 ns at slow needs 0.92 x 1.05 / 0.95 = 1.02 ns of late delay from the gate's output to the earliest request register, so the wrappers' registers sit about 1.1 ns after the gate's output. The gate's output cannot come much earlier: the root, the wire to gates that stand 500 to 850 um from the partition's ``clk`` pin and the kit's one clock gate (``sg13g2_slgcp_1``, 0.18 ns unloaded) put it at about 0.65 ns in the partition and 1.0 to 1.15 ns at the top. In the partition, which is past its insertion aim and takes no balancing stage, the wrappers therefore sit 0.2 to 0.3 ns after the other registers, and that is the partition's skew, 0.450 ns on chan-route-20 against its aim of 0.30 ns. At the top three balancing stages bring the other registers to the wrappers, and the skew is 0.316 ns on spol-route-21. The trials are in ``runs/clock_trials_4.rst``, the padding to the floor that missed the top's skew aim in ``runs/clock_trials_3.rst``.
 
 The top meets the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -229,7 +229,7 @@ The outline is a 1.6:1 rectangle, long east to west, of at most 7.0 mm² (3,346 
 
 Only ``calib`` reaches the leakage SRAM, so the macro stands on the hub's south edge with its pins facing north, and the solve has every row of the hub above its pin edge. It stands 51.6 um above the south accumulator block, which leaves three rows between the two row halos for the nets of the pair channel that it covers. At 10 um above the block, on the first integrated run, those nets crossed the macro on Metal5 and TopMetal1, and the ECO stage's second reroute stopped with 439 violations, most of them over the macro. In release 1.1 the macro lay across the middle of the hub with its pins down, the placer put solve registers on both sides, and their nets to its pins ran round the macro for up to 1,221 um (``runs/sram_nets_spol-route-16.rst``). The south edge is taken rather than the north one because fewer nets cross between the hub and the south block (378 against 516 on spol-route-16), and the macro is flush west because the hub's east end holds the leg stations. It covers the mouth of the south block's western pair channel, whose nets to the hub then run over the macro on Metal5 and TopMetal1 or round its east end. The west pins, on six Metal3 tracks (2.52 um), are centred on the hub's rows above the macro (956.00 um to 1,344.58 um).
 
-The area that the smaller partitions give back goes to the strip, 33.6 um wider than in release 1.1 (1,215.36 um against 1,181.76 um). In the hub, the densest region of the top (78% to 87% of the area under the leakage SRAM's former place held cells on spol-route-16), it adds 22,600 um² of rows for the solve. In the accumulator blocks it widens both pair channels from 131 um to 148.4 um, since the back-to-back macros leave no other place for it there. The strip's width follows the partition's, which follows each synthesis of the partition: release 1.2's synthesis (with the reset bounds of :doc:`constraints`) gave a scan-swapped area 2,505 um² smaller than release 1.1's, which took 4.80 um off each partition and gave 9.60 um to the strip after the first runs of this floorplan (chan-route-17 and spol-route-18, at 997.44 um and 1,205.76 um).
+The area that the smaller partitions give back goes to the strip, 33.6 um wider than in release 1.1 (1,215.36 um against 1,181.76 um). In the hub, the densest region of the top (78% to 87% of the area under the leakage SRAM's former place held cells on spol-route-16), it adds 22,600 um² of rows for the solve. In the accumulator blocks it widens both pair channels from 131 um to 148.4 um, since the back-to-back macros leave no other place for it there. Over the rows alone, which leave out the halos and the plain channels, the top's cells fill 73.4% of the hub and 72.7% to 75.5% of the four pair channels on spol-route-21, against 78.5% and 82% to 86% on spol-route-16. The strip's width follows the partition's, which follows each synthesis of the partition: release 1.2's synthesis (with the reset bounds of :doc:`constraints`) gave a scan-swapped area 2,505 um² smaller than release 1.1's, which took 4.80 um off each partition and gave 9.60 um to the strip after the first runs of this floorplan (chan-route-17 and spol-route-18, at 997.44 um and 1,205.76 um).
 
 The four partitions form a 2 by 2 array east of the strip, sub-band 0 in the north row and sub-band 1 in the south row, X in the near column and Y in the far column. The south row is mirrored so that every partition's port end faces the channel between the rows and the hub. The channels between partitions are 40 um wide, the most allowed, because the top's global routing failed at 20 um. They hold no rows. No SRAM faces a channel. Inside a partition the four SRAMs form two facing pairs stacked at the face away from the centre channel, so the feedthrough runs through logic rows at the port end.
 
@@ -273,7 +273,7 @@ The partition keeps the height of 1,001.70 um that the block outline gives two r
      - 992.64 x 1,001.70 um
      - core and margins
 
-On chan-route-17, the first layout from this rule, the plan's formula reads 62.1% (386,161 um² of cells over 621,494 um²), against 60.9% on release 1.1's outline of 1,009.44 um by 1,001.70 um.
+On chan-route-17, the first layout from this rule, the plan's formula reads 62.1% (386,161 um² of cells over 621,494 um²), against 60.9% on release 1.1's outline of 1,009.44 um by 1,001.70 um. On the release layout chan-route-20 it reads 62.5%.
 
 Sizes
 -----

@@ -2,7 +2,7 @@
 SIM_THREADS ?= 2
 
 # $(call sim_run,FILELIST,TOP,SEED[,PARAM=VALUE[,PLUSARGS]])
-sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) $(if $(4),-G $(4)) $(5) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) $(addprefix -G ,$(4)) $(5) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 unit_sim = $(call sim_run,$(1),$(2),$(3),$(4),$(5))
 
 # $(call sim_random_start,SEED,MODULE): registers of MODULE start from random values

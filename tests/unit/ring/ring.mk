@@ -27,8 +27,13 @@ $(RING_UNIT_BUILD)/traffic.ok: $(RING_UNIT_DIR)/gen_cases.py model/ring.py $(RIN
 	cmp $(RING_UNIT_BUILD)/traffic.hex $(RING_UNIT_CASES)
 	touch $@
 
-$(RING_UNIT_BUILD)/%.pass: $(RING_UNIT_BUILD)/traffic.ok $(RING_UNIT_DIR)/ring.f $(shell cat $(RING_UNIT_DIR)/ring.f)
-	$(call sim_run,$(RING_UNIT_DIR)/ring.f,ring_tb,$(call ring_unit_seed,$*)) \
+# reset_sync places a kit cell
+$(RING_UNIT_BUILD)/cells.f: $(MAKEFILE_LIST)
+	mkdir -p $(@D)
+	printf '%s\n' +define+FUNCTIONAL -v $(SC_VERILOG_DIR)/sg13g2_udp.v -v $(SC_VERILOG_DIR)/sg13g2_stdcell.v > $@
+
+$(RING_UNIT_BUILD)/%.pass: $(RING_UNIT_BUILD)/traffic.ok $(RING_UNIT_BUILD)/cells.f $(RING_UNIT_DIR)/ring.f $(shell cat $(RING_UNIT_DIR)/ring.f)
+	$(call sim_run,$(RING_UNIT_BUILD)/cells.f -f $(RING_UNIT_DIR)/ring.f,ring_tb,$(call ring_unit_seed,$*)) \
 	  $(call ring_unit_start,$*) \
 	  +cases=$(RING_UNIT_CASES) $(call ring_unit_args,$*) > $(@:.pass=.log) 2>&1
 	grep -q '^PASS' $(@:.pass=.log)

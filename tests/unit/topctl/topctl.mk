@@ -51,8 +51,13 @@ $(topctl_smoke_runs:%=$(TOPCTL_BUILD)/%.pass): $(TOPCTL_BUILD)/%.pass: $(TOPCTL_
 	grep -q 'spol_smoke_tb: PASS' $(@:.pass=.log)
 	touch $@
 
-$(topctl_unit_runs:%=$(TOPCTL_BUILD)/%.pass): $(TOPCTL_BUILD)/%.pass: $(TOPCTL_DIR)/topctl.mk $(wildcard $(TOPCTL_DIR)/*.f $(TOPCTL_DIR)/*_tb.sv) $(spol_SOURCES)
+# reset_sync places a kit cell
+$(TOPCTL_BUILD)/cells.f: $(MAKEFILE_LIST)
 	mkdir -p $(@D)
-	$(call sim_run,$(TOPCTL_DIR)/$(call topctl_bench,$*).f,$(call topctl_bench,$*)_tb,$(TOPCTL_SEED),$(call topctl_parameters,$*)) > $(@:.pass=.log) 2>&1
+	printf '%s\n' +define+FUNCTIONAL -v $(SC_VERILOG_DIR)/sg13g2_udp.v -v $(SC_VERILOG_DIR)/sg13g2_stdcell.v > $@
+
+$(topctl_unit_runs:%=$(TOPCTL_BUILD)/%.pass): $(TOPCTL_BUILD)/%.pass: $(TOPCTL_BUILD)/cells.f $(TOPCTL_DIR)/topctl.mk $(wildcard $(TOPCTL_DIR)/*.f $(TOPCTL_DIR)/*_tb.sv) $(spol_SOURCES)
+	mkdir -p $(@D)
+	$(call sim_run,$(TOPCTL_BUILD)/cells.f -f $(TOPCTL_DIR)/$(call topctl_bench,$*).f,$(call topctl_bench,$*)_tb,$(TOPCTL_SEED),$(call topctl_parameters,$*)) > $(@:.pass=.log) 2>&1
 	grep -q '$(call topctl_bench,$*)_tb: PASS' $(@:.pass=.log)
 	touch $@

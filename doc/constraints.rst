@@ -139,9 +139,9 @@ The scan ports of the partitions connect to the top's scan pins with no register
 Minimum budget between copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stream and feedthrough inputs (``s_*``, ``ft_s_in``, ``ft_b_in``) of a far copy are driven by the feedthrough registers of the near copy, and those of a near copy read the far copy's bins. Launch and capture then sit in two copies, whose ``clk`` pins are reached by different branches of the top's tree. Hold on such a link is met only if the capturing copy's own input path covers the lead of the launching copy's clock pin.
+The stream and feedthrough inputs (``s_*``, ``ft_s_in``, ``ft_b_in``) of a far copy are driven by the feedthrough registers of the near copy, and those of a near copy read the far copy's bins. Launch and capture then sit in two copies, whose ``clk`` pins hang from different columns of the top's partition trunk. Hold on such a link is met only if the capturing copy's own input path covers the lead of the launching copy's clock pin.
 
-The top hangs the four partition ``clk`` pins from one net of its tree, each through a buffer of its own at the strip's east edge, so the copies differ only in the wire to the pin, which for a far copy runs 1,580 um across the near copy. On the layouts of runs chan-route-11 and spol-route-12 the pins' arrivals, with the 5% derate and no credit for the common path, are:
+The top takes the four partition ``clk`` pins off its register tree and feeds them by a trunk of their own (:doc:`plan`, The top meets the partitions). The trunk is a chain of ``sg13g2_buf_16`` from the ``clk`` pin to the strip's east edge, and it ends in one buffer for each column of copies, which drives the ``clk`` pins of its two copies. Both column buffers hang from the same trunk buffer, so the copies differ only in the wire to the pin, which on spol-route-21 runs 557 um for the near column and 1,612 um for the far column, past the near copies. On the layouts of runs chan-route-20 and spol-route-21 the pins' arrivals of the rising edge in the functional mode, with the 5% derate and no credit for the common path, are:
 
 .. list-table::
    :header-rows: 1
@@ -153,19 +153,21 @@ The top hangs the four partition ``clk`` pins from one net of its tree, each thr
      - ``u_chan3``
      - widest spread
    * - slow
-     - 1.232 to 1.362 ns
-     - 1.301 to 1.438 ns
-     - 1.243 to 1.374 ns
-     - 1.310 to 1.448 ns
-     - 0.216 ns
+     - 0.895 to 0.990 ns
+     - 0.987 to 1.091 ns
+     - 0.895 to 0.990 ns
+     - 0.987 to 1.091 ns
+     - 0.196 ns
    * - fast
-     - 0.506 to 0.559 ns
-     - 0.554 to 0.612 ns
-     - 0.516 to 0.570 ns
-     - 0.561 to 0.620 ns
-     - 0.114 ns
+     - 0.398 to 0.439 ns
+     - 0.466 to 0.515 ns
+     - 0.398 to 0.439 ns
+     - 0.466 to 0.515 ns
+     - 0.118 ns
 
-The spread is the latest arrival at one pin less the earliest at another. Hold binds at the fast corner, so the partition takes its stream and feedthrough inputs with a minimum delay of -0.2 ns: data may change 0.2 ns ahead of the mean clock arrival, and the partition's own hold repair builds the delay that this needs beside its input registers, in every copy alike. The budget covers the fast spread with 0.086 ns to spare, because the far copies' wire is laid by the router and its delay moved by up to 0.045 ns between layouts (a spread of 0.159 ns was seen on one trial layout). At the slow corner the spread of 0.216 ns is covered by the launching register's clock-to-output delay, about 0.5 ns there. Flat timing confirms every link at both corners (:doc:`bus_plan`, Flat timing). The sign-off command accepts a minimum below the configured 0.0 ns, since a lower minimum only tightens hold.
+The arrivals were read at the partition pins in a flat session of both levels, loaded as ``make flat-timing`` loads them, with the constraints that it resolves. No make target writes this table.
+
+The spread is the latest arrival at one pin less the earliest at another. Hold binds at the fast corner, so the partition takes its stream and feedthrough inputs with a minimum delay of -0.2 ns: data may change 0.2 ns ahead of the mean clock arrival, and the partition's own hold repair builds the delay that this needs beside its input registers, in every copy alike. The budget covers the fast spread of spol-route-21 with 0.082 ns to spare. The margin is kept because the far copies' wire is laid by the router, and on earlier layouts its delay moved by up to 0.045 ns from one layout to the next (a spread of 0.159 ns was seen on one trial layout). On chan-route-11 and spol-route-12, where each pin had a buffer of its own at the strip's east edge, the widest spread was 0.216 ns at slow and 0.114 ns at fast. At the slow corner the spread of 0.196 ns is covered by the launching register's clock-to-output delay, about 0.5 ns there. Flat timing confirms every link at both corners (:doc:`bus_plan`, Flat timing). The sign-off command accepts a minimum below the configured 0.0 ns, since a lower minimum only tightens hold.
 
 Before this budget the partition's inputs had a minimum delay of 0.0 ns, and the top's tree reached the far copies two buffers higher than the near ones, so that they led the near copies by 0.27 ns at slow. The top's hold repair then put buffers on the stream links from ``u_chan0`` to ``u_chan1`` and from ``u_chan2`` to ``u_chan3``, which could stand only outside the rowless channel (``runs/spol_route_12.rst``).
 

@@ -21,7 +21,7 @@ The chip routes nothing across the block. The top routes signals on Metal2 to To
 Pins
 ----
 
-Every signal pin sits on the die edge. The west pins are on Metal3 at a pitch of 2.52 um (six Metal3 tracks), in one column centred on the hub's rows above the leakage SRAM, from 956.00 um to 1,344.58 um. The north pins are on Metal4, in two groups. The ring pins and the two scan controls are at a pitch of 1.92 um (four Metal4 tracks) above the mouth of the western pair channel of the north accumulator block, and the chain pins at 0.96 um (two tracks) above the eastern one. The order and pitches are set in ``flow/plan_spol.py``, and the order below was read back from the routed DEF of spol-route-11.
+Every signal pin sits on the die edge. The west pins are on Metal3 at a pitch of 2.52 um (six Metal3 tracks), in one column centred on the hub's rows above the leakage SRAM, which span 956.00 um to 1,344.58 um. The pin centres run from y = 1,323.00 um (``adc0_data[15]``) down to 977.76 um (``fe_blank``). The north pins are on Metal4, in two groups. The ring pins and the two scan controls are at a pitch of 1.92 um (four Metal4 tracks) above the mouth of the western pair channel of the north accumulator block, from x = 281.28 um to 321.60 um, and the chain pins at 0.96 um (two tracks) above the eastern one, from x = 895.68 um to 961.92 um. The order and pitches are set in ``flow/plan_spol.py``, and the order, pitches and positions given here were read back from the routed DEF of spol-route-21 of release 1.2.
 
 West edge, from north to south, all on Metal3:
 

@@ -3,7 +3,7 @@ Chip integration
 
 Amorgos-SPOL is delivered to the receiver chip as one hard block, ``spol``, which contains the four copies of the partition ``chan`` and all 25 SRAMs. The block is a rectangle of 3,295.68 um by 2,060.10 um (6.789 mm²), fixed at RTL freeze, and runs from one supply pair, ``VDD`` and ``VSS``, which enters on TopMetal2 straps across the whole block. The wide ports sit on the west edge, which faces the ADCs and the readout serializer. The register ring and the scan ports sit on the north edge, and the east and south edges carry no pins. The ports, registers and behaviour are specified in :doc:`interface`, and the floorplan and its sizes in :doc:`plan`.
 
-Figures that depend on the routed layout come from the layouts of record, runs spol-route-16 (top) and chan-route-14 (partition) of release 1.1's third record, and are collected under `Layout figures`_, which names the run of each. Figures set by the scripts or frozen with the outline are given where they are used.
+Figures that depend on the routed layout come from the layouts of record, runs spol-route-21 (top) and chan-route-20 (partition) of release 1.2 (``runs/signoff_7.rst``), and are collected under `Layout figures`_, which names the run of each. Figures set by the scripts or frozen with the outline are given where they are used.
 
 Placement
 ---------
@@ -234,7 +234,7 @@ The full outcome of each reset, in mid-transfer included, is given in :doc:`inte
 Scan
 ----
 
-The block has 35 scan chains, each within one clock domain (:doc:`plan`, Test). The chains are stitched by location after global placement (``flow/stitch.tcl``), and no chain ends on the first stage of a synchronizer. The lengths below were read from the stitch logs of spol-route-12 and chan-route-11 (``build/spol/4_stitch.log``, ``build/chan/4_stitch.log``). Release 1.1 orders each chain by clock branch but keeps the same split into chains, so the lengths are unchanged.
+The block has 35 scan chains, each within one clock domain (:doc:`plan`, Test). The chains are stitched by location after global placement (``flow/stitch.tcl``), and no chain ends on the first stage of a synchronizer. The lengths below were read from the stitch logs of spol-route-12 and chan-route-11 (``build/spol/4_stitch.log``, ``build/chan/4_stitch.log``). Release 1.1 orders each chain by clock branch but keeps the same split into chains, so the lengths are unchanged. ``make scan-shift`` on release 1.2's layouts shifted every chain at these lengths.
 
 .. list-table::
    :header-rows: 1
@@ -424,26 +424,26 @@ These figures change when the block is laid out again, and are given here for th
      - value
      - source
    * - mean ``clk`` arrival at the top's registers, from the pin
-     - 1.93 ns slow, 0.78 ns fast
-     - sign-off of spol-route-16
+     - 2.06 ns slow, 0.83 ns fast
+     - sign-off of spol-route-21
    * - mean ``ring_clk`` arrival at the top's registers, from the pin
-     - 1.39 ns slow, 0.57 ns fast
-     - sign-off of spol-route-16
+     - 1.12 ns slow, 0.50 ns fast
+     - sign-off of spol-route-21
    * - static IR drop at 1.20 V, top
-     - 0.80 mV (0.07%) of 1.0%
-     - sign-off of spol-route-16
+     - 0.72 mV (0.06%) of 1.0%
+     - sign-off of spol-route-21
    * - static IR drop at 1.20 V, partition
-     - 0.80 mV (0.07%) of 2.0%
-     - sign-off of chan-route-14
+     - 0.63 mV (0.05%) of 2.0%
+     - sign-off of chan-route-20
    * - power drawn in the top's IR analysis, partitions included
-     - 80.5 mW
-     - sign-off of spol-route-16, workload activity
+     - 80.6 mW
+     - sign-off of spol-route-21, workload activity
    * - top diodes beside gates driven by a partition
      - 109
-     - ``build/spol/6_final.def`` of spol-route-16
+     - ``build/spol/6_final.def`` of spol-route-21
    * - diodes of the router's repair at the top
-     - 0
-     - ``build/spol/6_final.def`` of spol-route-16
+     - 2
+     - ``build/spol/6_final.def`` of spol-route-21
    * - input pins more than 100 um from their first buffer (distance along x plus y)
      - 19 ``scan_in`` pins (860 to 1,340 um), ``stokes_ready`` (375 um), ``clk`` (199 um), ``ring_clk`` (140 um), ``adc1_data[7]`` (134 um)
      - ``build/spol/6_final.def`` of spol-route-11, not measured again

@@ -355,3 +355,4 @@ doc-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
 include scripts/flat.mk
 include scripts/hold.mk
 include scripts/reset_tree.mk
+include scripts/antenna.mk

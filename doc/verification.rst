@@ -186,7 +186,7 @@ All eight runs also pass in the project's simulator, in four states with the kit
 Mutants
 -------
 
-The sign-off command's mutant check (``signoff run signoff/spol.toml --only mutants``) draws 30 mutants over all modules, of which 26 must be caught, and 20 in control logic, of which 14 must be caught. It runs every mutant from all ones. Three attempts were made on release 1.1, each on its own footing, and each gives 23 of 30 over all modules, three short of the bar, and 19 of 20 in control logic, which meets its bar. Release 1.2 reads 22 of 30 for the reason given at the end of this section.
+The sign-off command's mutant check (``signoff run signoff/spol.toml --only mutants``) draws 30 mutants over all modules, of which 26 must be caught, and 20 in control logic, of which 14 must be caught. It runs every mutant from all ones. Three attempts were made on release 1.1, each on its own footing, and each gives 23 of 30 over all modules, three short of the bar, and 19 of 20 in control logic, which meets its bar. Release 1.2's first record read 22 of 30, for the reason given at the end of this section, and its second record reads 23 of 30 again.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +251,9 @@ The other six were each applied by hand to a copy of the RTL, confined to the in
 
 The bar cannot be reached with tests on this draw. Two survivors are equivalent to the design, ``gain_xy_shift`` and ``u_bin3_station2`` are equivalent in every sequence that the specification allows, the three partition mutants change only spectra that the specification keeps out of every integration (:doc:`interface`, Spectrum validity), which no port shows, and the eighth is a control mutant beyond the 19 that meet the control bar. The shortfall stays listed in ``signoff/pending`` with the figure 23 of 30.
 
-From release 1.2 the check catches 22 of 30. It draws the same mutants and gives every one the same verdict but the clamp of 55 in ``rtl/spol/calib_convert.sv:17`` (mutant 11). Its proof that the mutant changes nothing, which set it aside in 15.7 s before, now runs into the proof's CPU limit, so the mutant counts as a survivor and the caught replacement (31, the leakage memory's read enable inverted) is no longer drawn. The cause is the kit's ``sg13g2_mux2_1`` that ``reset_sync`` places as its reset bypass (:doc:`design_review`, C10). The check cuts cell instances out of its proof model, so every clear of the design becomes a free input there. With ``reset_sync`` as before and the other changes kept, the proof ended in 13.6 s and the check gave 23 of 30 (``runs/synth_resets_1.rst``). The check's ``patience`` setting does not lengthen that proof: with ``patience = 3`` at the top the limit stayed 33 s of CPU and the result 22 of 30. The testbench catches every mutant that it caught before, and the bypass cell stays, since a design change to move a mutant's verdict is not made. The figure 22 of 30 stands in ``signoff/pending``.
+Release 1.2's first record (``runs/signoff_7.rst``) caught 22 of 30. The check drew the same mutants and gave every one the same verdict but the clamp of 55 in ``rtl/spol/calib_convert.sv:17`` (mutant 11). Its proof that the mutant changes nothing, which set it aside in 15.7 s before, ran into the proof's CPU limit, so the mutant counted as a survivor and the caught replacement (31, the leakage memory's read enable inverted) was not drawn. The cause was the kit's ``sg13g2_mux2_1`` that ``reset_sync`` places as its reset bypass (:doc:`design_review`, C10): the check cut cell instances out of its proof model, so every clear of the design became a free input there. With ``reset_sync`` as before and the other changes kept, the proof ended in 13.6 s and the check gave 23 of 30 (``runs/synth_resets_1.rst``). The check's ``patience`` setting did not lengthen that proof (``patience = 3`` at the top left the limit at 33 s of CPU and the result at 22 of 30). The bypass cell stayed, since a design change to move a mutant's verdict is not made.
+
+The sign-off command's version 1.6d, on which release 1.2's second record ran (``runs/signoff_8.rst``), proves mutant 11 equivalent on the same RTL and redraws it, and the check catches 23 of 30 over all modules and 19 of 20 in control logic, as in release 1.1. Its seven survivors over all modules and its control survivor are the eight of the table above. The shortfall against the bar of 26 stays in ``signoff/pending`` with the figure 23 of 30.
 
 What is not checked
 -------------------

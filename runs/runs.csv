@@ -82,3 +82,7 @@ chan-route-20,chan,routed (release 1.2 record; SRAM gates back beside their macr
 spol-route-21,spol,routed (release 1.2 record; partition views of chan-route-20; SRAM branches on a root of their own and balancing stages below the root),0.304,0.000,0.064,1024,0,658533
 signoff-chan-9,chan,sign-off PASS (release 1.2 record from an empty build folder),0.707,0.000,0.029,,0,385631
 signoff-spol-9,spol,sign-off OPEN (release 1.2 record from an empty build folder; mutants open at 22 of 30),0.471,0.000,0.065,,0,658533
+chan-route-21,chan,routed (release 1.2 second record from commit 8a68be3; design inputs as chan-route-20; routed DEF byte-identical to a build of commit 10da3a0 on the same machine),0.602,0.000,0.013,,0,385631
+spol-route-22,spol,routed (release 1.2 second record from commit 8a68be3; partition views of chan-route-21; design inputs as spol-route-21),0.304,0.000,0.064,1024,0,658533
+signoff-chan-10,chan,sign-off PASS (release 1.2 second record from an empty build folder; sign-off command 1.6d),0.707,0.000,0.029,,0,385631
+signoff-spol-10,spol,sign-off OPEN (release 1.2 second record from an empty build folder; sign-off command 1.6d; mutants open at 23 of 30),0.471,0.000,0.065,,0,658533

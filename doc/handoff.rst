@@ -74,7 +74,7 @@ Results
 
 Results of ``make check-views`` on the layouts of chan-route-14 and spol-route-16 (release 1.1, third record), with the views written again from the unchanged layouts, in mode ``func``. The mode ``shift`` gave the same differences. Each difference is the view's slack less sign-off's, and the margin is the smallest distance of any port from its limits. Every port passes at every corner. The top's ``stokes_ready`` hold is bounded at every corner: its worst path ends at ``u_stokes_port.read_pointer[1]$_DFFE_PP0P_/D``, whose worst path in sign-off starts at ``read_pointer[0]``, and the view reads 0.729 ns at slow between that endpoint's 0.684 ns and the input's 0.840 ns. It is left out of the inputs' range. For this comparison the top's views were written with the partition views that sign-off read for these layouts (``block_libs_spol_CORNER`` given to make), because the partition's views written on the new parasitics differ from those. With the new partition views, the top's views against a sign-off timing run on the same layouts that read them (``--only slack``) passed in the same way, with the same bound at ``stokes_ready``. The cause and the figures before the change are in ``runs/check_views_spol-route-16.rst``.
 
-On release 1.2's layouts, chan-route-20 and spol-route-21, the record run's ``make check-views`` passed on all 280 port slacks of the partition and all 448 of the top at every corner in both modes (``runs/signoff_7.rst``). The ranges and margins of the table below were not tabulated again for them, and are those of release 1.1.
+On release 1.2's layouts, chan-route-20 and spol-route-21, the record run's ``make check-views`` passed on all 280 port slacks of the partition and all 448 of the top at every corner in both modes (``runs/signoff_7.rst``), and so did the second record's on chan-route-21 and spol-route-22 (``runs/signoff_8.rst``). The ranges and margins of the table below were not tabulated again for them, and are those of release 1.1.
 
 .. list-table::
    :header-rows: 1

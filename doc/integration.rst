@@ -3,7 +3,7 @@ Chip integration
 
 Amorgos-SPOL is delivered to the receiver chip as one hard block, ``spol``, which contains the four copies of the partition ``chan`` and all 25 SRAMs. The block is a rectangle of 3,295.68 um by 2,060.10 um (6.789 mm²), fixed at RTL freeze, and runs from one supply pair, ``VDD`` and ``VSS``, which enters on TopMetal2 straps across the whole block. The wide ports sit on the west edge, which faces the ADCs and the readout serializer. The register ring and the scan ports sit on the north edge, and the east and south edges carry no pins. The ports, registers and behaviour are specified in :doc:`interface`, and the floorplan and its sizes in :doc:`plan`.
 
-Figures that depend on the routed layout come from the layouts of record, runs spol-route-21 (top) and chan-route-20 (partition) of release 1.2 (``runs/signoff_7.rst``), and are collected under `Layout figures`_, which names the run of each. Figures set by the scripts or frozen with the outline are given where they are used.
+Figures that depend on the routed layout come from the layouts of record, runs spol-route-21 (top) and chan-route-20 (partition) of release 1.2's first record (``runs/signoff_7.rst``), and are collected under `Layout figures`_, which names the run of each. Release 1.2's second record (``runs/signoff_8.rst``) rebuilt them from the same design inputs as spol-route-22 and chan-route-21, with the same sign-off figures. Figures set by the scripts or frozen with the outline are given where they are used.
 
 Placement
 ---------

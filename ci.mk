@@ -3,9 +3,9 @@ CI_OUT = $(BUILD)/ci
 SIGNOFF ?= signoff
 
 CI_STEPS = function-chan function-spol coverage-chan coverage-spol mutants-chan mutants-spol \
-  resets flow-chan flow-spol early-chan early-spol layout-chan layout-spol routed-chan routed-spol floorplan equiv
+  resets units flow-chan flow-spol early-chan early-spol layout-chan layout-spol routed-chan routed-spol floorplan equiv
 
-.PHONY: ci ci-floorplan ci-equiv ci-resets
+.PHONY: ci ci-floorplan ci-equiv ci-resets ci-units
 
 ci:
 	$(PYTHON) scripts/ci_steps.py --out $(CI_OUT) --make "$(MAKE) --no-print-directory" $(CI_STEPS)
@@ -54,3 +54,7 @@ ci-equiv:
 
 ci-resets:
 	$(MAKE) --no-print-directory reset-tests
+
+# the unit testbenches of the FFT, the partition's units, the ring node and the top's datapath and control
+ci-units:
+	$(MAKE) --no-print-directory unit-fft chan-units unit-ring unit-topdp unit-topctl

@@ -27,7 +27,7 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
-# partition outline frozen at RTL freeze: 1,009.44 x 1,001.70 um, 62% utilization
+# partition outline of release 1.2, frozen since: 992.64 x 1,001.70 um, 62% utilization
 [[goal]]
 figure = "die_area_um2"
-max = 1011160
+max = 994330

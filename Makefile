@@ -66,6 +66,11 @@ reset_env = RESET_SYNCS="$(RESET_SYNCS)" RESET_LEAF_FANOUT=$(RESET_LEAF_FANOUT) 
   RESET_LEAF_BUFFER=$(RESET_LEAF_BUFFER) RESET_BUFFER=$(RESET_BUFFER) RESET_TRUNK_BUFFER=$(RESET_TRUNK_BUFFER) \
   RESET_ROOT_BUFFER=$(RESET_ROOT_BUFFER)
 
+spare_env = SPARE_KINDS="$($(1)_SPARE_KINDS)" SPARE_PITCH=$($(1)_SPARE_PITCH) SPARE_CONTROL="$($(1)_SPARE_CONTROL)" \
+  SPARE_CONTROL_PITCH=$($(1)_SPARE_CONTROL_PITCH) SPARE_CLUSTER_ROWS=$(SPARE_CLUSTER_ROWS) \
+  SPARE_TIE_LOW=$(SPARE_TIE_LOW) SPARE_TIE_HIGH=$(SPARE_TIE_HIGH) SPARE_HIGH_PINS="$(SPARE_HIGH_PINS)" \
+  SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT)
+
 plan_settings = CORE_UTILIZATION=$(CORE_UTILIZATION) SCAN_FLOP_AREA=$(SCAN_FLOP_AREA) \
   LAYOUT_GROWTH=$($(1)_LAYOUT_GROWTH) DIE_ASPECT=$(DIE_ASPECT) \
   DIE_WIDTH=$($(1)_DIE_WIDTH) DIE_HEIGHT=$($(1)_DIE_HEIGHT) \
@@ -110,11 +115,11 @@ $(BUILD)/$(1)/4_stitch.odb: $(BUILD)/$(1)/4_stitch.sig $(BUILD)/$(1)/3_scan.odb
 	$(call flow_env,$(1)) nice $(PNR_RUN) flow/stitch.tcl > $(BUILD)/$(1)/4_stitch.log 2>&1
 
 $(BUILD)/$(1)/5_place.sig: FORCE $(BUILD)/$(1)/4_stitch.sig
-	@$(STAMP) $$@ $(BUILD)/$(1)/4_stitch.sig flow/place.tcl flow/reset_tree.tcl flow/load.tcl flow/report.tcl $($(1)_SDC) \
-	  -- "$(reset_env)"
+	@$(STAMP) $$@ $(BUILD)/$(1)/4_stitch.sig flow/place.tcl flow/reset_tree.tcl flow/spares.tcl flow/load.tcl \
+	  flow/report.tcl $($(1)_SDC) -- "$(reset_env)" "$(call spare_env,$(1))"
 
 $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/5_place.sig $(BUILD)/$(1)/4_stitch.odb
-	$(call flow_env,$(1)) $(reset_env) nice $(PNR_RUN) flow/place.tcl > $(BUILD)/$(1)/5_place.log 2>&1
+	$(call flow_env,$(1)) $(reset_env) $(call spare_env,$(1)) nice $(PNR_RUN) flow/place.tcl > $(BUILD)/$(1)/5_place.log 2>&1
 
 $(BUILD)/$(1)/6_1_cts.sig: FORCE $(BUILD)/$(1)/5_place.sig
 	@$(STAMP) $$@ $(BUILD)/$(1)/5_place.sig flow/cts.tcl flow/load.tcl flow/report.tcl \
@@ -356,3 +361,4 @@ include scripts/flat.mk
 include scripts/hold.mk
 include scripts/reset_tree.mk
 include scripts/antenna.mk
+include scripts/spares.mk

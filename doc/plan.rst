@@ -348,6 +348,70 @@ The outline at freeze is derived from the measured partition, as under `Sizes`_,
 
 The block outline has not changed since. Release 1.2 derives the partition's width again inside it (`Partition outline`_), which reads 62% where the frozen partition read 60.9% to 61.3%, and the strip widens by the difference.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late change of function can be made on the routed database by metal alone. A late change is most often a few gates of control logic: a changed compare, reset value or condition, or one more state bit. That asks for inverters, two-input NAND and NOR gates, AOI21 and OAI21 for and-or terms, XOR2 for compares, MUX2 for selects, a buffer for a longer net, and flip-flops. The flip-flop is ``sg13g2_dfrbp_1``, the smallest reset flip-flop with both outputs. The kit's only flip-flop with a set pin is a scan cell that the flow keeps from use, so a register that must read 1 after reset is built from ``sg13g2_dfrbp_1`` with a spare inverter on D and its output taken from Q_N.
+
+The spares stand in clusters. ``flow/spares.tcl`` places them after scan stitching and ahead of global placement (``flow/place.tcl``). It lays a staggered grid over the core from edge to edge, with alternate rows offset by half a column and rows at most sqrt(3)/2 of the pitch apart, so that no point of the core is farther than pitch / sqrt(3) from a grid point. A second grid of a finer pitch covers the middle 80% of the spread of the control units' registers, as the first placement left them, and drops every point within half its pitch of a point of the first grid. Each point takes the nearest spot, at most half a pitch away, where the cluster fits in two rows outside the macro halos, the placement blockages and the fixed cells. A point with no such spot, which happens over the SRAMs and over the top's partitions, takes no cluster. The kinds of cluster are dealt in turn along the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - partition ``chan``
+     - top ``spol``
+   * - kinds of cluster
+     - ``inv_1 nand2_1 nor2_1``, ``a21oi_1 o21ai_1 buf_1``, ``xor2_1 mux2_1``, ``dfrbp_1``
+     - ``inv_1`` x2, ``nand2_1`` x2, ``nor2_1`` x2, ``a21oi_1 o21ai_1 buf_1``, and ``dfrbp_1`` x2, ``xor2_1 mux2_1 inv_1``
+   * - grid pitch
+     - 190 um
+     - 150 um
+   * - control units
+     - ``u_ring``, ``u_regs``, ``u_ctrl``, ``u_requant``
+     - ``u_ring``, ``u_regs``, ``u_frame_ctrl``
+   * - control grid pitch
+     - 120 um
+     - 70 um
+
+Every input of a spare is tied: D, CLK and the logic inputs to ``sg13g2_tielo`` and RESET_B to ``sg13g2_tiehi``. Each cluster has its own tie cells, one for every eight inputs, which is Liberty's fanout limit. Outputs are left open. Every spare, tie cell and tie net is named ``spare_cNNN_...`` after its cluster, stands FIRM and is kept from repair (``set_dont_touch``), so global and detailed placement work around it and no repair, hold, ECO or filler step moves, sizes or removes it. The partition's spares are part of its master, so each of the four copies carries them.
+
+The spare flip-flops are clocked by the tie cell. CLK is held low, D low and RESET_B inactive, so they sit on no clock net. The clock trees, their sinks and skew and the clock power are those of a design without spares. They are placed after stitching, so they are in no scan chain. A flip-flop that a change takes into use gets its CLK moved onto the leaf net of the registers that it joins, which adds one sink to that net, and it stays out of scan.
+
+Size and spacing
+~~~~~~~~~~~~~~~~
+
+Spares are sized at about 1% to 2% of a level's cell area, and the partition's utilization sets its share. The partition has 616,772 um² of core less SRAMs and halos, so the plan's band of 62% +/- 1 ends at 388,566 um² of cells. Release 1.2's layout held 385,631 um² (62.5%), which leaves 2,935 um². A share of 1% (3,856 um²) would cross the band. The first layout with spares also showed that the repair stages vary by more than expected: with 2,431 um² of spares its other cells grew by 1,283 um² (``buf_2`` and delay cells from timing and hold repair), and it read 63.1%. The partition therefore takes about 1,500 um² of spares in small clusters of two or three gates, or one flip-flop. The top has room (703,033 um² allowed against 658,533 um² in release 1.2) and takes about 1.9% in two kinds of large cluster.
+
+The bound on the distance from a register to the centre of its nearest cluster is 110 um. The grid's pitch / sqrt(3) is 110 um at the partition's 190 um and 87 um at the top's 150 um. The spot search and the cluster's own size move a centre by a few um, and at the partition's pitch the worst register lies close to the bound. A spare 110 um away adds at most 155 um of Manhattan wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition ``chan``
+     - top ``spol``
+   * - clusters
+     - 37
+     - 103
+   * - spare cells with ties
+     - 131
+     - 1,036
+   * - spare area
+     - 1,495 um²
+     - 12,871 um²
+   * - share of the level's cell area
+     - 0.39%
+     - 1.91%
+   * - flip-flops
+     - 8
+     - 100
+   * - worst register distance
+     - 109.4 um
+     - 92.0 um
+
+The spares count as cells in the utilization and in the cell area, and the figures state them apart. ``make spares`` checks each routed level against the plan that ``flow/spares.tcl`` writes (``5_place.spares.tsv``): every spare present with its master and place, every input on a tie of its own cluster, every output open, and every register within the bound. It reports count and area by master, the share and the farthest registers in ``build/spares/LEVEL.txt``. ``make spares-bad`` shows it failing on two broken copies of the partition, one with a cluster deleted and one with a spare flip-flop on a register's clock net.
+
 Layers and power
 ----------------
 

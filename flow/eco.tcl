@@ -26,7 +26,8 @@ if {$hold_pass} {
   write_reports 6_4_eco_$pass
 }
 
-# pins and places of every net, to find the wires that the repair leaves stale
+# pins, masters and places of every net, to find the wires that the repair
+# leaves stale. A resized cell has pins of other shapes.
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -36,7 +37,8 @@ proc net_pins {} {
     set terms {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+      lappend terms [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+        [$inst getOrient]]
     }
     dict set pins [$net getName] [lsort $terms]
   }

@@ -2,6 +2,7 @@ set stage_input 4_stitch.odb
 source flow/load.tcl
 
 source flow/reset_tree.tcl
+source flow/spares.tcl
 
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)

@@ -41,6 +41,26 @@ chan_SETUP_SLACK_MARGIN = 0.0
 # and a margin of 0.2 ns still left one multiplier path 2 ps short there.
 spol_SETUP_SLACK_MARGIN = 0.3
 
+# Spare cells, placed ahead of global placement (doc/plan.rst, Spare cells).
+# Kinds are lists of masters separated by /, dealt in turn to the grid points.
+# The partition's kinds are small, because its utilization band leaves
+# about 1,500 um2 for spares.
+chan_SPARE_KINDS = sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 / sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_buf_1 / \
+  sg13g2_xor2_1 sg13g2_mux2_1 / sg13g2_dfrbp_1
+spol_SPARE_KINDS = sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
+  sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_buf_1 / sg13g2_dfrbp_1 sg13g2_dfrbp_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_inv_1
+chan_SPARE_PITCH = 190
+spol_SPARE_PITCH = 150
+chan_SPARE_CONTROL = u_ring.* u_regs.* u_ctrl.* u_requant.*
+spol_SPARE_CONTROL = u_ring.* u_regs.* u_frame_ctrl.*
+chan_SPARE_CONTROL_PITCH = 120
+spol_SPARE_CONTROL_PITCH = 70
+SPARE_CLUSTER_ROWS = 2
+SPARE_TIE_LOW = sg13g2_tielo
+SPARE_TIE_HIGH = sg13g2_tiehi
+SPARE_HIGH_PINS = RESET_B
+SPARE_TIE_FANOUT = 8
+
 # reset trees, built on the placed design (doc/plan.rst, Reset distribution)
 RESET_SYNCS = u_core_reset u_ring_reset
 RESET_LEAF_FANOUT = 8

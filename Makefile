@@ -361,4 +361,5 @@ include scripts/flat.mk
 include scripts/hold.mk
 include scripts/reset_tree.mk
 include scripts/antenna.mk
+include eco/eco.mk
 include scripts/spares.mk

@@ -86,3 +86,6 @@ chan-route-21,chan,routed (release 1.2 second record from commit 8a68be3; design
 spol-route-22,spol,routed (release 1.2 second record from commit 8a68be3; partition views of chan-route-21; design inputs as spol-route-21),0.304,0.000,0.064,1024,0,658533
 signoff-chan-10,chan,sign-off PASS (release 1.2 second record from an empty build folder; sign-off command 1.6d),0.707,0.000,0.029,,0,385631
 signoff-spol-10,spol,sign-off OPEN (release 1.2 second record from an empty build folder; sign-off command 1.6d; mutants open at 23 of 30),0.471,0.000,0.065,,0,658533
+chan-spares-1a,chan,routed (spare clusters of 2,431 um2; utilization 63.1% over the band; ECO stage stopped on two open nets of a resized buffer),,,,,,389345
+chan-spares-1,chan,routed (spare clusters of 1,495 um2; utilization 62.8%; runs/spares_1.rst),0.456,0.000,0.036,,0,387630
+spol-spares-1,spol,routed (spare clusters of 12,871 um2 on the views of chan-spares-1; runs/spares_1.rst),0.526,0.000,0.058,,0,673269

@@ -363,3 +363,4 @@ include scripts/reset_tree.mk
 include scripts/antenna.mk
 include eco/eco.mk
 include scripts/spares.mk
+include flow/eco_change.mk

@@ -17,6 +17,8 @@ spol_SYNTH_CLOCK_GATING =
 # place and route
 PNR_RUN = $(PNR_EXE) -exit -no_splash -threads $(THREADS)
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_splash -threads 2
+# highlighting needs the viewer's own session, drawn off screen
+PICTURE_GUI_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -exit -no_splash -threads 2
 
 # The views' parasitics are extracted by OpenROAD's extractor, as sign-off
 # extracts them. laypnr's own extraction of the same layout with the same rules

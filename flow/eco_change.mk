@@ -17,7 +17,7 @@ eco_netlist_options = --liberty $(SC_LIB_slow) --lef $(eco_lefs) --scope '$(ECO_
 eco_synth_env = THREADS=$(THREADS) SDC_DIR=$(SDC_DIR) SYNTH_FFT_LEN= SYNTH_CLOCK_GATING=
 
 .PHONY: eco-change
-eco-change: $(ECO_CHANGE)/6_final.gds
+eco-change: $(ECO_CHANGE)/6_final.gds $(ECO_CHANGE)/change.png
 
 $(ECO_CHANGE)/1_synth.sig: FORCE $(ECO_SOURCES_DONE) $(block_libs_spol_slow) $(block_lefs_spol)
 	@$(STAMP) $@ $(SYNTH_SCRIPT) tools/tools.mk $(eco_spol_SOURCES) $(spol_SDC) \
@@ -68,3 +68,9 @@ $(ECO_CHANGE)/6_final.gds: $(ECO_CHANGE)/6_final.odb flow/gds.py $(block_gds_spo
 	$(PYTHON) flow/gds.py --def $(ECO_CHANGE)/6_final.def --map $(STREAM_MAP) --lef $(call lefs,spol) \
 	  --gds $(SC_GDS) $(call macro_gds,spol) $(block_gds_spol) --top $(spol_TOP) --out $@ \
 	  > $(ECO_CHANGE)/6_final_gds.log 2>&1
+
+# the changed region: used spares highlighted, and the nets whose pins changed
+$(ECO_CHANGE)/change.png: $(ECO_CHANGE)/6_final.odb flow/eco_picture.tcl
+	LEF_FILES="$(call lefs,spol)" DEF_FILE=$(ECO_CHANGE)/6_final.def IMAGE=$@ \
+	  ECO_SPARES=$(ECO_PATCH)/spares.tsv ECO_RECORD=$(ECO_CHANGE)/change.rpt \
+	  $(PICTURE_GUI_RUN) flow/eco_picture.tcl > $(ECO_CHANGE)/change_picture.log 2>&1

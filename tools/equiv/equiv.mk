@@ -2,20 +2,21 @@ EQUIV_DIR = $(BUILD)/equiv
 EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 1200
 
-# the flow's latest database of a level, or its synthesized netlist before there is one or with EQUIV_FROM=synth
+# The flow's latest database of a design, or its synthesized netlist before there is one or
+# with EQUIV_FROM=synth. The changed top is proved against the patched sources.
 equiv_layout = $(if $(filter synth,$(EQUIV_FROM)),,$(lastword $(sort $(wildcard $(BUILD)/$(1)/[2-9]_*.odb))))
-equiv_libs = $(SC_LIB_slow) $(call macro_libs_slow,$(1))
+equiv_libs = $(SC_LIB_slow) $(call macro_libs_slow,$(call level_of,$(1)))
 equiv_liberty = $(subst $(space),$(comma) ,$(foreach lib,$(call equiv_libs,$(1)),'$(lib)'))
 empty =
 space = $(empty) $(empty)
 comma = ,
 
-.PHONY: equiv $(foreach level,$(LEVELS),equiv-$(level) equiv-bad-$(level))
+.PHONY: equiv $(foreach design,$(DESIGNS),equiv-$(design) equiv-bad-$(design))
 
-equiv: $(foreach level,$(LEVELS),equiv-$(level))
+equiv: $(foreach design,$(DESIGNS),equiv-$(design))
 
 define equiv_rules
-equiv-$(1):
+equiv-$(1): $$$$($(1)_SOURCES)
 	rm -rf $(EQUIV_DIR)/$(1)
 	mkdir -p $(EQUIV_DIR)/$(1)/in
 
@@ -25,7 +26,7 @@ equiv-$(1):
 	  echo "netlist $$$$layout" > $(EQUIV_DIR)/$(1)/source.txt; \
 	  if [ $$$$layout -ot $(BUILD)/$(1)/1_synth.v ]; then \
 	    echo "note: $$$$layout is older than $(BUILD)/$(1)/1_synth.v" >> $(EQUIV_DIR)/$(1)/source.txt; fi; \
-	  LEF_FILES="$(call lefs,$(1))" EQUIV_LAYOUT=$$$$layout EQUIV_NETLIST=$(EQUIV_DIR)/$(1)/net.v \
+	  LEF_FILES="$(call lefs,$(call level_of,$(1)))" EQUIV_LAYOUT=$$$$layout EQUIV_NETLIST=$(EQUIV_DIR)/$(1)/net.v \
 	    $(PNR_EXE) -exit -no_splash -threads $(EQUIV_THREADS) tools/equiv/netlist.tcl > $(EQUIV_DIR)/$(1)/netlist.log 2>&1; \
 	else \
 	  echo "netlist $(BUILD)/$(1)/1_synth.v" > $(EQUIV_DIR)/$(1)/source.txt; \
@@ -36,7 +37,7 @@ equiv-$(1):
 # the reference, with the same black boxes and frame length as synthesis
 	$(SYNTH_EXE) ref --top $($(1)_TOP) $(addprefix --lib ,$(call equiv_libs,$(1))) \
 	  $(addprefix --blackbox ,$($(1)_BLACKBOXES)) $(if $(FFT_LEN),-G FFT_LEN=$(FFT_LEN)) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/$(1)/in/ref.findings -o $(EQUIV_DIR)/$(1)/in/ref.v $($(1)_SOURCES) \
+	  --findings $(EQUIV_DIR)/$(1)/in/ref.findings -o $(EQUIV_DIR)/$(1)/in/ref.v $$($(1)_SOURCES) \
 	  > $(EQUIV_DIR)/$(1)/ref.log 2>&1
 
 # synthesis stages guide the search, and need the black boxes that they instantiate
@@ -44,7 +45,7 @@ equiv-$(1):
 	for stage in $(EQUIV_DIR)/$(1)/in/stages/*.v; do cat $(EQUIV_DIR)/$(1)/in/ref.v.boxes >> $$$$stage; done
 
 	sed -e "s|@LIBERTY@|$(call equiv_liberty,$(1))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL)|" \
-	  tools/equiv/$(1).yaml > $(EQUIV_DIR)/$(1)/job.yaml
+	  tools/equiv/$(call level_of,$(1)).yaml > $(EQUIV_DIR)/$(1)/job.yaml
 
 # it refuses paths through links, so it runs in the real folder
 	cd $$$$(realpath $(EQUIV_DIR)/$(1)) || exit 1; start=$$$$(date +%s); \
@@ -69,4 +70,4 @@ equiv-bad-$(1):
 	    *) echo "equiv-bad-$(1): exit $$$$status, where a verdict on the design was due"; exit 1;; \
 	  esac
 endef
-$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+$(foreach design,$(DESIGNS),$(eval $(call equiv_rules,$(design))))

@@ -8,6 +8,31 @@ PYTHON ?= python3
 MODE ?= flow
 LEVELS = chan spol
 
+# The changed top is made from the routed base top by a metal-only ECO, in a folder
+# of its own and from the patched copy of the sources. It ships in place of the base,
+# and the project's checks of the top judge it. SHIP_TOP=spol judges the base.
+SHIP_TOP ?= spol_eco
+spol_eco_LEVEL = spol
+spol_eco_BASE = spol
+spol_eco_TOP = $(spol_TOP)
+spol_eco_BLACKBOXES = $(spol_BLACKBOXES)
+spol_eco_SOURCES = $(eco_spol_SOURCES)
+spol_eco_SOURCE_ROOT = $(ECO_SRC)
+spol_eco_DESIGN = $(BUILD)/eco/spol_eco.json
+
+# The checks of the top list its sources as $$(SHIP_SOURCES) in their prerequisites,
+# expanded a second time, because eco/eco.mk names the patched copy after they are read.
+.SECONDEXPANSION:
+
+level_of = $(or $($(1)_LEVEL),$(1))
+base_of = $(or $($(1)_BASE),$(1))
+SHIP_LEVEL = $(call level_of,$(SHIP_TOP))
+SHIP_SOURCES = $($(SHIP_TOP)_SOURCES)
+ship_file = $(if $($(SHIP_TOP)_SOURCE_ROOT),$($(SHIP_TOP)_SOURCE_ROOT)/$(1),$(1))
+
+# the designs that are built, handed off and signed off, partition first
+DESIGNS = $(LEVELS) $(filter-out $(LEVELS),$(SHIP_TOP))
+
 chan_SDC ?= constraints/chan.sdc
 spol_SDC ?= constraints/spol.sdc
 
@@ -25,9 +50,10 @@ route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
 views: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).lef)
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_place.png $(BUILD)/$(level)/6_final.png)
 
-.PHONY: chan spol
+.PHONY: chan spol spol_eco
 chan: $(BUILD)/chan/6_final.gds $(BUILD)/chan/5_place.png $(BUILD)/chan/6_final.png $(BUILD)/chan/chan.lef
 spol: $(BUILD)/spol/6_final.gds $(BUILD)/spol/5_place.png $(BUILD)/spol/6_final.png
+spol_eco: eco-change
 
 # the hardened partition as the top sees it
 block_lefs_spol = $(BUILD)/chan/chan.lef
@@ -183,25 +209,29 @@ $(MACRO_LIB_DIR)/%.lib: $(SRAM_DIR)/lib/%.lib flow/macro_liberty.py
 # Each level's abstract and timing views, one corner a session so that each keeps
 # its own delays. A view whose content is unchanged keeps its file time, so that
 # the top, which reads the partition's views, is not laid out again for nothing.
+# The changed top's views are written in its own folder under the level's name.
 VIEW_CORNERS = slow typ fast
-view_files = $(BUILD)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
+view_files = $(BUILD)/$(1)/$(call level_of,$(1)).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(call level_of,$(1))_$(corner).lib)
 
+# folder, level
 define view_rules
 $(BUILD)/$(1)/views.sig: FORCE $(BUILD)/$(1)/6_final.sig
 	@$(STAMP) $$@ $(BUILD)/$(1)/6_final.sig flow/views.tcl flow/load.tcl flow/abstract.py \
-	  flow/views_parasitics.tcl flow/macro_liberty.py $($(1)_SDC)
+	  flow/views_parasitics.tcl flow/macro_liberty.py $($(2)_SDC)
 
 $(BUILD)/$(1)/views.spef: $(BUILD)/$(1)/views.sig $(BUILD)/$(1)/6_final.odb flow/rc_corners.tcl
-	LEF_FILES="$(call lefs,$(1))" TECH_LEF=$(TECH_LEF) RCX_RULES=$(RCX_RULES) RESULTS_DIR=$(BUILD)/$(1) \
+	LEF_FILES="$(call lefs,$(2))" TECH_LEF=$(TECH_LEF) RCX_RULES=$(RCX_RULES) RESULTS_DIR=$(BUILD)/$(1) \
 	  nice $(EXTRACT_RUN) flow/views_parasitics.tcl > $(BUILD)/$(1)/views_parasitics.log 2>&1
 
 $(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.sig $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/views.spef \
-  $(foreach corner,$(VIEW_CORNERS),$(call marked_libs,$(call libs,$(1),$(corner))))
+  $(foreach corner,$(VIEW_CORNERS),$(call marked_libs,$(call libs,$(2),$(corner))))
 	@for file in $(call view_files,$(1)); do if [ -f $$$$file ]; then cp -p $$$$file $$$$file.kept; fi; done
-	$(foreach corner,$(VIEW_CORNERS),$(call flow_env,$(1)) LIB_FILES="$(call timing_libs,$(1),$(corner))" \
-	  VIEW_CORNER=$(corner) nice $(PNR_RUN) flow/views.tcl > $(BUILD)/$(1)/views_$(corner).log 2>&1 &&) true
-	$(PYTHON) flow/abstract.py $(BUILD)/$(1)/$(1)_blocked.lef $(BUILD)/$(1)/$(1)_shapes.lef \
-	  $(BUILD)/$(1)/$(1).lef $($(1)_MAX_ROUTING_LAYER)
+	$(foreach corner,$(VIEW_CORNERS),$(call flow_env,$(2)) RESULTS_DIR=$(BUILD)/$(1) \
+	  LIB_FILES="$(call timing_libs,$(2),$(corner))" VIEW_CORNER=$(corner) \
+	  nice $(PNR_RUN) flow/views.tcl > $(BUILD)/$(1)/views_$(corner).log 2>&1 &&) true
+	$(PYTHON) flow/abstract.py $(BUILD)/$(1)/$(2)_blocked.lef $(BUILD)/$(1)/$(2)_shapes.lef \
+	  $(BUILD)/$(1)/$(2).lef $($(2)_MAX_ROUTING_LAYER)
 	@for file in $(call view_files,$(1)); do \
 	  if [ -f $$$$file.kept ] && cmp -s $$$$file $$$$file.kept; then mv $$$$file.kept $$$$file; else rm -f $$$$file.kept; fi; \
 	done
@@ -210,22 +240,27 @@ $(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.sig $(BUILD)/$(1)/6_final.odb $(BU
 $(call view_files,$(1)): $(BUILD)/$(1)/views.done
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+$(foreach design,$(LEVELS) spol_eco,$(eval $(call view_rules,$(design),$(call level_of,$(design)))))
 
 # hand-off views: each level's GDS, abstract, netlist, constraints, and its timing
-# view, parasitics and port reference arrivals for each corner
+# view, parasitics and port reference arrivals for each corner. The top that ships
+# stands under its level's name, and the base top that an ECO changed under spol_base.
 HANDOFF = $(BUILD)/handoff
+handoff_folder = $(HANDOFF)/$(if $(filter $(1),chan $(SHIP_TOP)),$(call level_of,$(1)),$(1)_base)
+
+# folder, level, hand-off folder
+handoff_copy = mkdir -p $(3) && \
+  cp $(BUILD)/$(1)/6_final.gds $(3)/$(2).gds && \
+  cp $(BUILD)/$(1)/6_final.v $(3)/$(2).v && \
+  cp $(BUILD)/$(1)/$(2).lef $(3)/ && \
+  $(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(1)/views_$(corner).spef $(3)/$(2)_$(corner).spef && \
+    cp $(BUILD)/$(1)/$(2)_$(corner).lib $(BUILD)/$(1)/$(2)_$(corner).reference.rpt $(3)/ &&) \
+  cp $($(2)_SDC) $(3)/$(2).sdc
 
 .PHONY: handoff
-handoff: chan spol views
+handoff: $(DESIGNS) $(foreach design,$(DESIGNS),$(call view_files,$(design)))
 	rm -rf $(HANDOFF)
-	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF)/$(level) && \
-	  cp $(BUILD)/$(level)/6_final.gds $(HANDOFF)/$(level)/$(level).gds && \
-	  cp $(BUILD)/$(level)/6_final.v $(HANDOFF)/$(level)/$(level).v && \
-	  cp $(BUILD)/$(level)/$(level).lef $(HANDOFF)/$(level)/ && \
-	  $(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(level)/views_$(corner).spef $(HANDOFF)/$(level)/$(level)_$(corner).spef && \
-	    cp $(BUILD)/$(level)/$(level)_$(corner).lib $(BUILD)/$(level)/$(level)_$(corner).reference.rpt $(HANDOFF)/$(level)/ &&) \
-	  cp $($(level)_SDC) $(HANDOFF)/$(level)/$(level).sdc &&) true
+	$(foreach design,$(DESIGNS),$(call handoff_copy,$(design),$(call level_of,$(design)),$(call handoff_folder,$(design))) &&) true
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 	@cat $(HANDOFF)/MANIFEST
 
@@ -238,63 +273,67 @@ VIEW_MODES = func shift
 VIEW_LATENCY_SHARE = 0.03
 VIEW_FLOOR = 0.01
 VIEW_DRIVE_SHARE = 0.5
-viewcheck_levels = $(or $(LEVEL),$(LEVELS))
+viewcheck_designs = $(or $(LEVEL),chan $(SHIP_TOP))
 corner_name_slow = $(SLOW_CORNER)
 corner_name_typ = $(TYP_CORNER)
 corner_name_fast = $(FAST_CORNER)
 
-# level, corner, mode, Liberty view, output name
-view_timing = VIEW_LIBS="$(SC_LIB_$(2)) $(4)" VIEW_NETLIST=$(VIEWCHECK_DIR)/$(1)_$(2).v VIEW_TOP=$(1)_view \
-  VIEW_SDC=$($(1)_SDC) SIGNOFF_MODE=$(3) VIEW_REFERENCE=$(BUILD)/$(1)/$(1)_$(2).reference.rpt \
+# design, corner, mode, Liberty view, output name; the design's folder and sign-off run have its name
+view_timing = VIEW_LIBS="$(SC_LIB_$(2)) $(4)" VIEW_NETLIST=$(VIEWCHECK_DIR)/$(1)_$(2).v \
+  VIEW_TOP=$(call level_of,$(1))_view VIEW_SDC=$($(call level_of,$(1))_SDC) SIGNOFF_MODE=$(3) \
+  VIEW_REFERENCE=$(BUILD)/$(1)/$(call level_of,$(1))_$(2).reference.rpt \
   VIEW_OUT=$(VIEWCHECK_DIR)/$(5).tsv nice $(PNR_RUN) scripts/views_timing.tcl > $(VIEWCHECK_DIR)/$(5).log 2>&1 || \
   { echo "$(1) $(3) $(2): FAIL the timing session stopped, see $(VIEWCHECK_DIR)/$(5).log"; false; } && \
   $(PYTHON) scripts/check_views_timing.py compare --view $(VIEWCHECK_DIR)/$(5).tsv \
   --signoff $(BUILD)/signoff/$(1)/timing/$(3)/$(corner_name_$(2))/sta.tsv \
-  --reference $(BUILD)/$(1)/$(1)_$(2).reference.rpt --ends $(BUILD)/$(1)/$(1)_$(2).ends.rpt --latency-share $(VIEW_LATENCY_SHARE) \
+  --reference $(BUILD)/$(1)/$(call level_of,$(1))_$(2).reference.rpt \
+  --ends $(BUILD)/$(1)/$(call level_of,$(1))_$(2).ends.rpt --latency-share $(VIEW_LATENCY_SHARE) \
   --floor $(VIEW_FLOOR) --drive-share $(VIEW_DRIVE_SHARE) --label "$(1) $(3) $(2)"
 
-view_shell = $(PYTHON) scripts/check_views_timing.py shell $(BUILD)/$(1)/$(1)_$(2).lib $(VIEWCHECK_DIR)/$(1)_$(2).v
+view_shell = $(PYTHON) scripts/check_views_timing.py shell $(BUILD)/$(1)/$(call level_of,$(1))_$(2).lib \
+  $(VIEWCHECK_DIR)/$(1)_$(2).v
 
 .PHONY: check-views check-views-bad
 
-check-views: $(foreach level,$(viewcheck_levels),$(call view_files,$(level)))
+check-views: $(foreach design,$(viewcheck_designs),$(call view_files,$(design)))
 	@mkdir -p $(VIEWCHECK_DIR)
-	@status=0; $(foreach level,$(viewcheck_levels), \
-	  $(PYTHON) scripts/check_lef_pins.py --lef $(BUILD)/$(level)/$(level).lef --def $(BUILD)/$(level)/6_final.def \
-	    --label $(level) || status=1; \
-	  $(foreach corner,$(VIEW_CORNERS),$(call view_shell,$(level),$(corner)) || status=1; \
-	    $(foreach mode,$(VIEW_MODES),$(call view_timing,$(level),$(corner),$(mode),$(BUILD)/$(level)/$(level)_$(corner).lib,$(level)_$(mode)_$(corner)) \
-	      || status=1;))) \
+	@status=0; $(foreach design,$(viewcheck_designs), \
+	  $(PYTHON) scripts/check_lef_pins.py --lef $(BUILD)/$(design)/$(call level_of,$(design)).lef \
+	    --def $(BUILD)/$(design)/6_final.def --label $(design) || status=1; \
+	  $(foreach corner,$(VIEW_CORNERS),$(call view_shell,$(design),$(corner)) || status=1; \
+	    $(foreach mode,$(VIEW_MODES),$(call view_timing,$(design),$(corner),$(mode), \
+	      $(BUILD)/$(design)/$(call level_of,$(design))_$(corner).lib,$(design)_$(mode)_$(corner)) || status=1;))) \
 	exit $$status
 
-# Each check must pass the real view and fail a wrong one: the top's LEF with one
-# pin moved half a pitch along its edge, and its slow Liberty with one input's
+# Each check must pass the real view and fail a wrong one: the shipped top's LEF with
+# one pin moved half a pitch along its edge, and its slow Liberty with one input's
 # setup arc 0.5 ns longer.
 BAD_VIEW_PIN = adc0_data[0]
+bad_view_dir = $(BUILD)/$(SHIP_TOP)
 
-check-views-bad: $(call view_files,spol)
+check-views-bad: $(call view_files,$(SHIP_TOP))
 	@mkdir -p $(VIEWCHECK_DIR)/bad
-	@$(PYTHON) tests/checks/wrong_views.py lef $(BUILD)/spol/spol.lef $(VIEWCHECK_DIR)/bad/spol.lef \
+	@$(PYTHON) tests/checks/wrong_views.py lef $(bad_view_dir)/$(SHIP_LEVEL).lef $(VIEWCHECK_DIR)/bad/$(SHIP_LEVEL).lef \
 	  --pin "$(BAD_VIEW_PIN)" --shift 1.68
-	@$(PYTHON) tests/checks/wrong_views.py liberty $(BUILD)/spol/spol_slow.lib $(VIEWCHECK_DIR)/bad/spol_slow.lib \
-	  --pin "$(BAD_VIEW_PIN)" --arc setup_rising --add 0.5
+	@$(PYTHON) tests/checks/wrong_views.py liberty $(bad_view_dir)/$(SHIP_LEVEL)_slow.lib \
+	  $(VIEWCHECK_DIR)/bad/$(SHIP_LEVEL)_slow.lib --pin "$(BAD_VIEW_PIN)" --arc setup_rising --add 0.5
 	@status=0; \
-	if ! $(PYTHON) scripts/check_lef_pins.py --lef $(BUILD)/spol/spol.lef --def $(BUILD)/spol/6_final.def \
-	  --label "spol" > $(VIEWCHECK_DIR)/bad/lef_real.txt; then \
+	if ! $(PYTHON) scripts/check_lef_pins.py --lef $(bad_view_dir)/$(SHIP_LEVEL).lef --def $(bad_view_dir)/6_final.def \
+	  --label "$(SHIP_TOP)" > $(VIEWCHECK_DIR)/bad/lef_real.txt; then \
 	  echo "check-views-bad: not shown, the real LEF fails its check"; status=1; \
-	elif $(PYTHON) scripts/check_lef_pins.py --lef $(VIEWCHECK_DIR)/bad/spol.lef --def $(BUILD)/spol/6_final.def \
-	  --label "spol moved pin" > $(VIEWCHECK_DIR)/bad/lef.txt; then \
+	elif $(PYTHON) scripts/check_lef_pins.py --lef $(VIEWCHECK_DIR)/bad/$(SHIP_LEVEL).lef --def $(bad_view_dir)/6_final.def \
+	  --label "$(SHIP_TOP) moved pin" > $(VIEWCHECK_DIR)/bad/lef.txt; then \
 	  echo "check-views-bad: the LEF with $(BAD_VIEW_PIN) moved passed, which it must not"; status=1; \
 	elif grep -qF "MISS $(BAD_VIEW_PIN) " $(VIEWCHECK_DIR)/bad/lef.txt; then \
 	  grep -F "MISS $(BAD_VIEW_PIN) " $(VIEWCHECK_DIR)/bad/lef.txt; \
 	else \
 	  echo "check-views-bad: the LEF check failed without naming $(BAD_VIEW_PIN), see $(VIEWCHECK_DIR)/bad/lef.txt"; status=1; \
 	fi; \
-	$(call view_shell,spol,slow) || status=1; \
-	if ! { $(call view_timing,spol,slow,func,$(BUILD)/spol/spol_slow.lib,bad/spol_func_slow_real) \
+	$(call view_shell,$(SHIP_TOP),slow) || status=1; \
+	if ! { $(call view_timing,$(SHIP_TOP),slow,func,$(bad_view_dir)/$(SHIP_LEVEL)_slow.lib,bad/$(SHIP_TOP)_func_slow_real) \
 	  > $(VIEWCHECK_DIR)/bad/lib_real.txt; }; then \
 	  echo "check-views-bad: not shown, the real slow Liberty fails its check"; status=1; \
-	elif $(call view_timing,spol,slow,func,$(VIEWCHECK_DIR)/bad/spol_slow.lib,bad/spol_func_slow) \
+	elif $(call view_timing,$(SHIP_TOP),slow,func,$(VIEWCHECK_DIR)/bad/$(SHIP_LEVEL)_slow.lib,bad/$(SHIP_TOP)_func_slow) \
 	  > $(VIEWCHECK_DIR)/bad/lib.txt; then \
 	  echo "check-views-bad: the Liberty with a longer arc at $(BAD_VIEW_PIN) passed, which it must not"; status=1; \
 	elif grep -qF "MISS $(BAD_VIEW_PIN) max" $(VIEWCHECK_DIR)/bad/lib.txt; then \
@@ -310,10 +349,10 @@ SIGNOFF ?= signoff
 SIGNOFF_THREADS ?= 8
 # --record renews runs/signoff.csv from this run's figures
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = signoff-chan signoff-spol check-views equiv check-floorplan flat-timing sram-clock-lead bus-layers \
-  chan-bench legs legs-netlist four-state scan-shift reset-tests
+SIGNOFF_STEPS = $(foreach design,$(DESIGNS),signoff-$(design)) check-views equiv check-floorplan flat-timing \
+  sram-clock-lead bus-layers chan-bench legs legs-netlist four-state scan-shift reset-tests
 
-.PHONY: signoff signoff-chan signoff-spol
+.PHONY: signoff $(foreach design,$(DESIGNS),signoff-$(design))
 signoff: handoff
 	@failed=; for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -321,12 +360,12 @@ signoff: handoff
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step ran; the verdicts are in $(BUILD)/signoff/*/report.json"
 
-$(foreach level,$(LEVELS),signoff-$(level)):
+$(foreach design,$(DESIGNS),signoff-$(design)):
 	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) \
 	  --out $(BUILD)/signoff/$(@:signoff-%=%) $(SIGNOFF_FLAGS)
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(HANDOFF)
+	rm -rf $(foreach design,$(DESIGNS),$(BUILD)/$(design)) $(HANDOFF)
 
 FORCE:
 
@@ -362,5 +401,16 @@ include scripts/hold.mk
 include scripts/reset_tree.mk
 include scripts/antenna.mk
 include eco/eco.mk
+
+# The changed top's design description names the patched copy of the sources, which
+# eco/eco.mk above lists. Every file of that copy comes with it.
+$(spol_eco_DESIGN): designs/spol.json scripts/eco_design.py eco/eco.mk $(spol_eco_SOURCES) $(ECO_TB)
+	$(PYTHON) scripts/eco_design.py --base designs/spol.json --source-root $(ECO_SRC) \
+	  $(addprefix --run ,$(ECO_BENCH_RUNS)) --plusargs "$(ECO_BENCH_PLUSARGS)" --out $@
+
+signoff-spol_eco: $(spol_eco_DESIGN)
+
+$(ECO_SRC)/%: $(ECO_SOURCES_DONE) ;
+
 include scripts/spares.mk
 include flow/eco_change.mk

@@ -1,4 +1,5 @@
-# floorplan and scan targets, on the latest placed or routed layout of each level
+# Floorplan and scan targets, on the latest placed or routed layout of each level. The
+# changed top is not judged apart, because its ECO keeps the base's cells and places.
 FPCHECK_DIR = $(BUILD)/fpcheck
 fpcheck_levels = $(or $(LEVEL),$(LEVELS))
 fpcheck_layout = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[5-9]_*.def)))

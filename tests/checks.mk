@@ -50,9 +50,12 @@ chan-bench: $(CHECKS_BUILD)/models.f
 	  else echo "chan bench: $$run FAILS, see $$log"; failed="$$failed $$run"; fi; \
 	done; test -z "$$failed"
 
-legs: $(CHECKS_BUILD)/models.f
+# the top that ships, from its own copy of the sources and benches
+legs_bench = $(call ship_file,tests/legs/leg_tb.sv)
+
+legs: $(CHECKS_BUILD)/models.f $$(SHIP_SOURCES) $$(legs_bench)
 	mkdir -p $(CHECKS_BUILD)/legs
-	printf '%s\n' "-f $(CHECKS_BUILD)/models.f" $(call ordered,$(spol_SOURCES)) tests/legs/leg_tb.sv \
+	printf '%s\n' "-f $(CHECKS_BUILD)/models.f" $(call ordered,$(SHIP_SOURCES)) $(legs_bench) \
 	  > $(CHECKS_BUILD)/legs/files.f
 	nice $(call sim_run,$(CHECKS_BUILD)/legs/files.f,leg_tb,$(CHECKS_SEED)) > $(CHECKS_BUILD)/legs/legs.log 2>&1 \
 	  || { grep '^legs\|ERROR\|LEGS' $(CHECKS_BUILD)/legs/legs.log; exit 1; }
@@ -61,20 +64,22 @@ legs: $(CHECKS_BUILD)/models.f
 
 # the leg test on both final netlists, with the one package that the bench takes from the sources
 legs_netlist_dir = $(CHECKS_BUILD)/legs_netlist
-legs-netlist: $(CHECKS_BUILD)/models.f
+legs_package = $(call ship_file,$(filter %_pkg.sv,$(common_SOURCES)))
+legs-netlist: $(CHECKS_BUILD)/models.f $$(legs_package) $$(legs_bench)
 	mkdir -p $(legs_netlist_dir)
-	$(PYTHON) scripts/leg_probes --top $(BUILD)/spol/6_final.v --block $(BUILD)/chan/6_final.v \
+	$(PYTHON) scripts/leg_probes --top $(BUILD)/$(SHIP_TOP)/6_final.v --block $(BUILD)/chan/6_final.v \
 	  --out $(legs_netlist_dir)/leg_probes.svh
-	printf '%s\n' "-f $(CHECKS_BUILD)/models.f" $(filter %_pkg.sv,$(common_SOURCES)) $(legs_netlist_dir)/leg_probes.svh \
-	  $(BUILD)/spol/6_final.v $(BUILD)/chan/6_final.v tests/legs/leg_tb.sv > $(legs_netlist_dir)/files.f
+	printf '%s\n' "-f $(CHECKS_BUILD)/models.f" $(legs_package) $(legs_netlist_dir)/leg_probes.svh \
+	  $(BUILD)/$(SHIP_TOP)/6_final.v $(BUILD)/chan/6_final.v $(legs_bench) > $(legs_netlist_dir)/files.f
 	nice $(call sim_run,$(legs_netlist_dir)/files.f,leg_tb,$(CHECKS_SEED),,$(sim_netlist)) > $(legs_netlist_dir)/legs.log 2>&1 \
 	  || { grep '^legs\|ERROR\|LEGS' $(legs_netlist_dir)/legs.log; exit 1; }
 	grep '^legs\|^LEGS' $(legs_netlist_dir)/legs.log
 	grep -q '^LEGS PASS' $(legs_netlist_dir)/legs.log
 
-four-state: $(CHECKS_BUILD)/models.f
+four_state_bench = $(call ship_file,tests/four_state/four_state_tb.sv)
+four-state: $(CHECKS_BUILD)/models.f $$(SHIP_SOURCES) $$(four_state_bench)
 	nice $(PYTHON) scripts/four_state_sim --out $(CHECKS_BUILD)/four_state --simulate '$(checks_simulate)' \
-	  --options $(CHECKS_BUILD)/models.f $(call ordered,$(spol_SOURCES))
+	  --options $(CHECKS_BUILD)/models.f --bench $(four_state_bench) $(call ordered,$(SHIP_SOURCES))
 
 scan-shift: scan-shift-chan scan-shift-spol
 
@@ -83,9 +88,11 @@ scan-shift-chan: $(CHECKS_BUILD)/models.f
 	  --lef $(call lefs,chan) --openroad "$(OPENROAD)" --simulate '$(checks_simulate_netlist)' \
 	  --options $(CHECKS_BUILD)/models.f --out $(CHECKS_BUILD)/scan_shift/chan
 
-# the top's chains [6:0] and the seven chains of each partition copy from port 7 on
+# The top's chains [6:0] and the seven chains of each partition copy from port 7 on. The
+# changed top keeps the base's chains, which its stitch log gives.
 scan-shift-spol: $(CHECKS_BUILD)/models.f
-	nice $(PYTHON) scripts/scan_shift --top spol --layout "$(call stitched,spol)" --chains $(BUILD)/spol/4_stitch.log \
-	  --lef $(call lefs,spol) --block-layout "$(call stitched,chan)" --block-chains $(BUILD)/chan/4_stitch.log \
+	nice $(PYTHON) scripts/scan_shift --top spol --layout "$(call stitched,$(SHIP_TOP))" \
+	  --chains $(BUILD)/$(call base_of,$(SHIP_TOP))/4_stitch.log --lef $(call lefs,spol) \
+	  --block-layout "$(call stitched,chan)" --block-chains $(BUILD)/chan/4_stitch.log \
 	  --block-lef $(call lefs,chan) --block-first-port 7 --block-copies 4 --openroad "$(OPENROAD)" \
-	  --simulate '$(checks_simulate_netlist)' --options $(CHECKS_BUILD)/models.f --out $(CHECKS_BUILD)/scan_shift/spol
+	  --simulate '$(checks_simulate_netlist)' --options $(CHECKS_BUILD)/models.f --out $(CHECKS_BUILD)/scan_shift/$(SHIP_TOP)

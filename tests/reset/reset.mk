@@ -1,7 +1,8 @@
-# resets of the whole top from a random start: make reset-tests
+# resets of the top that ships, from a random start: make reset-tests
 RESET_DIR = tests/reset
 RESET_BUILD ?= $(BUILD)/reset
 RESET_JOBS = 3
+RESET_BENCH = $(call ship_file,$(RESET_DIR)/reset_tb.sv)
 
 # name: seed, target hop (0 the top, 2 u_chan1, 4 u_chan2, the last node of the ring)
 reset_runs = top1 chan1 chan2 top4
@@ -22,12 +23,13 @@ $(RESET_BUILD)/models.f: $(RESET_DIR)/reset.mk
 	mkdir -p $(@D)
 	printf '%s\n' +define+FUNCTIONAL $(addprefix -v ,$(checks_models)) > $@
 
-$(RESET_BUILD)/files.f: $(RESET_BUILD)/models.f $(RESET_DIR)/reset.mk rtl/sources.mk
-	printf '%s\n' "-f $<" $(call ordered,$(spol_SOURCES)) $(RESET_DIR)/reset_tb.sv > $@
+$(RESET_BUILD)/files.f: $(RESET_BUILD)/models.f $(RESET_DIR)/reset.mk rtl/sources.mk FORCE
+	@printf '%s\n' "-f $<" $(call ordered,$(SHIP_SOURCES)) $(RESET_BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # one simulator thread a run, so that the runs side by side keep to RESET_JOBS cores
 $(RESET_BUILD)/%.pass: SIM_THREADS = 1
-$(RESET_BUILD)/%.pass: $(RESET_BUILD)/files.f $(spol_SOURCES) $(RESET_DIR)/reset_tb.sv
+$(RESET_BUILD)/%.pass: $(RESET_BUILD)/files.f $$(SHIP_SOURCES) $$(RESET_BENCH)
 	@if ! nice $(call sim_run,$<,reset_tb,$(call reset_seed,$*)) $(call reset_args,$*) > $(@:.pass=.log) 2>&1; then \
 	  grep -m 5 'ERROR\|^reset: [0-9]* errors' $(@:.pass=.log); \
 	  echo "reset $*: FAIL, see $(@:.pass=.log)"; exit 1; \
@@ -43,12 +45,12 @@ reset_bad_cases = ring_link diode_half
 reset_bad_run = top1
 
 # ring_link as it was before review case C6
-reset_bad_ring_link_file = rtl/common/ring_link.sv
+reset_bad_ring_link_file = $(call ship_file,rtl/common/ring_link.sv)
 reset_bad_ring_link_edit = s/if (!core_active || core_reset_seen) begin/if (!core_active) begin/
 reset_bad_ring_link_expect = write answered done, word reads
 
 # without its reset, DIODE_HALF keeps its random start and its last write, which the reset-value reads return
-reset_bad_diode_half_file = rtl/spol/spol_regs.sv
+reset_bad_diode_half_file = $(call ship_file,rtl/spol/spol_regs.sv)
 reset_bad_diode_half_edit = /diode_half <= 16.d16;/d
 reset_bad_diode_half_expect = register 0002 at hop 0 reads
 
@@ -57,13 +59,13 @@ reset-tests-bad:
 	  $(foreach case,$(reset_bad_cases),$(RESET_BUILD)/bad/$(case).shown)
 
 $(RESET_BUILD)/bad/%.shown: SIM_THREADS = 1
-$(RESET_BUILD)/bad/%.shown: $(RESET_BUILD)/models.f $(spol_SOURCES) $(RESET_DIR)/reset_tb.sv $(RESET_DIR)/reset.mk
+$(RESET_BUILD)/bad/%.shown: $(RESET_BUILD)/models.f $$(SHIP_SOURCES) $$(RESET_BENCH) $(RESET_DIR)/reset.mk
 	@mkdir -p $(RESET_BUILD)/bad/$*
 	@sed -e '$(reset_bad_$*_edit)' $(reset_bad_$*_file) > $(RESET_BUILD)/bad/$*/$(notdir $(reset_bad_$*_file))
 	@if cmp -s $(reset_bad_$*_file) $(RESET_BUILD)/bad/$*/$(notdir $(reset_bad_$*_file)); then \
 	  echo "reset-tests-bad: the edit for $* changed nothing in $(reset_bad_$*_file)"; exit 1; fi
 	@printf '%s\n' "-f $<" $(patsubst $(reset_bad_$*_file),$(RESET_BUILD)/bad/$*/$(notdir $(reset_bad_$*_file)), \
-	  $(call ordered,$(spol_SOURCES))) $(RESET_DIR)/reset_tb.sv > $(RESET_BUILD)/bad/$*/files.f
+	  $(call ordered,$(SHIP_SOURCES))) $(RESET_BENCH) > $(RESET_BUILD)/bad/$*/files.f
 	@log=$(RESET_BUILD)/bad/$*/reset.log; \
 	if nice $(call sim_run,$(RESET_BUILD)/bad/$*/files.f,reset_tb,$(call reset_seed,$(reset_bad_run))) \
 	  $(call reset_args,$(reset_bad_run)) > $$log 2>&1 && grep -q '^RESET PASS' $$log; then \

@@ -40,18 +40,32 @@ def clock_spare(text):
     return text[:start] + body + text[end:], f"{name}/CLK moved onto {clock.group(2)}"
 
 
+def unlist_spare(text, spare):
+    kept = [line for line in text.splitlines(keepends=True) if line.split()[:1] != [spare]]
+    if len(kept) == len(text.splitlines()):
+        raise SystemExit(f"spare_faults: {spare} is not in the used list")
+    return "".join(kept), f"{spare} taken off the used list"
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--def", dest="def_path")
+    parser.add_argument("--used")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--fault", choices=["cluster", "clock"], required=True)
+    parser.add_argument("--fault", choices=["cluster", "clock", "unlisted"], required=True)
     parser.add_argument("--cluster", default="spare_c001")
+    parser.add_argument("--spare")
     args = parser.parse_args()
-    text = open(args.def_path).read()
-    if args.fault == "cluster":
-        text, what = delete_cluster(text, args.cluster)
+    if args.fault == "unlisted":
+        if not args.used or not args.spare:
+            parser.error("the fault unlisted takes --used and --spare")
+        text, what = unlist_spare(open(args.used).read(), args.spare)
+    elif not args.def_path:
+        parser.error(f"the fault {args.fault} takes --def")
+    elif args.fault == "cluster":
+        text, what = delete_cluster(open(args.def_path).read(), args.cluster)
     else:
-        text, what = clock_spare(text)
+        text, what = clock_spare(open(args.def_path).read())
     with open(args.out, "w") as out:
         out.write(text)
     print(f"spare_faults: {what}")

@@ -222,3 +222,43 @@ The floorplan of release 1.2 (:doc:`plan`, Floorplan and Partition outline) was 
      - low
      - The plan gives the clock pin places, the trunk lengths, the pair channels and the partition outline of the release layouts (chan-route-20 and spol-route-21). The tables of the RTL freeze keep the figures at freeze, and the text below them gives release 1.2's.
      - The release run (``runs/signoff_7.rst``).
+
+Spare cell and change review of release 1.3
+-------------------------------------------
+
+The spare cells and the metal-only change of release 1.3 (:doc:`plan`, Spare cells and Metal-only change) were reviewed with the requirements and those two sections alone, on the figures of the first spared layouts and of the first routed change. The review recomputed the spare counts and areas of both levels (131 cells and 1,495 um² in the partition, 1,036 cells and 12,871 um² at the top), the grid's covering radius (110 um and 87 um), the partition's room in its utilization band (2,935 um²) and the change's 33 nets, and found them exact. It worked the reset value and scan of bit 1 through the chain and found no inverter added and no hold hazard on the moved scan connection, and it found the antenna ratio of a spare input on a new branch well inside the kit's limit. It found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - The plan said a change takes a spare flip-flop into use by moving its clock pin onto a leaf net. That adds a sink to the clock tree, which the changed top's sign-off keeps frozen, and the spare report counts a spare on a clock net as a fault. Under this release's rules no metal-only change can add state.
+     - medium
+     - The plan now says so. The spare flip-flops serve a later change whose sign-off accepts one more sink on a leaf net, with its reason, and this change builds bit 1's reset value from the existing register and a spare inverter. The flip-flops stay in the mix, which the specification of the change asks for.
+     - Sign-off's ``frozen`` check of ``spol_eco`` (clock tree unchanged).
+   * - S2
+     - A net that loses a pin is taken up and routed again below Via4. If its base route used Metal5 or above, the change would alter a frozen mask, and the stage has no second way to make the connection.
+     - high
+     - The stage compares every shape on Via4 and above with the base and stops when one differs, which was seen on a base DEF with one Metal5 segment removed, and sign-off's ``frozen`` check judges the layers again. None of the ten nets that lost a pin, nor the one neighbour that the router moved, has a wire above Metal4 in the base. Trimming such a net instead of routing it again is not built and stays open.
+     - The ECO stage's frozen-layer check, sign-off's ``frozen`` and ``antenna`` checks of ``spol_eco``.
+   * - S3
+     - With the floor at 6, a ``DIODE_HALF`` of 6 or less blanks every spectrum of each half, so both counts are 0 and the solve would divide by a zero difference.
+     - low
+     - No design change. The specification already makes every bin of a sub-band with a count of 0 invalid, and the patched bench sees every word of such a dump invalid. :doc:`interface` now states the case for the new floor. The patched bench runs it with ``DIODE_HALF`` 5 and 6.
+     - The patched bench's runs ``blank`` (``DIODE_HALF`` 5, counts 0, every word invalid) and ``cases`` (``DIODE_HALF`` 6 with ``BLANK`` written as 1).
+   * - S4
+     - The partition's 37 clusters hold about ten of each logic master, dealt in turn, so the nearest spare of a needed master can be 250 um or more from a control register. A change of this size inside the partition would need long routes below Via4 around the SRAM strips.
+     - medium
+     - Open. The partition's utilization band leaves 2,935 um² for spares, and the first spared layout showed that more crosses it. The spare report gives the worst distance from the control registers to the nearest spare of each master, so that a change inside the partition can be judged before it is made.
+     - ``make spares`` (distances by master).
+   * - S5
+     - ``make spares`` checked only the base levels. On the changed top every used spare would fail the check, and without it the spares that remain after the change go unchecked.
+     - medium
+     - The report takes the ECO's list of used spares. A listed spare must keep its master and place and be connected, every other spare is checked as before, a used spare that is not listed fails, and the report lists the spares that remain.
+     - ``make spares`` and ``make spares-bad`` on ``spol_eco``.

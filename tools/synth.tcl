@@ -28,10 +28,17 @@ if {$::env(SYNTH_CLOCK_GATING) ne ""} {
   set_clock_gating {*}$::env(SYNTH_CLOCK_GATING)
 }
 
-synthesize -effort high -seed 0 -stages $out_dir/stages
+# A later change of the text is built as this run built its operators, so that
+# the changed netlist can be proved against this one and its layout.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort high -seed 0 -stages $out_dir/stages {*}$like
 
 write_netlist $out_dir/1_synth.v
 report_cell_usage -flat > $out_dir/1_synth_cells.rpt
 report_design_area > $out_dir/1_synth_area.rpt
 report_results > $out_dir/1_synth_results.rpt
 report_checks -path_count 5 > $out_dir/1_synth_paths.rpt
+report_choices > $out_dir/1_synth_choices.txt

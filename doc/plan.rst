@@ -410,7 +410,7 @@ The bound on the distance from a register to the centre of its nearest cluster i
      - 109.4 um
      - 92.0 um
 
-The spares count as cells in the utilization and in the cell area, and the figures state them apart. ``make spares`` checks each routed level against the plan that ``flow/spares.tcl`` writes (``5_place.spares.tsv``): every spare present with its master and place, every input on a tie of its own cluster, every output open, and every register within the bound. It reports count and area by master, the share and the farthest registers in ``build/spares/LEVEL.txt``. ``make spares-bad`` shows it failing on two broken copies of the partition, one with a cluster deleted and one with a spare flip-flop on a register's clock net.
+The spares count as cells in the utilization and in the cell area, and the figures state them apart. ``make spares`` checks each routed level against the plan that ``flow/spares.tcl`` writes (``5_place.spares.tsv``): every spare present with its master and place, every input on a tie of its own cluster, every output open, and every register within the bound. The changed top is checked against the plan of the base top and the list of spares that the ECO stage took into use (``build/spol_eco/patch/spares.tsv``, see Metal-only change). A listed spare must keep its master and place, have every input on a functional net and drive at least one load, since synthesis of a patch leaves no gate with a constant input. Every other spare is checked as on the base, so a spare in use that the list does not name fails. The report in ``build/spares/DESIGN.txt`` gives the count, the spares used and those left by master, the share and the farthest registers. The nearest cluster may lack the master that a change needs, so the report also gives the median and worst distance from the control units' registers to the nearest free spare of each logic master, for information and with no bound. ``make spares-bad`` shows the check failing on two broken copies of the partition, one with a cluster deleted and one with a spare flip-flop on a register's clock net, and on the changed top with one used spare taken off its list.
 
 Metal-only change
 -----------------
@@ -443,7 +443,7 @@ On the spared base the direct form is the smaller, 11 gates against 21, so the o
 Changed nets
 ~~~~~~~~~~~~
 
-A net is rerouted when a pin joins or leaves it. The change gives 33 such nets, and sign-off's goal ``nets_rerouted`` is bounded at 33.
+A net is rerouted when a pin joins or leaves it. The change gives 33 such nets. The detailed router may also move a few neighbouring nets aside below Via4 to clear its spacing rules (one, ``u_regs.blank[5]``, on the first routed change), so sign-off's goal ``nets_rerouted`` is bounded at 36.
 
 .. list-table::
    :header-rows: 1

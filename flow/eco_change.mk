@@ -19,13 +19,17 @@ eco_synth_env = THREADS=$(THREADS) SDC_DIR=$(SDC_DIR) SYNTH_FFT_LEN= SYNTH_CLOCK
 .PHONY: eco-change
 eco-change: $(ECO_CHANGE)/6_final.gds $(ECO_CHANGE)/change.png
 
-$(ECO_CHANGE)/1_synth.sig: FORCE $(ECO_SOURCES_DONE) $(block_libs_spol_slow) $(block_lefs_spol)
-	@$(STAMP) $@ $(SYNTH_SCRIPT) tools/tools.mk $(eco_spol_SOURCES) $(spol_SDC) \
+# The patched text is built as the base was, operator by operator, so that the proofs
+# of the changed layout against it close as the base's do.
+ECO_LIKE = $(BUILD)/$(ECO_BASE)/1_synth_choices.txt
+
+$(ECO_CHANGE)/1_synth.sig: FORCE $(ECO_SOURCES_DONE) $(block_libs_spol_slow) $(block_lefs_spol) $(BUILD)/$(ECO_BASE)/1_synth.v
+	@$(STAMP) $@ $(SYNTH_SCRIPT) tools/tools.mk $(eco_spol_SOURCES) $(spol_SDC) $(ECO_LIKE) \
 	  $(call libs,spol,slow) $(call lefs,spol) -- "$(SYNTH_DONT_USE)" "$(spol_BLACKBOXES)" "$(spol_SYNTH_MODE)"
 
 $(ECO_CHANGE)/1_synth.v: $(ECO_CHANGE)/1_synth.sig
 	mkdir -p $(ECO_CHANGE)/stages
-	SYNTH_TOP=$(spol_TOP) SYNTH_OUT=$(ECO_CHANGE) MODE=$(spol_SYNTH_MODE) $(eco_synth_env) \
+	SYNTH_TOP=$(spol_TOP) SYNTH_OUT=$(ECO_CHANGE) MODE=$(spol_SYNTH_MODE) $(eco_synth_env) SYNTH_LIKE=$(ECO_LIKE) \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LIBS="$(call libs,spol,slow)" SYNTH_LEFS="$(call lefs,spol)" \
 	  SYNTH_BLACKBOXES="$(spol_BLACKBOXES)" SYNTH_SOURCES="$(eco_spol_SOURCES)" SYNTH_SDC=$(spol_SDC) \
 	  nice $(SYNTH_RUN) > $(ECO_CHANGE)/1_synth.log 2>&1

@@ -35,10 +35,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# NETS_REROUTED: the bound still has to be set from the plan's count of changed nets; 0 fails any reroute
+# The plan's 33 nets whose pins change (doc/plan.rst, Changed nets), and up to three
+# neighbours that the detailed router may move aside below Via4 to clear its rules.
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 36
 
 [[mode]]
 name = "func"

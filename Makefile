@@ -350,7 +350,7 @@ SIGNOFF_THREADS ?= 8
 # --record renews runs/signoff.csv from this run's figures
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = $(foreach design,$(DESIGNS),signoff-$(design)) check-views equiv check-floorplan flat-timing \
-  sram-clock-lead bus-layers chan-bench legs legs-netlist four-state scan-shift reset-tests
+  sram-clock-lead bus-layers spares chan-bench legs legs-netlist four-state scan-shift reset-tests
 
 .PHONY: signoff $(foreach design,$(DESIGNS),signoff-$(design))
 signoff: handoff

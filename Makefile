@@ -391,11 +391,14 @@ include scripts/checks.mk
 
 # small pictures of the routed levels for the documents, committed with this rule as their generator
 .PHONY: doc-pictures
-doc-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
+doc-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb) $(BUILD)/spol_eco/6_final.odb
 	mkdir -p doc/images
 	$(foreach level,$(LEVELS),LEF_FILES="$(call lefs,$(level))" DEF_FILE=$(BUILD)/$(level)/6_final.def \
 	  IMAGE=doc/images/$(level)_route.png IMAGE_WIDTH=640 $(PICTURE_RUN) flow/picture.tcl \
 	  > $(BUILD)/$(level)/doc_picture.log 2>&1 &&) true
+	LEF_FILES="$(call lefs,spol)" DEF_FILE=$(ECO_CHANGE)/6_final.def IMAGE=doc/images/spol_eco_change.png IMAGE_WIDTH=800 \
+	  ECO_SPARES=$(ECO_PATCH)/spares.tsv ECO_RECORD=$(ECO_CHANGE)/change.rpt \
+	  $(PICTURE_GUI_RUN) flow/eco_picture.tcl > $(ECO_CHANGE)/doc_picture.log 2>&1
 include scripts/flat.mk
 include scripts/hold.mk
 include scripts/reset_tree.mk

@@ -61,6 +61,9 @@ set area [list [expr {($x0 - $margin) / double($dbu)}] [expr {($y0 - $margin) / 
 puts "eco picture: area $area um"
 
 set pixels 1200
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set pixels $::env(IMAGE_WIDTH)
+}
 save_image -area $area -resolution [expr {([lindex $area 2] - [lindex $area 0]) / double($pixels)}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} -display_option {Nets/Reset false} $::env(IMAGE)

@@ -89,3 +89,9 @@ signoff-spol-10,spol,sign-off OPEN (release 1.2 second record from an empty buil
 chan-spares-1a,chan,routed (spare clusters of 2,431 um2; utilization 63.1% over the band; ECO stage stopped on two open nets of a resized buffer),,,,,,389345
 chan-spares-1,chan,routed (spare clusters of 1,495 um2; utilization 62.8%; runs/spares_1.rst),0.456,0.000,0.036,,0,387630
 spol-spares-1,spol,routed (spare clusters of 12,871 um2 on the views of chan-spares-1; runs/spares_1.rst),0.526,0.000,0.058,,0,673269
+chan-route-22,chan,routed (release 1.3 record from commit 71b7584; spare cells; routed DEF byte-identical to chan-spares-1),0.456,0.000,0.036,,0,387630
+spol-route-23,spol,routed (release 1.3 record from commit 71b7584; spare cells; base of the change; routed DEF byte-identical to spol-spares-1),0.526,0.000,0.058,,0,673269
+spol-eco-1,spol_eco,metal-only change on spol-route-23 (12 spares; 33 nets changed; 34 rerouted on Metal1 to Metal4; runs/eco_1.rst),0.526,0.000,0.058,,0,673269
+signoff-chan-11,chan,sign-off PASS (release 1.3 record from an empty build folder; sign-off command 1.6d),0.548,0.000,0.061,,0,387630
+signoff-spol-11,spol,sign-off OPEN (release 1.3 record; the base top; mutants open at 23 of 30),0.648,0.000,0.062,,0,673269
+signoff-spol_eco-1,spol_eco,sign-off OPEN (release 1.3 record; the changed top that ships; mutants open at 23 of 30 and equiv open on 21 undecided product_leak registers),0.648,0.000,0.062,,0,673269

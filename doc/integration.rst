@@ -3,7 +3,7 @@ Chip integration
 
 Amorgos-SPOL is delivered to the receiver chip as one hard block, ``spol``, which contains the four copies of the partition ``chan`` and all 25 SRAMs. The block is a rectangle of 3,295.68 um by 2,060.10 um (6.789 mm²), fixed at RTL freeze, and runs from one supply pair, ``VDD`` and ``VSS``, which enters on TopMetal2 straps across the whole block. The wide ports sit on the west edge, which faces the ADCs and the readout serializer. The register ring and the scan ports sit on the north edge, and the east and south edges carry no pins. The ports, registers and behaviour are specified in :doc:`interface`, and the floorplan and its sizes in :doc:`plan`.
 
-Figures that depend on the routed layout come from the layouts of record, runs spol-route-21 (top) and chan-route-20 (partition) of release 1.2's first record (``runs/signoff_7.rst``), and are collected under `Layout figures`_, which names the run of each. Release 1.2's second record (``runs/signoff_8.rst``) rebuilt them from the same design inputs as spol-route-22 and chan-route-21, with the same sign-off figures. Figures set by the scripts or frozen with the outline are given where they are used.
+Figures that depend on the routed layout come from the layouts of record, runs spol-route-21 (top) and chan-route-20 (partition) of release 1.2's first record (``runs/signoff_7.rst``), and are collected under `Layout figures`_, which names the run of each. Release 1.2's second record (``runs/signoff_8.rst``) rebuilt them from the same design inputs as spol-route-22 and chan-route-21, with the same sign-off figures. Release 1.3's layouts (chan-route-22, spol-route-23 and the changed top spol-eco-1, ``runs/signoff_9.rst``) add the spare clusters and the change, which move the placement but no pin, outline, supply strap or budget, and the README gives their sign-off figures. Figures set by the scripts or frozen with the outline are given where they are used.
 
 Placement
 ---------
@@ -357,6 +357,11 @@ Each level's antenna check sees only the wires of that level, so the flow places
 
 No step places a diode at the block's own pins. The chip's wire to an input pin ends at the gate of the pin's buffer inside the block, and the block's checks saw only the part of that net inside the block. The router's repair placed diodes on three ``scan_in`` nets (`Layout figures`_), and every other input has none. The chip must check the antenna ratio of every net that enters an input pin of the block with its own wire included, on the merged GDS, and add a diode on its side where the rule fails.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for later changes by metal alone (:doc:`plan`, Spare cells). They are named ``spare_cNNN_...`` after their cluster, their inputs are tied to ``sg13g2_tielo`` or ``sg13g2_tiehi`` cells of their own cluster and their outputs are open, and the spare flip-flops are clocked by a tie cell. They are part of the netlists ``spol.v`` and ``chan.v`` and of the GDS, so a chip flow must keep them and must not take their open outputs or constant inputs for faults. The changed top uses 12 of the top's spares, which its netlist shows connected.
+
 Fill and density
 ----------------
 
@@ -382,7 +387,7 @@ The block was signed off alone. The following is left to the chip:
 Hand-off files
 --------------
 
-``make handoff`` builds both levels to GDS and collects the hand-off views under ``build/handoff``, with a ``MANIFEST`` that lists the SHA-256 of every file. The partition's files are included for flat timing and for a hierarchical check of the layout, and the block's GDS already contains the four partitions. Each level also has a reference file for each corner (``LEVEL_CORNER.reference.rpt``), which gives the register that its port budgets count from and that register's clock arrival. :doc:`handoff` describes how the abstracts and timing views are written and checked against the layout.
+``make handoff`` builds both levels to GDS, makes the metal-only change on the top, and collects the hand-off views under ``build/handoff``, with a ``MANIFEST`` that lists the SHA-256 of every file. The files under ``spol/`` are those of the changed top, which ships. The base top's files stand under ``spol_base/`` for comparison only (:doc:`handoff`). The partition's files are included for flat timing and for a hierarchical check of the layout, and the block's GDS already contains the four partitions. Each level also has a reference file for each corner (``LEVEL_CORNER.reference.rpt``), which gives the register that its port budgets count from and that register's clock arrival. :doc:`handoff` describes how the abstracts and timing views are written and checked against the layout.
 
 .. list-table::
    :header-rows: 1

@@ -431,7 +431,7 @@ The ECO stage
 
 ``make eco-change`` works on the base's routed top in this order (``flow/eco_change.mk``).
 
-#. Synthesize the patched RTL with the base's script and settings. The result is also the netlist that sign-off proves the changed layout against.
+#. Synthesize the patched RTL with the base's script and settings, building its operators as the base's run built them (the base's choices file). The result is also the netlist that sign-off's ``equiv`` check proves the changed layout against. The rest of the mapping is drawn anew, and one multiplier of the solve comes out in another form, whose 21 product bits that check leaves undecided (``runs/eco_1.rst``).
 #. Read the routed netlist and the patched netlist into one logic graph with the kit's Liberty functions. Registers are paired by name. Points that hash to the same structure are equal, random simulation finds those that differ, and an SMT solver proves the registers of the module that the patch touches (``u_regs``) with a time-out. The other points rest on simulation here, and on the equivalence checks of the changed layout.
 #. Cut each new next state at nets of the base that have the same function, and write the difference in two forms: the old next state combined with a correction, and the new function alone. Both are synthesized onto the spare masters alone, and the smaller is taken. Base nets are chosen so that no net exceeds the fanout limit of 8.
 #. Give each gate of the patch the nearest free spare of its master, and move only the pins that the change needs (``flow/eco_change.tcl``).

@@ -81,7 +81,7 @@ Sign-off's ``equiv`` check compares the changed layout's netlist with the synthe
    "``synthesize -like`` with the base's choices", "98 of 99", "differs", "21 undecided (the same layout, patched synthesis replaced)"
    "``spol_regs`` kept apart, build cache, base's border times, ``-like``", "99 of 99", "357 against 347", "not run, because it changes the base's synthesis and needs a new base layout; the cone still differs"
 
-The second form is the stage's. Sign-off's ``rtl`` check of the changed layout against the patched RTL and the project's equivalence proof (``make equiv-spol_eco``, exit 0 after 37 s in the record run) pass.
+A further trial built both the base and the patched RTL with ``synthesize -provable``, which leaves out the rewrites that are hardest to prove. Both cones then read the same 24 registers, but still came out with 400 against 382 cells (97 of 99 operators as the base's), and the trial was not carried through a layout. The second form is the stage's. Sign-off's ``rtl`` check of the changed layout against the patched RTL and the project's equivalence proof (``make equiv-spol_eco``, exit 0 after 37 s in the record run) pass.
 
 Before and after
 ----------------

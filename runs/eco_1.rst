@@ -81,7 +81,7 @@ Sign-off's ``equiv`` check compares the changed layout's netlist with the synthe
    "``synthesize -like`` with the base's choices", "98 of 99", "differs", "21 undecided (the same layout, patched synthesis replaced)"
    "``spol_regs`` kept apart, build cache, base's border times, ``-like``", "99 of 99", "357 against 347", "not run, because it changes the base's synthesis and needs a new base layout; the cone still differs"
 
-A further trial built both the base and the patched RTL with ``synthesize -provable``, which leaves out the rewrites that are hardest to prove. Both cones then read the same 24 registers, but still came out with 400 against 382 cells (97 of 99 operators as the base's), and the trial was not carried through a layout. The second form is the stage's. Sign-off's ``rtl`` check of the changed layout against the patched RTL and the project's equivalence proof (``make equiv-spol_eco``, exit 0 after 37 s in the record run) pass.
+A further trial built both the base and the patched RTL with ``synthesize -provable``, which leaves out the rewrites that are hardest to prove. Both cones then read the same 24 registers, but still came out with 400 against 382 cells (97 of 99 operators as the base's), and the trial was not carried through a layout. A last trial kept ``calib`` apart as well as ``spol_regs``, with the build cache and the base's border times but without ``-like``. The patched build then took ``calib``'s build from the cache and the cone of ``product_leak[11]`` came out identical (347 cells in both), while the rest of the top was built anew (FLOW-110, "its text changed"). Synthesis of the base itself then missed the 8 ns clock by 0.41 ns by its own estimate, against 0.03 ns to spare flat, so the trial needs a new base layout and was not carried further in this release. The second form is the stage's. Sign-off's ``rtl`` check of the changed layout against the patched RTL and the project's equivalence proof (``make equiv-spol_eco``, exit 0 after 37 s in the record run) pass.
 
 Before and after
 ----------------

@@ -1019,13 +1019,15 @@ def via_layers(lef_paths, def_path):
         with open(path) as handle:
             via = None
             for line in handle:
+                # LEF keywords are not case sensitive, and the kit's technology LEF writes "Via"
                 words = line.split()
-                if len(words) >= 2 and words[0] == "VIA":
+                keyword = words[0].upper() if words else ""
+                if len(words) >= 2 and keyword == "VIA":
                     via = words[1]
                     layers[via] = set()
-                elif via and words[:1] == ["LAYER"]:
+                elif via and keyword == "LAYER":
                     layers[via].add(words[1])
-                elif via and words[:1] == ["END"] and words[1:2] == [via]:
+                elif via and keyword == "END" and words[1:2] == [via]:
                     via = None
     with open(def_path) as handle:
         inside = False

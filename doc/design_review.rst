@@ -245,7 +245,7 @@ The spare cells and the metal-only change of release 1.3 (:doc:`plan`, Spare cel
    * - S2
      - A net that loses a pin is taken up and routed again below Via4. If its base route used Metal5 or above, the change would alter a frozen mask, and the stage has no second way to make the connection.
      - high
-     - The stage compares every shape on Via4 and above with the base and stops when one differs, which was seen on a base DEF with one Metal5 segment removed, and sign-off's ``frozen`` check judges the layers again. None of the ten nets that lost a pin, nor the one neighbour that the router moved, has a wire above Metal4 in the base. Trimming such a net instead of routing it again is not built and stays open.
+     - The stage compares every shape on Via4 and above with the base and stops when one differs, which was seen on a base DEF with one Metal5 segment removed and on a trial layout whose router had added four Via4 cuts (after the comparison was made to read the kit's ``Via`` definitions, ``runs/eco_1.rst``), and sign-off's ``frozen`` check judges the layers again. None of the ten nets that lost a pin, nor the one neighbour that the router moved, has a wire above Metal4 in the base. Trimming such a net instead of routing it again is not built and stays open.
      - The ECO stage's frozen-layer check, sign-off's ``frozen`` and ``antenna`` checks of ``spol_eco``.
    * - S3
      - With the floor at 6, a ``DIODE_HALF`` of 6 or less blanks every spectrum of each half, so both counts are 0 and the solve would divide by a zero difference.

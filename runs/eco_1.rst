@@ -53,6 +53,9 @@ The picture (``make doc-pictures``, from the record's ``build/spol_eco``) shows 
 Keeping Metal5 and above
 ------------------------
 
+In the trial build with ``calib`` kept apart, the detailed router joined four new branches to their nets' Metal5 wires through new Via4 cuts (``net3416``, ``net3438``, ``net3442`` and ``net3444``), which sign-off's ``frozen`` check failed. The stage's own comparison had passed them, because it read the via definitions of the technology LEF only under the keyword ``VIA``, and the kit's LEF writes ``Via``. The comparison now reads LEF keywords in any case. It then fails that trial layout on the four nets and passes the record's layout, with 83,258 shapes on Via4 and above unchanged against the 62,256 that it counted before. The record's layout is the same either way, and sign-off's ``frozen`` check had passed it on its own. Limiting the detailed router to Metal4 (``-top_routing_layer``) was tried in the same trial and left 983 shorts against the nets' upper wires, so the stage still relies on the comparison to stop a change that touches a frozen layer.
+
+
 The first form of the stage took up every changed net and routed it again below Via4. Four nets that only gained a pin (``_01428_``, ``_01613_``, ``net3509`` and ``net3524`` of that mapping) then lost their Metal5 wires, and the frozen-layer check stopped the stage. Nets that only gain a pin now keep their wires, and the router adds branches. An intermediate mapping also left a new Via4 and Metal5 shape on ``net3524`` at (632.16, 1,022.28) um, which sign-off's ``frozen`` check failed, and the stage's own comparison now merges shapes before it compares them.
 
 Timing of the changed logic
@@ -81,7 +84,9 @@ Sign-off's ``equiv`` check compares the changed layout's netlist with the synthe
    "``synthesize -like`` with the base's choices", "98 of 99", "differs", "21 undecided (the same layout, patched synthesis replaced)"
    "``spol_regs`` kept apart, build cache, base's border times, ``-like``", "99 of 99", "357 against 347", "not run, because it changes the base's synthesis and needs a new base layout; the cone still differs"
 
-A further trial built both the base and the patched RTL with ``synthesize -provable``, which leaves out the rewrites that are hardest to prove. Both cones then read the same 24 registers, but still came out with 400 against 382 cells (97 of 99 operators as the base's), and the trial was not carried through a layout. A last trial kept ``calib`` apart as well as ``spol_regs``, with the build cache and the base's border times but without ``-like``. The patched build then took ``calib``'s build from the cache and the cone of ``product_leak[11]`` came out identical (347 cells in both), while the rest of the top was built anew (FLOW-110, "its text changed"). Synthesis of the base itself then missed the 8 ns clock by 0.41 ns by its own estimate, against 0.03 ns to spare flat, so the trial needs a new base layout and was not carried further in this release. The second form is the stage's. Sign-off's ``rtl`` check of the changed layout against the patched RTL and the project's equivalence proof (``make equiv-spol_eco``, exit 0 after 37 s in the record run) pass.
+A further trial built both the base and the patched RTL with ``synthesize -provable``, which leaves out the rewrites that are hardest to prove. Both cones then read the same 24 registers, but still came out with 400 against 382 cells (97 of 99 operators as the base's), and the trial was not carried through a layout. A last trial kept ``calib`` apart as well as ``spol_regs``, with the build cache and the base's border times. The patched build then came out with the same cone of ``product_leak[11]`` (347 cells in both), and it was carried through a whole trial build of the base and the change. There sign-off's ``equiv`` check passed, but the base top's setup slack fell to 0.276 ns at sign-off and flat timing read 0.179 ns at slow, below the floor of 0.2 ns, because synthesis no longer optimizes across the two modules (it estimated a miss of 0.41 ns at 8 ns, against 0.03 ns to spare flat). The trial was therefore not taken. Its change also broke the frozen masks, as below.
+
+The second form is the stage's. Sign-off's ``rtl`` check of the changed layout against the patched RTL and the project's equivalence proof (``make equiv-spol_eco``, exit 0 after 37 s in the record run) pass.
 
 Before and after
 ----------------

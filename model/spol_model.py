@@ -11,7 +11,7 @@ from pfb import join_sample, unpack_coefficients
 MASK32 = 0xFFFFFFFF
 
 STREAMS = 4
-BLANK_MIN = 4
+BLANK_MIN = 6
 
 # stimulus flags, the same in the testbench
 FULL_SCALE = 1

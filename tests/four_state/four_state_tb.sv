@@ -174,7 +174,7 @@ module four_state_tb;
     repeat (4) @(negedge ring_clk);
 
     // partitions running and one integration with its dump, on memories that were never written
-    ring_write(0, 16'h0002, 32'd6);
+    ring_write(0, 16'h0002, 32'd8);
     ring_write(0, 16'h0004, 32'd1);
     for (int hop = 1; hop <= PARTITIONS; hop++) ring_write(hop, 16'h0001, 32'h0000_0001);
     ring_write(0, 16'h0001, 32'h0000_0001);

@@ -50,8 +50,8 @@ module reset_tb;
   localparam logic [15:0] CH_COEF = 16'h0100;
 
   // settings written after every core reset
-  localparam int DIODE_HALF = 5;
-  localparam int BLANK = 4;
+  localparam int DIODE_HALF = 7;
+  localparam int BLANK = 6;
   localparam int CYCLES = 1;
   localparam int INTEGRATION_FRAMES = 2 * DIODE_HALF * CYCLES;
 
@@ -351,7 +351,7 @@ module reset_tb;
         q = frame - integration_frame;
         if (q < INTEGRATION_FRAMES) begin
           expect_diode = (q % (2 * DIODE_HALF)) < DIODE_HALF;
-          expect_blank = (q % DIODE_HALF) < ((BLANK > 4) ? BLANK : 4);
+          expect_blank = (q % DIODE_HALF) < ((BLANK > 6) ? BLANK : 6);
         end else begin
           integrating = 1'b0;
           if (words_pending != 0) fail($sformatf("an integration ended with %0d words of the last dump owed",
@@ -560,7 +560,7 @@ module reset_tb;
     expect_register(0, TOP_ID, {16'h5350, 16'(N)}, when);
     expect_register(0, TOP_CTRL, 32'd0, when);
     expect_register(0, TOP_DIODE_HALF, 32'd16, when);
-    expect_register(0, TOP_BLANK, 32'd4, when);
+    expect_register(0, TOP_BLANK, 32'(BLANK), when);
     expect_register(0, TOP_CYCLES, 32'd1, when);
     if (!(skip_probe && target_hop == 0)) expect_register(0, TOP_THRESHOLD, 32'd0, when);
     expect_register(0, TOP_STATUS, 32'd0, when);

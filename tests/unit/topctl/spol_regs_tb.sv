@@ -139,7 +139,7 @@ module spol_regs_tb;
     expect_read(16'h0000, {16'h5350, 16'(N)});
     expect_read(16'h0001, 32'd0);
     expect_read(16'h0002, 32'd16);
-    expect_read(16'h0003, 32'd4);
+    expect_read(16'h0003, 32'd6);
     expect_read(16'h0004, 32'd1);
     expect_read(16'h0005, 32'd0);
     expect_read(16'h0006, 32'd0);
@@ -164,7 +164,7 @@ module spol_regs_tb;
     end
     for (int value_written = 0; value_written < 8; value_written++) begin
       write_register(16'h0003, 32'hFFFF_FF00 | value_written);
-      expect_read(16'h0003, (value_written < 4) ? 32'd4 : value_written);
+      expect_read(16'h0003, (value_written < 6) ? 32'd6 : value_written);
     end
     write_register(16'h0003, 32'h0000_01FF);
     expect_read(16'h0003, 32'h0000_00FF);
@@ -290,7 +290,7 @@ module spol_regs_tb;
     rst_n = 1'b0;
     @(negedge clk);
     rst_n = 1'b1;
-    expect_read(16'h0003, 32'd4);
+    expect_read(16'h0003, 32'd6);
     expect_read(16'h0007, 32'd0);
     expect_read(16'h000C, 32'd0);
     expect_read(16'h1005, 32'hB1B2_B3B4);

@@ -4,7 +4,7 @@ module spol_smoke_tb;
   localparam int E0 = spol_pkg::FRAME_START_EDGE;
   localparam int DIODE_HALF = 8;
   localparam int CYCLES = 1;
-  localparam int BLANK = 4;
+  localparam int BLANK = 6;
   localparam int TONE_BIN = 5;
 
   logic        clk = 1'b0;

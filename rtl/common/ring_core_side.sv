@@ -42,8 +42,10 @@ module ring_core_side (
     endcase
   end
 
-  // ack also stays high while an access outlives a ring reset, so that the ring side
-  // does not load a new command under it
+  // ack rises a cycle after the held response loads, so that a core reset near
+  // that edge clears the state first and a response that it spoiled is never
+  // reported done. ack also stays high while an access outlives a ring reset,
+  // so that the ring side does not load a new command under it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state     <= IDLE;
@@ -52,7 +54,7 @@ module ring_core_side (
     end else begin
       state     <= state_next;
       req_valid <= (state == IDLE) && (state_next == WAIT);
-      ack       <= (state_next == DONE) || (state_next == WAIT && !request);
+      ack       <= (state == DONE) || (state == WAIT && !request);
     end
   end
 

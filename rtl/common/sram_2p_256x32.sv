@@ -16,6 +16,7 @@ module sram_2p_256x32 (
 );
 
   logic        gclk;
+  logic        request_rst_n;
   logic        a_men;
   logic        a_wen;
   logic        a_ren;
@@ -30,45 +31,48 @@ module sram_2p_256x32 (
   logic [31:0] b_mem_dout;
 
   sram_gate u_gate (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .request(a_en | b_en),
-    .scan_en(scan_en),
-    .gclk   (gclk)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .request      (a_en | b_en),
+    .scan_en      (scan_en),
+    .gclk         (gclk),
+    .request_rst_n(request_rst_n)
   );
 
   sram_port #(.AW(8), .DW(32)) u_port_a (
-    .gclk     (gclk),
-    .rst_n    (rst_n),
-    .test_mode(test_mode),
-    .en       (a_en),
-    .we       (a_we),
-    .addr     (a_addr),
-    .din      (a_din),
-    .dout     (a_dout),
-    .mem_men  (a_men),
-    .mem_wen  (a_wen),
-    .mem_ren  (a_ren),
-    .mem_addr (a_mem_addr),
-    .mem_din  (a_mem_din),
-    .mem_dout (a_mem_dout)
+    .gclk         (gclk),
+    .rst_n        (rst_n),
+    .request_rst_n(request_rst_n),
+    .test_mode    (test_mode),
+    .en           (a_en),
+    .we           (a_we),
+    .addr         (a_addr),
+    .din          (a_din),
+    .dout         (a_dout),
+    .mem_men      (a_men),
+    .mem_wen      (a_wen),
+    .mem_ren      (a_ren),
+    .mem_addr     (a_mem_addr),
+    .mem_din      (a_mem_din),
+    .mem_dout     (a_mem_dout)
   );
 
   sram_port #(.AW(8), .DW(32)) u_port_b (
-    .gclk     (gclk),
-    .rst_n    (rst_n),
-    .test_mode(test_mode),
-    .en       (b_en),
-    .we       (b_we),
-    .addr     (b_addr),
-    .din      (b_din),
-    .dout     (b_dout),
-    .mem_men  (b_men),
-    .mem_wen  (b_wen),
-    .mem_ren  (b_ren),
-    .mem_addr (b_mem_addr),
-    .mem_din  (b_mem_din),
-    .mem_dout (b_mem_dout)
+    .gclk         (gclk),
+    .rst_n        (rst_n),
+    .request_rst_n(request_rst_n),
+    .test_mode    (test_mode),
+    .en           (b_en),
+    .we           (b_we),
+    .addr         (b_addr),
+    .din          (b_din),
+    .dout         (b_dout),
+    .mem_men      (b_men),
+    .mem_wen      (b_wen),
+    .mem_ren      (b_ren),
+    .mem_addr     (b_mem_addr),
+    .mem_din      (b_mem_din),
+    .mem_dout     (b_mem_dout)
   );
 
   // bist inputs tied off, delay trim at 1 as the datasheet asks

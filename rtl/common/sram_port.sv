@@ -4,6 +4,7 @@ module sram_port #(
 ) (
   input  logic          gclk,
   input  logic          rst_n,
+  input  logic          request_rst_n,
   input  logic          test_mode,
   input  logic          en,
   input  logic          we,
@@ -23,19 +24,20 @@ module sram_port #(
   logic [AW-1:0] addr_q;
   logic [DW-1:0] din_q;
 
-  // request registers
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      en_q   <= 1'b0;
-      we_q   <= 1'b0;
-      addr_q <= '0;
-      din_q  <= '0;
+  // request registers, which drive the macro pins, so that only the enable is
+  // cleared, and that by the gate's falling-edge copy of the reset
+  always_ff @(posedge gclk or negedge request_rst_n) begin
+    if (!request_rst_n) begin
+      en_q <= 1'b0;
     end else begin
-      en_q   <= en;
-      we_q   <= we;
-      addr_q <= addr;
-      din_q  <= din;
+      en_q <= en;
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    we_q   <= we;
+    addr_q <= addr;
+    din_q  <= din;
   end
 
   // test_mode keeps scan values away from the array

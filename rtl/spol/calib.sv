@@ -496,6 +496,7 @@ module calib #(
   logic signed [16:0] left_b_next;
   logic signed [16:0] right_b_next;
   logic signed [15:0] leak_left;
+  logic        [31:0] leak_held;
   logic signed [15:0] leak_right;
   logic signed [33:0] product_a;
   logic signed [33:0] product_b;
@@ -630,6 +631,7 @@ module calib #(
       product_a           <= '0;
       product_b           <= '0;
       leak_left           <= '0;
+      leak_held           <= '0;
       leak_right          <= '0;
       product_leak        <= '0;
       cross_real          <= '0;
@@ -754,8 +756,13 @@ module calib #(
       right_b      <= right_b_next;
       product_a    <= left_a * right_a;
       product_b    <= left_b * right_b;
-      leak_left    <= ({16{phase[2]}} & leak_dout[63:48]) | ({16{phase[3]}} & leak_dout[47:32])
-                    | ({16{phase[0]}} & leak_dout[31:16]);
+      // L_U and L_V are held from the read that gives L_Q, because the ring may
+      // take the memory from the cycle after dump_done
+      leak_left    <= ({16{phase[2]}} & leak_dout[63:48]) | ({16{phase[3]}} & leak_held[31:16])
+                    | ({16{phase[0]}} & leak_held[15:0]);
+      if (phase[2]) begin
+        leak_held <= leak_dout[47:16];
+      end
       leak_right   <= stokes_i;
       product_leak <= leak_left * leak_right;
     end

@@ -8,20 +8,12 @@ PYTHON ?= python3
 MODE ?= flow
 LEVELS = chan spol
 
-# The changed top is made from the routed base top by a metal-only ECO, in a folder
-# of its own and from the patched copy of the sources. It ships in place of the base,
-# and the project's checks of the top judge it. SHIP_TOP=spol judges the base.
-SHIP_TOP ?= spol_eco
-spol_eco_LEVEL = spol
-spol_eco_BASE = spol
-spol_eco_TOP = $(spol_TOP)
-spol_eco_BLACKBOXES = $(spol_BLACKBOXES)
-spol_eco_SOURCES = $(eco_spol_SOURCES)
-spol_eco_SOURCE_ROOT = $(ECO_SRC)
-spol_eco_DESIGN = $(BUILD)/eco/spol_eco.json
+# The project's checks of the top judge SHIP_TOP. Release 1.3's metal-only change,
+# spol_eco, built from the patches in eco/, runs at commit 80fbace and is no longer built.
+SHIP_TOP ?= spol
 
 # The checks of the top list its sources as $$(SHIP_SOURCES) in their prerequisites,
-# expanded a second time, because eco/eco.mk names the patched copy after they are read.
+# expanded a second time.
 .SECONDEXPANSION:
 
 level_of = $(or $($(1)_LEVEL),$(1))
@@ -50,10 +42,9 @@ route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
 views: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).lef)
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_place.png $(BUILD)/$(level)/6_final.png)
 
-.PHONY: chan spol spol_eco
+.PHONY: chan spol
 chan: $(BUILD)/chan/6_final.gds $(BUILD)/chan/5_place.png $(BUILD)/chan/6_final.png $(BUILD)/chan/chan.lef
 spol: $(BUILD)/spol/6_final.gds $(BUILD)/spol/5_place.png $(BUILD)/spol/6_final.png
-spol_eco: eco-change
 
 # the hardened partition as the top sees it
 block_lefs_spol = $(BUILD)/chan/chan.lef
@@ -240,7 +231,7 @@ $(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.sig $(BUILD)/$(1)/6_final.odb $(BU
 $(call view_files,$(1)): $(BUILD)/$(1)/views.done
 endef
 
-$(foreach design,$(LEVELS) spol_eco,$(eval $(call view_rules,$(design),$(call level_of,$(design)))))
+$(foreach design,$(LEVELS),$(eval $(call view_rules,$(design),$(call level_of,$(design)))))
 
 # hand-off views: each level's GDS, abstract, netlist, constraints, and its timing
 # view, parasitics and port reference arrivals for each corner. The top that ships
@@ -391,29 +382,13 @@ include scripts/checks.mk
 
 # small pictures of the routed levels for the documents, committed with this rule as their generator
 .PHONY: doc-pictures
-doc-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb) $(BUILD)/spol_eco/6_final.odb
+doc-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
 	mkdir -p doc/images
 	$(foreach level,$(LEVELS),LEF_FILES="$(call lefs,$(level))" DEF_FILE=$(BUILD)/$(level)/6_final.def \
 	  IMAGE=doc/images/$(level)_route.png IMAGE_WIDTH=640 $(PICTURE_RUN) flow/picture.tcl \
 	  > $(BUILD)/$(level)/doc_picture.log 2>&1 &&) true
-	LEF_FILES="$(call lefs,spol)" DEF_FILE=$(ECO_CHANGE)/6_final.def IMAGE=doc/images/spol_eco_change.png IMAGE_WIDTH=800 \
-	  ECO_SPARES=$(ECO_PATCH)/spares.tsv ECO_RECORD=$(ECO_CHANGE)/change.rpt \
-	  $(PICTURE_GUI_RUN) flow/eco_picture.tcl > $(ECO_CHANGE)/doc_picture.log 2>&1
 include scripts/flat.mk
 include scripts/hold.mk
 include scripts/reset_tree.mk
 include scripts/antenna.mk
-include eco/eco.mk
-
-# The changed top's design description names the patched copy of the sources, which
-# eco/eco.mk above lists. Every file of that copy comes with it.
-$(spol_eco_DESIGN): designs/spol.json scripts/eco_design.py eco/eco.mk $(spol_eco_SOURCES) $(ECO_TB)
-	$(PYTHON) scripts/eco_design.py --base designs/spol.json --source-root $(ECO_SRC) \
-	  $(addprefix --run ,$(ECO_BENCH_RUNS)) --plusargs "$(ECO_BENCH_PLUSARGS)" --out $@
-
-signoff-spol_eco: $(spol_eco_DESIGN)
-
-$(ECO_SRC)/%: $(ECO_SOURCES_DONE) ;
-
 include scripts/spares.mk
-include flow/eco_change.mk

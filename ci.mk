@@ -2,9 +2,9 @@ CI_THREADS ?= 2
 CI_OUT = $(BUILD)/ci
 SIGNOFF ?= signoff
 
-CI_STEPS = function-chan function-spol function-spol_eco coverage-chan coverage-spol mutants-chan mutants-spol \
-  resets units flow-chan flow-spol flow-spol_eco early-chan early-spol layout-chan layout-spol \
-  routed-chan routed-spol routed-spol_eco frozen-spol_eco floorplan equiv
+CI_STEPS = function-chan function-spol coverage-chan coverage-spol mutants-chan mutants-spol \
+  resets units flow-chan flow-spol early-chan early-spol layout-chan layout-spol \
+  routed-chan routed-spol floorplan equiv
 
 .PHONY: ci ci-floorplan ci-equiv ci-resets ci-units
 
@@ -46,27 +46,6 @@ ci-routed-$(1):
 	  -D layout=6_final --out $(CI_OUT)/routed-$(1)
 endef
 $(foreach level,chan spol,$(eval $(call ci_level_rules,$(level))))
-
-# The changed top: its ECO stage on the routed base, the patched bench on the patched
-# sources, the rerouted layout, and the cells and upper masks against the base.
-.PHONY: ci-function-spol_eco ci-flow-spol_eco ci-routed-spol_eco ci-frozen-spol_eco
-
-ci-function-spol_eco: $(spol_eco_DESIGN)
-	$(SIGNOFF) run signoff/spol_eco.toml -j $(CI_THREADS) -D build=$(BUILD) --only lock,design,bench \
-	  --out $(CI_OUT)/function-spol_eco
-
-ci-flow-spol_eco:
-	$(MAKE) --no-print-directory spol_eco
-
-ci-routed-spol_eco: $(spol_eco_DESIGN)
-	@test -f $(BUILD)/spol_eco/6_final.def || { echo "spol_eco has no routed layout under $(BUILD)/spol_eco"; exit 1; }
-	$(SIGNOFF) run signoff/spol_eco.toml -j $(CI_THREADS) -D build=$(BUILD) --only routing,slack \
-	  --out $(CI_OUT)/routed-spol_eco
-
-ci-frozen-spol_eco: $(spol_eco_DESIGN)
-	@test -f $(BUILD)/spol_eco/6_final.def || { echo "spol_eco has no routed layout under $(BUILD)/spol_eco"; exit 1; }
-	$(SIGNOFF) run signoff/spol_eco.toml -j $(CI_THREADS) -D build=$(BUILD) --only frozen \
-	  --out $(CI_OUT)/frozen-spol_eco
 
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan

@@ -85,7 +85,8 @@
       "+test=r4",
       "+test=r5",
       "+test=r6",
-      "+test=cases"
+      "+test=cases",
+      "+test=blank"
     ]
   },
   "spec": "doc/interface.rst",

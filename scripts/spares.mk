@@ -3,15 +3,15 @@ SPARES_DIR = $(BUILD)/spares
 SPARE_DISTANCE = 110
 spares_designs = $(or $(LEVEL),$(DESIGNS))
 
-# The changed top is judged against its base's plan, with the spares that the ECO
-# took into use. Any other design takes none.
-spol_eco_SPARES_USED = $(ECO_PATCH)/spares.tsv
+# masters whose distance from each control register is reported
+SPARE_MASTERS = sg13g2_inv_1 sg13g2_buf_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
+  sg13g2_xor2_1 sg13g2_mux2_1
 
 # design, layout, report, used list
 spares_check = $(PYTHON) scripts/spares.py --level $(1) --def $(2) \
   --plan $(BUILD)/$(call base_of,$(1))/5_place.spares.tsv --lef $(call lefs,$(call level_of,$(1))) \
   --bound $(SPARE_DISTANCE) --control $(patsubst %,'%',$($(call level_of,$(1))_SPARE_CONTROL)) \
-  --masters $(ECO_SPARE_MASTERS) $(if $(4),--used $(4)) --report $(3)
+  --masters $(SPARE_MASTERS) $(if $(4),--used $(4)) --report $(3)
 
 .PHONY: spares spares-bad
 
@@ -21,8 +21,7 @@ spares:
 	  $(SPARES_DIR)/$(design).txt,$($(design)_SPARES_USED)) || status=1;) exit $$status
 
 # The check must pass the real partition and fail two broken copies of it: one
-# cluster deleted, and a spare flip-flop clocked from a register's clock net. It
-# must also fail the changed top with one used spare taken off its list.
+# cluster deleted, and a spare flip-flop clocked from a register's clock net.
 SPARE_BAD_CLUSTER = spare_c001
 
 spares-bad:
@@ -40,16 +39,4 @@ spares-bad:
 	    grep '^FAIL' $(SPARES_DIR)/bad/$$fault.txt | head -3; \
 	  fi; \
 	done; \
-	spare=$$(awk 'NF { print $$1; exit }' $(spol_eco_SPARES_USED)); \
-	if [ -z "$$spare" ]; then \
-	  echo "spares-bad: not shown, $(spol_eco_SPARES_USED) lists no used spare"; status=1; \
-	elif ! $(PYTHON) tests/checks/spare_faults.py --used $(spol_eco_SPARES_USED) --out $(SPARES_DIR)/bad/unlisted.tsv \
-	    --fault unlisted --spare $$spare; then \
-	  status=1; \
-	elif $(call spares_check,spol_eco,$(ECO_CHANGE)/6_final.def,$(SPARES_DIR)/bad/unlisted.txt,\
-	    $(SPARES_DIR)/bad/unlisted.tsv) > /dev/null; then \
-	  echo "spares-bad: the changed top with $$spare off its used list passed, which it must not"; status=1; \
-	elif ! grep "^FAIL.*$$spare" $(SPARES_DIR)/bad/unlisted.txt; then \
-	  echo "spares-bad: the changed top failed without naming $$spare"; status=1; \
-	fi; \
 	exit $$status

@@ -105,11 +105,14 @@ if {!$hold_pass} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   }
 }
-if {[sta::worst_slack -min] < 0} {
+# an endpoint that passes here is not repaired again before sign-off, whose reading
+# can lie up to the margin lower
+if {[sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_TOOL_ARGS)
 }
 detailed_placement
 check_placement -verbose
+puts "eco: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns after the repair"
 
 set after [net_pins]
 set changed 0

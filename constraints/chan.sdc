@@ -132,6 +132,10 @@ if {$sdc_mode eq "synth"} {
   # the input delay plus the same 4.0 ns, so that ring_rst_n is not read as 20 ns late.
   set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
   set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
+  # The memory wrappers take the core reset at the falling edge of clk. Through the
+  # test bypass the pins reach those flip-flops too, but in operation their half
+  # cycle starts at the synchronizer's clock edge, which stays timed.
+  set_false_path -from [get_ports {rst_n test_mode}] -fall_to [get_clocks clk]
 } else {
   set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -10,9 +10,27 @@ if {$scan_enable eq "NULL"} {
   [$block findBTerm scan_en] connect $scan_enable
 }
 
+# A flop clocked through an inverter takes the falling edge. In a chain of
+# rising-edge flops it would pass its data on within the same cycle and
+# shorten the chain by one, so the memory wrappers' falling-edge reset copies
+# stay out of scan.
+proc falling_edge {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  return 0
+}
+
 # Each flop is rebuilt as its scan twin under the same name, since the
 # database swaps masters only between cells with the same pins.
 set swapped 0
+set falling {}
 set others {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -21,6 +39,13 @@ foreach inst [$block getInsts] {
     if {[$kind isSequential] && ![$kind isBlock] && ![string match sg13g2_slgcp_* $master]} {
       lappend others "[$inst getName] ($master)"
     }
+    continue
+  }
+  if {[falling_edge $inst]} {
+    if {![string match *request_rst_n* [$inst getName]]} {
+      lappend others "[$inst getName] ($master, falling edge)"
+    }
+    lappend falling [$inst getName]
     continue
   }
   set name [$inst getName]
@@ -58,6 +83,7 @@ foreach inst [$block getInsts] {
 global_connect
 
 puts "scan swap: $swapped flops now scan flops"
+puts "scan swap: [llength $falling] falling-edge reset copies left out of scan"
 puts "scan swap: $gates clock gates now opened by scan_en"
 if {[llength $others] > 0} {
   puts "scan swap: [llength $others] registers without a scan twin: [lrange $others 0 19]"

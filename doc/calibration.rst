@@ -212,7 +212,7 @@ The leakage terms multiply the rounded I' (Q1.15 times Q8.8, shifted to wide uni
 Accuracy
 ~~~~~~~~
 
-``tests/unit/topdp/check_accuracy.py`` compares the fields with the formulas of the model in double precision, over 20,000 random bins per seed with counts from 1 to 65,535, diode powers from 0.5% to 150% of the sky and gains from 2\ :sup:`-12` to 16, leaving out fields beyond ±125. The largest error seen is 2.1 steps of 2\ :sup:`-8` (in I', near full scale with a large gain) and the mean is 0.26 steps, of which rounding to Q8.8 alone gives 0.25. The check fails above 2.5 steps.
+``tests/unit/topdp/check_accuracy.py`` compares the fields with the formulas of the model in double precision, over random bins with counts from 1 to 65,535, diode powers from 0.5% to 150% of the sky and gains from 2\ :sup:`-12` to 16, leaving out invalid bins and fields beyond ±125. Over 250,000 bins on each of eight seeds (2 to 9) the largest error is 3.42 steps of 2\ :sup:`-8`, in V', and the mean is 0.25 to 0.27 steps, of which rounding to Q8.8 alone gives 0.25. The regression runs the check on 20,000 bins of seed 1, whose largest error is 2.1 steps, and fails it above 2.5 steps. That limit holds for this draw only and is not a bound of the solve.
 
 Dump sequence
 -------------
@@ -458,6 +458,6 @@ The unit benches in ``tests/unit/topdp`` run against vectors that ``gen_vectors.
    * - ``calib_tb``
      - seven dumps of both sub-bands against the model: realistic sums with equal counts, negative and zero differences, unequal counts, dXX and dYY exactly at, one below and one above the threshold, a sub-band with *n*\ :sub:`on` = 0, full-scale sums with counts of 65,535, saturating fields, gains of 0 and 65,535, extreme leakage terms, random 32-bit sums and a threshold product beyond 2\ :sup:`48`. Each dump runs with a model of the output buffer's credit, with ``stokes_ready`` always high, high 35% of the time or high 2% of the time, and checks the number of accumulator reads, the words, ``dump_done``, a refused leakage access during the dump and accepted ones around it, including a write in the ``dump_start`` cycle
    * - ``check_accuracy.py``
-     - the error bound above
+     - the error of the fields against double precision (Accuracy)
 
 ``make unit-topdp-selftest`` runs each bench with one expected value changed and passes only if the bench then fails.

@@ -93,7 +93,7 @@ Each quarter of the block (*L*/4 samples) is then a block of the next stage. The
 
 The complex product of a sample z with W = (w\ :sub:`r`, w\ :sub:`i`) is formed exactly, P\ :sub:`r` = z\ :sub:`r`·w\ :sub:`r` - z\ :sub:`i`·w\ :sub:`i` and P\ :sub:`i` = z\ :sub:`r`·w\ :sub:`i` + z\ :sub:`i`·w\ :sub:`r` (24 bits), and each part becomes sat((P + 512) >>> 10), an arithmetic shift. A factor of W = (1024, 0) therefore passes the sample unchanged.
 
-The result is the DFT of the frame multiplied by 2\ :sup:`-S`, where S is the number of stages, radix-2 included. This keeps the level of noise-like signals at 64 and 256 points. A strong tone saturates.
+The result is the DFT of the frame multiplied by 2\ :sup:`-S`, up to the rounding of each stage, which offsets the bins next to DC by up to about 5 LSB at *N* = 256. S is the number of stages, radix-2 included, and the scaling keeps the level of noise-like signals at 64 and 256 points. A strong tone saturates.
 
 .. list-table::
    :header-rows: 1

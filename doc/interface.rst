@@ -230,7 +230,7 @@ The node's ring side holds the command, address and write data stable in registe
 Register maps
 -------------
 
-All registers are 32 bits wide. Bits not listed read as 0 and ignore writes. Reset values apply after a core reset. A ring reset changes no register.
+All registers are 32 bits wide. Bits not listed read as 0 and ignore writes. A write to a read-only register is ignored and answered done. Reset values apply after a core reset. A ring reset changes no register.
 
 Top registers (hop 0)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -337,7 +337,7 @@ The coefficient and leakage memories are not cleared by any reset.
 Contention rules
 ----------------
 
-- The filter reads the single-port coefficient memory on every cycle while the partition runs, so a ``COEF`` access while ``STATUS.running`` is 1 is refused with status 4 and counted. It is accepted from the frame boundary at which a stop takes effect.
+- The filter reads the single-port coefficient memory on every cycle while the partition runs, so a ``COEF`` access while ``STATUS.running`` is 1 is refused with status 4 and counted. It is accepted from the cycle after the frame boundary at which a stop takes effect.
 - The solve reads the single-port leakage memory during a dump, so a ``LEAK`` access while ``STATUS`` [1] is 1 is refused and counted. An access accepted just before a dump begins completes before the solve's first read.
 - A write to ``CTRL``, ``DIODE_HALF``, ``BLANK``, ``CYCLES`` or ``THRESHOLD`` of the top during an integration or dump takes effect at the start of the next integration, which latches them. A ``CTRL.shift`` write to a partition takes effect at its next frame boundary.
 - A write to ``STATUS`` or a ``MISMATCH`` register in the same cycle as an event that would update it is applied after the update, so the event is lost from the count.
@@ -346,7 +346,7 @@ Contention rules
 Resets
 ------
 
-``rst_n`` resets the core domain of the top and of all four partitions, whose ``rst_n`` pins the top drives from its own. ``ring_rst_n`` resets the ring domain of every node. Both assert asynchronously and release through a reset synchronizer in each level, and each is also synchronized into the other domain. Both clocks must run while either reset is asserted, and at power-up both resets must be asserted together, since a ring side that was never reset could present an arbitrary request to the core.
+``rst_n`` resets the core domain of the top and of all four partitions, whose ``rst_n`` pins the top drives from its own. ``ring_rst_n`` resets the ring domain of every node. Both assert asynchronously and release through a reset synchronizer in each level, and each is also synchronized into the other domain. Both clocks must run while either reset is asserted, and ``ring_clk`` may stop between packets while neither reset is asserted. At power-up both resets must be asserted together, since a ring side that was never reset could present an arbitrary request to the core.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +360,7 @@ Resets
      - All core registers take their reset values, the partitions stop, the integration and any dump are abandoned, ``stokes_valid``, ``fe_diode_on`` are 0 and ``fe_blank`` is 1. The memories keep their contents. The ring keeps forwarding packets, and every node answers a request with status reset while its core side is in reset and for up to 4 ``ring_clk`` cycles after ``rst_n`` rises, counted to the edge after the request's first byte.
    * - ``ring_rst_n``
      - 256 ns (8 ``ring_clk`` cycles)
-     - All ring registers clear, packets in the ring are lost, and ``ring_tx_frame`` is 0. The core keeps running: streams, integration, dumps and registers are unaffected. A write that had reached the core side before the reset is performed whole, and one that had not is not performed. The ring master must wait 4 ``ring_clk`` cycles after ``ring_rst_n`` rises before it starts a packet, and a packet started earlier is ignored whole.
+     - All ring registers clear, packets in the ring are lost, and ``ring_tx_frame`` is 0. The core keeps running: streams, integration, dumps and registers are unaffected. A write that had reached the core side before the reset is performed whole, and one that had not is not performed. The ring master must wait 4 ``ring_clk`` cycles after ``ring_rst_n`` rises before it starts a packet. A packet whose first byte is registered on one of the first three ``ring_clk`` edges after the rise is ignored whole, and one registered on the fourth is either ignored whole or taken.
 
 No port accepts a transfer while the logic behind it is in reset. While ``rst_n`` is low, the ``adc`` samples are ignored, ``stokes_ready`` is ignored and no word is offered. The first frame after a core reset starts at E0, 16 edges after the release, and the first ``stokes_ready`` that matters is that of the first word of the first dump.
 
@@ -378,7 +378,7 @@ In the functional mode every output except ``scan_out`` has a defined value in e
    * - ``stokes_data``
      - 0 in a core reset. While ``stokes_valid`` is low it holds the word of the last transfer since the last core reset, or 0 if there was none.
    * - ``stokes_valid``
-     - 0 in a core reset and outside dumps
+     - 0 in a core reset and while the output buffer holds no word of a dump. The last words of a dump can still be offered after ``STATUS`` [1] has fallen.
    * - ``fe_diode_on``, ``fe_blank``
      - 0 and 1 in a core reset, from its release to the edge before E(0, 0), and in every frame outside an integration
    * - ``ring_tx_data``
@@ -456,4 +456,4 @@ Partition ports
      -
      - [5:0] ``clk`` chains, [6] the ``ring_clk`` chain
 
-Every partition input other than clocks, resets, ``scan_en``, ``test_mode`` and ``scan_in`` goes straight into a register, and every output leaves a register. Bin 0 of spectrum *k* leaves the partition a fixed number of cycles after the ``s_sync`` of frame *k* entered it, given in :doc:`partition_datapath`. The partition's port budgets are in :doc:`constraints`.
+Every partition input other than clocks, resets, ``scan_en``, ``test_mode`` and ``scan_in`` goes straight into a register, and every output leaves a register. ``b_data``, ``b_valid``, ``b_first``, ``ft_s_out`` and ``ft_b_out`` are 0 in a core reset and until the second ``clk`` edge after ``rst_n`` rises. Bin 0 of spectrum *k* leaves the partition a fixed number of cycles after the ``s_sync`` of frame *k* entered it, given in :doc:`partition_datapath`. The partition's port budgets are in :doc:`constraints`.

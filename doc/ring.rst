@@ -139,7 +139,7 @@ Both clocks must run while either reset is asserted. After power-up both resets 
    * - ``ring_rst_n`` low
      - every ring register clears, packets in the ring and answers not yet sent are lost. The core side ignores a request seen after the synchronized ring reset, finishes an access that it had started, and returns to ``IDLE`` when the request has fallen. The held command does not change, so that access is performed whole.
    * - ``ring_rst_n`` rises
-     - the ring side leaves reset on the second ``ring_clk`` edge after the rise, or the third when the rise falls within the synchronizer's setup window. A packet whose first byte is registered on the first edge out of reset or earlier is ignored whole. A packet whose first byte is driven after the third edge after the rise is taken.
+     - the ring side leaves reset on the second ``ring_clk`` edge after the rise, or the third when the rise falls within the synchronizer's setup window. A packet whose first byte is registered on one of the first three edges after the rise is ignored whole. One registered on the fourth edge is taken, or ignored whole when the rise falls within the setup window, and every later one is taken.
    * - both low together
      - as ``ring_rst_n``, and the registers' own reset abandons any access in progress
 

@@ -89,7 +89,7 @@ Diode schedule and blanking
 
 ``frame_ctrl`` decides the state of frame *j* in the cycle before edge E(*j*, 0) - 1, when the position is *N* - 2, and loads it at that edge into ``fe_diode_on``, ``fe_blank`` and its own frame registers. The front-end outputs therefore hold frame *j*'s state at all *N* edges of the frame.
 
-Frame *j* starts an integration when no integration is running, no dump is pending or running, and ``CTRL.enable`` is 1 in that cycle. The start latches ``DIODE_HALF``, ``BLANK``, ``CYCLES`` and ``THRESHOLD``, so later writes take effect at the next start. A ``DIODE_HALF`` or ``CYCLES`` of 0 is latched as 1, and ``spol_regs`` already stores a ``BLANK`` below 4 as 4.
+Frame *j* starts an integration when no integration is running, no dump is pending or running, and ``CTRL.enable`` is 1 in that cycle. The start latches ``DIODE_HALF``, ``BLANK``, ``CYCLES`` and ``THRESHOLD``, so later writes take effect at the next start. A ``DIODE_HALF`` or ``CYCLES`` of 0 is latched as 1, and ``spol_regs`` already stores a ``BLANK`` below 6 as 6.
 
 Inside an integration the frame registers hold the frame's index within its half and the number of the diode cycle. A frame is on when its half is the first of its diode cycle, blanked when its index within the half is below ``BLANK``, and last when it is the final frame of the off half of the final cycle. ``fe_diode_on`` is high for on frames and ``fe_blank`` for blanked frames and for every frame outside an integration. After the last frame the next frames are off and blanked until the next start.
 

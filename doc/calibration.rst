@@ -219,7 +219,7 @@ Dump sequence
 
 A dump starts with ``dump_start``. The solve works in slots of four cycles, the first slot starting in the cycle after ``dump_start``. It reads sub-band 0 for *f* = 0 to *N* - 1 and then sub-band 1 in the same order, from accumulator position bitrev(*f*). The first slot of each sub-band computes T·*a*·*b* and the test *a*·*b* > 0 for that sub-band on the solve's multipliers and reads no bin. Every later slot issues one bin if ``credit`` is 1 in its first cycle, and stays empty otherwise, so backpressure on ``stokes_ready`` delays the dump and never drops a word. Issuing a bin pulses ``issue`` to ``stokes_port`` and ``dump_rd`` to the bin's accumulator in the same cycle.
 
-The Stokes word of a bin arrives on ``word`` with ``word_valid`` 27 cycles after its ``issue``, and the words leave in issue order. ``dump_done`` pulses 19 cycles after the last issue, when the last leakage read has been made and the accumulators' sums and counts are no longer needed. The pulse clears the accumulators (``dump_clear``) and lets ``frame_ctrl`` start the next integration.
+The Stokes word of a bin arrives on ``word`` with ``word_valid`` 27 cycles after its ``issue``, and the words leave in issue order. ``dump_done`` pulses 19 cycles after the last issue, when the last leakage read has been made and the accumulators' sums and counts are no longer needed. The solve holds the leakage terms of that read, so a ring access to the leakage memory accepted from the next cycle on leaves the dump's words unchanged. The pulse clears the accumulators (``dump_clear``) and lets ``frame_ctrl`` start the next integration.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +289,7 @@ Cycles count from the bin's ``issue`` at 0. Every unit is used once per slot in 
    * - 21 to 23
      - cross-term products, U\ :sub:`W` (22) and V\ :sub:`W` (23)
    * - 23 to 25
-     - leakage products L·I'
+     - leakage products L·I', with L\ :sub:`U` and L\ :sub:`V` held from the cycle that takes L\ :sub:`Q` (22)
    * - 23 to 26
      - fields I', Q', U', V' into the output word
    * - 27

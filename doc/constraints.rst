@@ -290,7 +290,7 @@ The layout's ``flow`` mode adds two exceptions that no sign-off mode reads:
      - both, ``flow``
      - ``test_mode`` is held constant in both sign-off modes, so its paths exist only in this mode. Through the reset bypass they reached every reset pin, and the ECO stage's repair chased them with chains of buffers on the reset nets (``runs/clock_trials_1.rst``).
 
-The partition's ``synth`` mode, which only synthesis reads, times ``test_mode`` and the reset pins (see `Clocks and modes`_) and has one exception of its own:
+The partition's ``synth`` mode, which only synthesis reads, times ``test_mode`` and the reset pins (see `Clocks and modes`_) and has two exceptions of its own:
 
 .. list-table::
    :header-rows: 1
@@ -301,5 +301,8 @@ The partition's ``synth`` mode, which only synthesis reads, times ``test_mode`` 
    * - ``set_max_delay -ignore_clock_latency`` from ``rst_n`` to ``ring_clk`` (8.0 ns) and from ``ring_rst_n`` to ``clk`` (32.0 ns)
      - partition, ``synth``
      - The reset pins carry an input delay of their own clock's period less 4.0 ns in this mode, and the bound between the clocks counts from the same edge. Each pin's path into the other domain's ``sync_2ff`` is bounded to its input delay plus 4.0 ns, the share that every other mode gives the partition.
+   * - ``set_false_path`` from ``rst_n`` and ``test_mode`` to the falling edge of ``clk``
+     - partition, ``synth``
+     - The memory wrappers take the core reset at the falling edge (``request_rst_n`` in ``sram_gate``). Through the test bypass the pins reach those flip-flops too, with the input delay leaving no time before the falling edge, and the miss made synthesis relax the whole clock. In operation the flip-flops' half cycle starts at the synchronizer's clock edge, and that path stays timed in every mode.
 
 No other path is cut. Sign-off's crossing check holds the netlist to the schemes listed in ``signoff/chan.toml`` and ``signoff/spol.toml``: a synchronizer for the request and acknowledge, qualified data for the held words, and the reset scheme for both reset pins in ``func``. In ``shift`` the reset pins reach every flip-flop through the bypass, which is listed on its reason alone.

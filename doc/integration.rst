@@ -263,7 +263,7 @@ The block has 35 scan chains, each within one clock domain (:doc:`plan`, Test). 
 
 Chain *i* of partition ``u_chanK`` is bit 7 + 7·*K* + *i* of ``scan_in`` and ``scan_out``.
 
-In shift, ``scan_en`` and ``test_mode`` are 1, both clocks run at 40.0 ns (25 MHz) and both resets are held inactive. Each chain shifts on its own clock. Every SRAM is then disabled, every clock gate is open and the reset synchronizers pass their pins straight through (:doc:`interface`, Modes), so the resets reach every flip-flop directly. In operation both ``scan_en`` and ``test_mode`` must be held at 0, because the functional timing was signed off with both at 0 by case analysis. The tester changes ``scan_en`` only between shift and capture and ``test_mode`` never within a test. Both reach the far partitions through long wires that the layout bounded to the 40 ns shift period (:doc:`constraints`, Exceptions), so the tester must allow one shift period after either changes before the next active clock edge. Every ``scan_in`` pin must be driven in operation too.
+In shift, ``scan_en`` and ``test_mode`` are 1, both clocks run at 40.0 ns (25 MHz) and both resets are held inactive. Each chain shifts on its own clock. Every SRAM is then disabled, every clock gate is open and the reset synchronizers pass their pins straight through (:doc:`interface`, Modes), so the resets reach every flip-flop directly, apart from the memory wrappers' request enables and gate requests, which take the core reset through a falling-edge flip-flop that is in no chain. In operation both ``scan_en`` and ``test_mode`` must be held at 0, because the functional timing was signed off with both at 0 by case analysis. The tester changes ``scan_en`` only between shift and capture and ``test_mode`` never within a test. Both reach the far partitions through long wires that the layout bounded to the 40 ns shift period (:doc:`constraints`, Exceptions), so the tester must allow one shift period after either changes before the next active clock edge. Every ``scan_in`` pin must be driven in operation too.
 
 Shifting through all 35 chains was simulated on the routed layouts of record (:doc:`verification`, Scan shift simulation). Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, is neither a sign-off mode nor simulated, so its timing and its patterns are left to the chip. The SRAM arrays cannot be reached from scan, since ``test_mode`` keeps every macro disabled, and their BIST ports are tied off inside the block (`SRAM test pins`_). The block therefore offers the chip no memory test.
 

@@ -120,7 +120,7 @@ The top's ring node is placed where placement finds room between the pin and the
 SRAM clock lead
 ~~~~~~~~~~~~~~~
 
-Each SRAM wrapper registers the request, clocks the macro one edge later and captures the read data at the macro pins on the following edge. The lead of a request register is its early clock arrival less the late arrival at the macro's clock pin, both counted from the wrapper's gate, because the timer takes the derate off the path that they share. The mean lead is taken over the request and capture registers with late arrivals. ``make sram-clock-lead`` reports both on each routed level at slow and at fast.
+Each SRAM wrapper registers the request, clocks the macro one edge later and captures the read data at the macro pins on the following edge. The address, data and write enable registers have no reset. The enable register and the gate's request registers are cleared by the core reset taken at the falling edge of ``clk`` (``request_rst_n``, one flip-flop in each wrapper's ``sram_gate``), so every macro pin and the gate's enable change only after a clock edge, where timing covers them. A request is dropped before its macro edge when the core reset asserts before the falling edge ahead of that edge, and is performed whole otherwise. The read capture register keeps the core reset. The lead of a request register is its early clock arrival less the late arrival at the macro's clock pin, both counted from the wrapper's gate, because the timer takes the derate off the path that they share. The mean lead is taken over the request and capture registers with late arrivals. ``make sram-clock-lead`` reports both on each routed level at slow and at fast.
 
 The window follows from the macros' Liberty tables at the clock slew that the macro pins see. Each pin hangs on its gate's output with the first padding buffer, and on release 1.1's third record the pins saw 0.20 to 0.35 ns of clock slew at slow and 0.08 to 0.14 ns at fast in the partition, and 0.22 to 0.40 ns and 0.09 to 0.15 ns at the top, with sign-off's extraction. The flow's own extraction reads up to 0.44 ns and 0.16 ns. The tables are therefore read at 0.45 ns at slow and 0.17 ns at fast, with a data slew of 0.11 ns and 0.05 ns, the request registers' clock-to-output (``sg13g2_sdfrbpq_1``, 0.30 ns at slow and 0.13 ns at fast into a short net), the hold uncertainty of 0.05 ns and the setup uncertainty of 0.25 ns. ``scripts/sram_window.py`` reads the hold tables and prints the figures below.
 
@@ -175,7 +175,7 @@ The top does not pad its own registers to the partitions. Its registers sit at t
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
-Each level has two reset synchronizers, ``u_core_reset`` on ``clk`` and ``u_ring_reset`` on ``ring_clk``. Each passes its reset through two flip-flops and a multiplexer, the test bypass, which forwards the reset pin itself while ``test_mode`` is high. The bypass output reaches the asynchronous clear pin of every register of its domain. The core reset has as many sinks as a clock, and its tree is planned the same way. ``flow/reset_tree.tcl`` builds it at the start of the placement stage from the first placement, before the last global placement, which then places each buffer with its loads. The tree's cells and nets are marked to be left alone, so no repair changes them.
+Each level has two reset synchronizers, ``u_core_reset`` on ``clk`` and ``u_ring_reset`` on ``ring_clk``. Each passes its reset through two flip-flops and a multiplexer, the test bypass, which forwards the reset pin itself while ``test_mode`` is high. The bypass output reaches the asynchronous clear pin of every register of its domain that has a reset, and the data pin of each memory wrapper's falling-edge copy, which clears the wrapper's request enable and gate requests. The core reset has as many sinks as a clock, and its tree is planned the same way. ``flow/reset_tree.tcl`` builds it at the start of the placement stage from the first placement, before the last global placement, which then places each buffer with its loads. The tree's cells and nets are marked to be left alone, so no repair changes them.
 
 .. list-table::
    :header-rows: 1
@@ -491,4 +491,4 @@ The kit's extraction rules have one RC corner. As in sign-off, the slow corner i
 Test
 ----
 
-Full scan with separate chains for each clock domain, at most about 800 flip-flops a chain, and no chain ending on a synchronizer's first stage. Each partition has six ``clk`` chains and one ``ring_clk`` chain, and so has the top, which brings all 35 chains to its north-edge scan ports. Flip-flops are swapped to scan cells after the floorplan and stitched by location after global placement. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, opened in shift by ``scan_en``.
+Full scan with separate chains for each clock domain, at most about 800 flip-flops a chain, and no chain ending on a synchronizer's first stage. Each partition has six ``clk`` chains and one ``ring_clk`` chain, and so has the top, which brings all 35 chains to its north-edge scan ports. Flip-flops are swapped to scan cells after the floorplan and stitched by location after global placement. The memory wrappers' falling-edge reset copies, four in each partition and five at the top, are left out of scan, because a falling-edge flip-flop in a chain of rising-edge ones would shorten the chain by one. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, opened in shift by ``scan_en``.

@@ -106,7 +106,7 @@ The core side follows these states.
    * - ``DONE``
      - holds the acknowledge high until the synchronized request falls, then returns to ``IDLE``
 
-The acknowledge is a register. It is high in ``DONE``, and also in ``WAIT`` while the synchronized request is low. The second case occurs only when a ring reset has removed the request of an access that the registers are still performing. The ring side then answers every request busy until that access has ended, so a new command is never loaded under an access in progress.
+The acknowledge is a register that follows the state one ``clk`` cycle late. It is high from the cycle after the core side enters ``DONE``, at whose edge the held response loads, until the cycle after it leaves ``DONE``, and also in the cycle after any cycle in ``WAIT`` with the synchronized request low. A core reset near the edge that loads the held response therefore clears the state before the acknowledge can rise, and an acknowledge never reports a response that the reset spoiled. The second case occurs only when a ring reset has removed the request of an access that the registers are still performing. The ring side then answers every request busy until that access has ended, so a new command is never loaded under an access in progress.
 
 The registers behind the core side must give exactly one ``resp_valid`` for every ``req_valid``. ``req_write``, ``req_addr`` and ``req_wdata`` are stable from one ``clk`` cycle before ``req_valid`` until the acknowledge has returned to the ring side, which is after ``resp_valid``. The registers are reset by the same ``rst_n`` as the core side, and an access that a core reset interrupts is abandoned by both.
 

@@ -3,8 +3,6 @@ Hand-off views
 
 The block ``spol`` and its partition ``chan`` are each handed off as a layout, an abstract, a netlist, constraints, and a timing view, parasitics and reference arrivals for each of the three corners. ``make handoff`` collects them under ``build/handoff/LEVEL`` with a ``MANIFEST`` of their SHA-256 sums.
 
-From release 1.3 the top that ships is the changed top, which the metal-only ECO makes from the routed base top in ``build/spol_eco``. Its views stand under ``build/handoff/spol`` with the level's file names, so that a user of the block reads the same names as before. The base top's views are kept beside them under ``build/handoff/spol_base``, for comparison only. The partition is the base's, because the ECO leaves it as it is. ``SHIP_TOP=spol`` on the make command line hands off the base top under ``build/handoff/spol`` instead, as release 1.2 did.
-
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -29,7 +27,7 @@ From release 1.3 the top that ships is the changed top, which the metal-only ECO
 Views
 -----
 
-``make views`` writes the abstract and the three timing views of each level from its routed database (``flow/views.tcl``), in one session for each corner, so that no corner takes another's clock delays. The timing views are written in the mode ``flow``, in which ``scan_en`` and ``test_mode`` are free, so they hold the arcs of both operating modes. They are written without the ports' driving cells, which would otherwise be counted into every arc. The partition's SDC leaves them out when ``SDC_VIEWS`` is set, and the top's is read from a copy without its ``set_driving_cell`` lines. A view whose content has not changed keeps its file time, so that rewriting the partition's views does not lay out the top again. The changed top's views are written by the same rule from its own folder ``build/spol_eco``, under the level's names (``spol.lef``, ``spol_slow.lib``). Its abstract has the base's outline and pin shapes, which the ECO's sign-off holds unchanged (``[frozen]`` in ``signoff/spol_eco.toml``).
+``make views`` writes the abstract and the three timing views of each level from its routed database (``flow/views.tcl``), in one session for each corner, so that no corner takes another's clock delays. The timing views are written in the mode ``flow``, in which ``scan_en`` and ``test_mode`` are free, so they hold the arcs of both operating modes. They are written without the ports' driving cells, which would otherwise be counted into every arc. The partition's SDC leaves them out when ``SDC_VIEWS`` is set, and the top's is read from a copy without its ``set_driving_cell`` lines. A view whose content has not changed keeps its file time, so that rewriting the partition's views does not lay out the top again.
 
 The views are timed on parasitics that ``flow/views_parasitics.tcl`` extracts from the final DEF with the kit's rules and the technology LEF's cut resistances, as sign-off extracts them, and writes as ``views_CORNER.spef`` with the capacitance scaled by 1.12 at slow and 0.88 at fast. They equal sign-off's parasitics line for line. The router's own extraction of the same layout, which the layout stages time on, reads 7 to 10% more wire capacitance, and on spol-route-16 it put the top's mean ``clk`` arrival 3.3% later than sign-off and moved port slacks by up to 0.1 ns at slow. The kit's SRAM views lack ``is_macro_cell``, so the views' sessions read copies with it set (``flow/macro_liberty.py``, into ``build/macro_libs``). Without it the SRAM clock pins count among the registers whose mean arrival the port budgets count from, which sign-off leaves out. On the top that put the mean 3.7 ps early at slow.
 
@@ -42,7 +40,7 @@ Each corner's ``ends.rpt`` gives the endpoint of every input's worst setup and h
 Checks
 ------
 
-``make check-views`` holds the views of the partition and of the top that ships to their layouts and to sign-off, as follows. It needs the sign-off command's timing facts in ``build/signoff``, from the runs of ``chan`` and ``spol_eco``. Below, ``build/LEVEL`` stands for ``build/spol_eco`` where the changed top is checked.
+``make check-views`` holds the views of the partition and of the top that ships to their layouts and to sign-off, as follows. It needs the sign-off command's timing facts in ``build/signoff``, from the runs of ``chan`` and ``spol``.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +55,7 @@ Checks
    * - ``LEVEL.gds``, ``LEVEL.sdc``
      - the files that the sign-off command reads for its layout and timing checks
    * - ``LEVEL.v``, ``LEVEL_CORNER.spef``
-     - the netlists are read by ``make flat-timing`` and ``make legs-netlist``, the top's from ``build/spol_eco``. Flat timing still reads the router's extraction (``build/LEVEL/6_final_CORNER.spef``), not these parasitics.
+     - the netlists are read by ``make flat-timing`` and ``make legs-netlist``. Flat timing still reads the router's extraction (``build/LEVEL/6_final_CORNER.spef``), not these parasitics.
 
 Tolerance
 ---------

@@ -360,7 +360,7 @@ No step places a diode at the block's own pins. The chip's wire to an input pin 
 Spare cells
 -----------
 
-Both levels carry spare cells for later changes by metal alone (:doc:`plan`, Spare cells). They are named ``spare_cNNN_...`` after their cluster, their inputs are tied to ``sg13g2_tielo`` or ``sg13g2_tiehi`` cells of their own cluster and their outputs are open, and the spare flip-flops are clocked by a tie cell. They are part of the netlists ``spol.v`` and ``chan.v`` and of the GDS, so a chip flow must keep them and must not take their open outputs or constant inputs for faults. The changed top uses 12 of the top's spares, which its netlist shows connected.
+Both levels carry spare cells for later changes by metal alone (:doc:`plan`, Spare cells). They are named ``spare_cNNN_...`` after their cluster, their inputs are tied to ``sg13g2_tielo`` or ``sg13g2_tiehi`` cells of their own cluster and their outputs are open, and the spare flip-flops are clocked by a tie cell. They are part of the netlists ``spol.v`` and ``chan.v`` and of the GDS, so a chip flow must keep them and must not take their open outputs or constant inputs for faults.
 
 Fill and density
 ----------------
@@ -387,7 +387,7 @@ The block was signed off alone. The following is left to the chip:
 Hand-off files
 --------------
 
-``make handoff`` builds both levels to GDS, makes the metal-only change on the top, and collects the hand-off views under ``build/handoff``, with a ``MANIFEST`` that lists the SHA-256 of every file. The files under ``spol/`` are those of the changed top, which ships. The base top's files stand under ``spol_base/`` for comparison only (:doc:`handoff`). The partition's files are included for flat timing and for a hierarchical check of the layout, and the block's GDS already contains the four partitions. Each level also has a reference file for each corner (``LEVEL_CORNER.reference.rpt``), which gives the register that its port budgets count from and that register's clock arrival. :doc:`handoff` describes how the abstracts and timing views are written and checked against the layout.
+``make handoff`` builds both levels to GDS and collects the hand-off views under ``build/handoff``, with a ``MANIFEST`` that lists the SHA-256 of every file. The block's files stand under ``spol/``. The partition's files, under ``chan/``, are included for flat timing and for a hierarchical check of the layout, and the block's GDS already contains the four partitions. Each level also has a reference file for each corner (``LEVEL_CORNER.reference.rpt``), which gives the register that its port budgets count from and that register's clock arrival. :doc:`handoff` describes how the abstracts and timing views are written and checked against the layout.
 
 .. list-table::
    :header-rows: 1

@@ -141,8 +141,6 @@ An integration consists of ``CYCLES`` diode cycles. Each diode cycle is ``DIODE_
 
 The first *B* spectra of every half are blanked, where *B* is ``BLANK`` but at least 6. A half switch at frame *q* puts both diode states into the filter windows of spectra *q* to *q*+2, and the noise diode settles within three frames, so a front-end delay of up to three frames adds spectra *q*+3 to *q*+5. Six blanked spectra are therefore the least that keep every integrated spectrum clean. A spectrum that is not blanked is integrated into its half for a sub-band when both partitions of that sub-band present it as valid. Because blanking always covers the first six spectra of an integration, an integrated spectrum never contains samples from before the integration's first frame. With ``DIODE_HALF`` at 6 or less every spectrum of a half is blanked, so an integration then integrates nothing, its counts stay 0 and every bin of its dump is invalid.
 
-The routed base layout of release 1.3 still has the earlier floor of 4, for a front end that settled within one frame: ``BLANK`` resets to 4 there and writes below 4 are stored as 4. The top that ships is the base with the metal-only change of :doc:`plan` (Metal-only change), which gives the values in this document.
-
 ``fe_diode_on`` is high for the frames of on halves and low otherwise, including between integrations. ``fe_blank`` is high for every frame whose spectrum is not integrated because it is blanked or because no integration is running. Both are registered outputs that load the values of frame *j* at the edge before E(*j*, 0), so that they are stable at all *N* edges E(*j*, *n*) of that frame.
 
 Integrations are enabled by ``CTRL.enable``. While it is 1, an integration starts at the first frame boundary at which no integration or dump is in progress. Clearing it lets a running integration finish with its dump and starts no new one. Each integration ends with a dump.
@@ -258,7 +256,7 @@ Top registers (hop 0)
    * - 16'h0003
      - ``BLANK``
      - 6
-     - [7:0] spectra blanked at the start of each half; values below 6 are stored as 6 (base layout: reset 4, values below 4 stored as 4)
+     - [7:0] spectra blanked at the start of each half; values below 6 are stored as 6
    * - 16'h0004
      - ``CYCLES``
      - 1

@@ -415,53 +415,9 @@ The spares count as cells in the utilization and in the cell area, and the figur
 Metal-only change
 -----------------
 
-Release 1.3 changes the top's function after layout. ``BLANK`` gets a floor of 6 in place of 4 and resets to 6 (:doc:`interface`, Diode schedule and integration). Both levels' base layouts are built from the frozen RTL as before, with their spare cells, and the change is made on the top's routed database by rewiring spare cells. Cells stay where they are, and the masks from Via4 up stay as they are. The change is kept as patches in ``eco/`` (``eco/README.rst``), which make applies to a copy of the sources. The partition is not touched.
+Release 1.3 changed the top's function after layout, raising the floor of ``BLANK`` from 4 to 6 and its reset value to 6 (:doc:`interface`, Diode schedule and integration). The change was made on the routed top by 12 spare cells beside ``u_regs`` and 33 changed nets on Metal1 to Metal4, with every cell in its place and the masks from Via4 up unchanged (spol-eco-1, ``runs/eco_1.rst``). The sources now hold the floor of 6, and both levels are laid out from them, so the top that ships is ``spol`` and no change follows the layout.
 
-What changes at the gates
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-For a written value *w* the base stores 4 when *w* < 4 and *w* otherwise, and the change stores 6 when *w* < 6. Bits 7 to 2 agree for every *w*, bit 0 differs only for *w* = 5 and bit 1 for every *w* < 6. Only the next states of ``blank[0]`` and ``blank[1]`` change, and the reset value of ``blank[1]``.
-
-The base's netlist already carries bit 2 of ``BLANK`` as its complement, because it resets to 1 and the kit's only flip-flop with a set is a scan cell that synthesis is kept from. Bit 1 now also resets to 1, and a flip-flop without a set cannot reset to 1 by wiring alone. The change therefore makes bit 1's existing scan flip-flop hold the complement in the same way. Its D takes the inverse of the new next state, and a spare inverter on its Q drives the net that every functional load of bit 1 reads. The flip-flop keeps its name, place, clock, reset and scan enable. Its successor in the scan chain (``blank[0]``) is moved onto the flip-flop's own Q, so the chain holds the complement of bit 1, as it holds that of bit 2, and gains no inverter. In scan mode the test patterns take both inversions from the netlist. Synthesis of the patched RTL maps bit 1 the same way, so the equivalence proofs pair the register with a register of the same reset value and polarity.
-
-The spare flip-flops are not used. Taking one into use would add a sink to a clock net, and the changed top keeps its clock tree frozen.
-
-The ECO stage
-~~~~~~~~~~~~~
-
-``make eco-change`` works on the base's routed top in this order (``flow/eco_change.mk``).
-
-#. Synthesize the patched RTL with the base's script and settings, building its operators as the base's run built them (the base's choices file). The result is also the netlist that sign-off's ``equiv`` check proves the changed layout against. The rest of the mapping is drawn anew, and one multiplier of the solve comes out in another form, whose 21 product bits that check leaves undecided (``runs/eco_1.rst``).
-#. Read the routed netlist and the patched netlist into one logic graph with the kit's Liberty functions. Registers are paired by name. Points that hash to the same structure are equal, random simulation finds those that differ, and an SMT solver proves the registers of the module that the patch touches (``u_regs``) with a time-out. The other points rest on simulation here, and on the equivalence checks of the changed layout.
-#. Cut each new next state at nets of the base that have the same function, and write the difference in two forms: the old next state combined with a correction, and the new function alone. Both are synthesized onto the spare masters alone, and the smaller is taken. Base nets are chosen so that no net exceeds the fanout limit of 8.
-#. Give each gate of the patch the nearest free spare of its master, and move only the pins that the change needs (``flow/eco_change.tcl``).
-#. Take up the wires of the nets that lost a pin and route them again, and add branches to the nets that only gained a pin, on Metal1 to Metal4.
-#. Fail unless the changed netlist matches the patched synthesis at every changed point, no shape on Via4 and above differs from the base, and the router reports no violation. Write the database, DEF, GDS, netlist and parasitics with the base's file names in ``build/spol_eco``.
-
-On the spared base the direct form is the smaller, 11 gates against 21, so the old next-state nets of bits 0 and 1 lose their reader and their drivers are left in place. The spares used are one ``a21oi_1``, three ``o21ai_1``, one ``nor2_1``, four ``nand2_1`` and three ``inv_1`` (one of them the output inverter of bit 1), in clusters 93, 94, 97, 98 and 99 beside ``u_regs``, 19 to 69 um from the spot that the patch asked for.
-
-Changed nets
-~~~~~~~~~~~~
-
-A net is rerouted when a pin joins or leaves it. The change gives 33 such nets. The detailed router may also move a few neighbouring nets aside below Via4 to clear its spacing rules (one, ``u_regs.blank[5]``, on the first routed change), so sign-off's goal ``nets_rerouted`` is bounded at 36.
-
-.. list-table::
-   :header-rows: 1
-
-   * - nets
-     - count
-     - wiring
-   * - new nets of the patch and bit 1's raw output
-     - 12
-     - routed on Metal1 to Metal4
-   * - nets that lost a pin: seven tie nets of used spares, the two old next-state nets, ``u_regs.blank[1]``
-     - 10
-     - taken up and routed again on Metal1 to Metal4
-   * - base nets that gained a pin: write data, ``blank[0]`` and decode nets of ``u_regs``
-     - 11
-     - kept, with new branches on Metal1 to Metal4
-
-Rerouting a net that only gained a pin would take up its wires on Metal5 and above, which the first attempt did on four nets. Such nets therefore keep their wires. The changed logic is a write of a configuration register from the ring side, timed by the 8 ns bound of the crossing (:doc:`constraints`). On the spared base its worst setup slack is 3.014 ns at the slow corner and its worst hold slack 0.379 ns at the fast one.
+A change of this kind is made by the metal-only ECO stage (``make eco-change``, ``flow/eco_change.mk``, ``flow/eco_change.py`` and ``flow/eco_change.tcl``). It synthesizes the patched RTL like the routed top, finds the register next states that differ, maps the difference onto the spare masters, takes the nearest free spares and moves only the pins that the change needs, routes the changed nets again below Via4, and fails when a shape on Via4 and above differs from the routed top. The stage, release 1.3's patches in ``eco/`` (``eco/README.rst``) and the changed top's sign-off (``signoff/spol_eco.toml``) stay in the tree outside the build and CI, and run at commit 80fbace.
 
 Layers and power
 ----------------

@@ -265,14 +265,12 @@ What is not checked
 - Scan shift and the shift mode are not exercised. ``scan_en`` and ``test_mode`` are held at 0.
 - The RTL runs start from zeros. Random starts of ``spol`` through its resets are run by the reset tests (`Reset tests from a random start`_). All eight also pass from all ones and from three random starts (Verilator, ``+verilator+rand+reset``, run by hand), which is not part of the committed runs, since the plusarg in ``designs/spol.json`` would take the place of the gate-level runs' all-ones start. Both resets fall 1 ns after time 0, so that their asynchronous reset acts before the first clock edge. Before that, a start other than zeros stopped at the first edge on the unique-case assertion of the solve's phase, because the reset synchronizers' outputs start high and a reset that is low from time 0 acts only at a clock edge.
 
-The changed top
----------------
+Blanking floor
+--------------
 
-The top that ships carries the six-spectrum floor of ``BLANK`` (:doc:`interface`, Diode schedule and integration), made on the routed base by a metal-only change. The testbench, the model, the cases and the tests that the change touches are frozen with the base's RTL, so the change to them stands as patches in ``eco/``, and ``eco/README.rst`` lists what each patch changes. Sign-off of the changed top (``signoff/spol_eco.toml``) runs the patched testbench on the patched RTL, on the changed layout's netlist at gate level, and for its coverage and mutants. The base's testbench keeps judging the base.
+The run ``+test=blank`` checks the six-spectrum floor of ``BLANK`` (:doc:`interface`, Diode schedule and integration). It checks the reset value of 6 after power-up and after a core reset that follows a write of 255, the stored value of every write from 0 to 7 and of 255 with random upper bits, six blanked spectra at the start of every half on ``fe_blank``, and counts of (``DIODE_HALF`` - 6)·``CYCLES`` in each half. A ``DIODE_HALF`` of 5 blanks every spectrum, leaves both counts at 0 and makes every word of the dump invalid, and the run checks that too. On RTL with the earlier floor of 4 the run was seen to fail on the reset value, on the frames blanked in the first half and on the counts of the first integration (``runs/eco_tests_1.rst``).
 
-The patched testbench adds the run ``+test=blank``. It checks the reset value of 6 after power-up and after a core reset that follows a write of 255, the stored value of every write from 0 to 7 and of 255 with random upper bits, six blanked spectra at the start of every half on ``fe_blank``, and counts of (``DIODE_HALF`` - 6)·``CYCLES`` in each half. A ``DIODE_HALF`` of 5 blanks every spectrum, leaves both counts at 0 and makes every word of the dump invalid, and the run checks that too. The other runs keep their checks with the new floor, with the changes of ``eco/README.rst``: the cases integrate with diode halves of 8 frames, a half switch from a blanked off frame counts as the start of an integration only after the running one has ended, and the integration with ``DIODE_HALF`` 6 and ``BLANK`` written as 1 is kept as the case that blanks every spectrum.
-
-``make eco-tests`` runs every run of the patched testbench, the reset test ``top1``, the four-state test and the unit testbenches of the registers and the top's smoke test on the patched RTL, and all pass. ``make eco-tests-base`` runs the ``blank`` run and the reset test on the frozen RTL and passes only when both fail on the checks that they name (``runs/eco_tests_1.rst``).
+The other runs keep their checks with this floor. The cases integrate with diode halves of 8 frames, a half switch from a blanked off frame counts as the start of an integration only after the running one has ended, and the integration with ``DIODE_HALF`` 6 and ``BLANK`` written as 1 is kept as the case that blanks every spectrum.
 
 Partition testbench and project checks
 --------------------------------------

@@ -1,6 +1,8 @@
 Least blanking of six spectra
 =============================
 
+The sources hold this change from commit c36841c on, and both levels are laid out from them, so the patches below no longer apply to them and nothing in the build or CI uses this folder. The patches, the metal-only ECO stage that makes the change on the routed top (``make eco-change``) and the changed top's sign-off (``signoff/spol_eco.toml``) run at commit 80fbace, and the rest of this file describes the change as it stands there.
+
 The front end's noise diode settles within three frames, so the least blanking at the start of each diode half rises from four spectra to six (:doc:`../doc/interface`, Diode schedule and integration). A write of ``BLANK`` below 6 is stored as 6, and ``BLANK`` resets to 6. Nothing else changes. The RTL, testbenches and tests of the base are frozen, so the change stands here as patches, which make applies to a copy in the build folder. The layout of the change is made on the routed base by spare cells and metal alone (:doc:`../doc/plan`, Metal-only change).
 
 Patches

@@ -200,7 +200,6 @@ $(MACRO_LIB_DIR)/%.lib: $(SRAM_DIR)/lib/%.lib flow/macro_liberty.py
 # Each level's abstract and timing views, one corner a session so that each keeps
 # its own delays. A view whose content is unchanged keeps its file time, so that
 # the top, which reads the partition's views, is not laid out again for nothing.
-# The changed top's views are written in its own folder under the level's name.
 VIEW_CORNERS = slow typ fast
 view_files = $(BUILD)/$(1)/$(call level_of,$(1)).lef \
   $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(call level_of,$(1))_$(corner).lib)
@@ -234,8 +233,7 @@ endef
 $(foreach design,$(LEVELS),$(eval $(call view_rules,$(design),$(call level_of,$(design)))))
 
 # hand-off views: each level's GDS, abstract, netlist, constraints, and its timing
-# view, parasitics and port reference arrivals for each corner. The top that ships
-# stands under its level's name, and the base top that an ECO changed under spol_base.
+# view, parasitics and port reference arrivals for each corner, each under its level's name.
 HANDOFF = $(BUILD)/handoff
 handoff_folder = $(HANDOFF)/$(if $(filter $(1),chan $(SHIP_TOP)),$(call level_of,$(1)),$(1)_base)
 

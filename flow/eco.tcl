@@ -133,6 +133,34 @@ global_route -end_incremental
 if {$changed > 0} {
   detailed_route -droute_end_iter $::env(DRT_END_ITER) -or_seed $::env(DRT_SEED) -verbose 1 \
     -output_drc $results/6_4_eco.drc.rpt
+
+  # The router stops once its count stops falling. Where the rerouted nets
+  # crowd the upper layers over the leakage SRAM it stopped with shorts and
+  # spacing faults between signal nets, which it did not clear from its own
+  # wires. The nets in the faults are routed again from scratch, up to twice.
+  for {set round 1} {$round <= 2} {incr round} {
+    set report [open $results/6_4_eco.drc.rpt]
+    set faulty [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
+    close $report
+    if {[llength $faulty] == 0} {
+      break
+    }
+    global_route -start_incremental
+    foreach name $faulty {
+      set name [string range $name 4 end]
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        set net [[ord::get_db_block] findNet [string map {\\ ""} $name]]
+      }
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    puts "eco: round $round, [llength $faulty] nets in router faults routed again"
+    detailed_route -droute_end_iter $::env(DRT_END_ITER) -or_seed $::env(DRT_SEED) -verbose 1 \
+      -output_drc $results/6_4_eco.drc.rpt
+  }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import fnmatch
+import os
 import sys
 
 from plan_common import (ROW_HEIGHT, SITE_WIDTH, port_bits, read_figures, read_lef_macros,
@@ -106,6 +107,11 @@ def main(results, lef_files):
                 raise SystemExit("plan: the macros' halos overlap")
     blocked_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
     core_width = snap((free_area + blocked_area) / core_height, SITE_WIDTH, up=True)
+
+    # Once the outline is frozen the width is given, and the rule above only
+    # reports the utilization that the frozen core gives the new netlist.
+    if os.environ.get("DIE_WIDTH"):
+        core_width = snap(setting("DIE_WIDTH") - 2 * MARGIN_X, SITE_WIDTH, up=False)
     die_width = round(core_width + 2 * MARGIN_X, 3)
     core_right = MARGIN_X + core_width
     placements, channels, top = place_stack(roles, macros, core_right, core_top, halo, pair_channel)

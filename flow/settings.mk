@@ -12,10 +12,11 @@ SCAN_FLOP_AREA = 63.504
 chan_LAYOUT_GROWTH = 0.106
 spol_LAYOUT_GROWTH = 0.165
 DIE_ASPECT = 1.6
-# The block outline is frozen at RTL freeze. The partition takes its height
-# from it and its width from its area.
+# The block and partition outlines are frozen, as the locked limits hold them.
+# flow/plan_chan.py reports the utilization that the frozen partition gives.
 spol_DIE_WIDTH = 3295.68
 spol_DIE_HEIGHT = 2060.10
+chan_DIE_WIDTH = 992.64
 chan_DIE_HEIGHT = 1001.70
 ARRAY_CHANNEL = 40
 CHAN_PAIR_CHANNEL = 40

@@ -1,5 +1,4 @@
-# Floorplan and scan targets, on the latest placed or routed layout of each level. The
-# changed top is not judged apart, because its ECO keeps the base's cells and places.
+# Floorplan and scan targets, on the latest placed or routed layout of each level.
 FPCHECK_DIR = $(BUILD)/fpcheck
 fpcheck_levels = $(or $(LEVEL),$(LEVELS))
 fpcheck_layout = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[5-9]_*.def)))

@@ -41,7 +41,6 @@ bus-layers:
 	@cat $(FLAT_DIR)/bus_layers.txt
 
 # Each request register's lead on its SRAM clock pin, on each routed level at both corners.
-# It is measured on the base top, whose clock tree and placement the ECO keeps.
 SRAM_LEAD_CORNERS = slow fast
 sram_lead_session = $(call route_env,$(1)) LIB_FILES="$(call libs,$(1),$(2))" FAST_LIB_FILES= CORNER=$(2) \
   SPEF_FILE=$(BUILD)/$(1)/6_final_$(2).spef SRAM_LEAD_FLOOR=$(3) SRAM_CLOCK_SLEW=$(SRAM_CLOCK_SLEW_$(2)) \

@@ -3,6 +3,8 @@ module calib_tb #(
 );
 
   localparam int CASES = 7;
+  localparam int LATE = CASES;
+  localparam int LATE_READ_WORD = 5;
   localparam int BINS = 2 * N;
   localparam int DEPTH = 8;
   localparam int TIMEOUT = 40000;
@@ -30,12 +32,13 @@ module calib_tb #(
   logic         word_valid;
   logic [63:0]  word;
 
-  logic [95:0]  params   [CASES];
-  logic [255:0] sums     [CASES * BINS];
-  logic [63:0]  leak     [CASES * BINS];
-  logic [63:0]  expected [CASES * BINS];
+  logic [95:0]  params   [CASES + 1];
+  logic [255:0] sums     [(CASES + 1) * BINS];
+  logic [63:0]  leak     [(CASES + 1) * BINS];
+  logic [63:0]  expected [(CASES + 1) * BINS];
 
   string folder;
+  string label;
   int passed;
   int failed;
   int corrupt;
@@ -91,7 +94,7 @@ module calib_tb #(
       passed++;
     end else begin
       failed++;
-      $error("case %0d cycle %0d: %s expected %h, seen %h", current, cycle, what, want, seen);
+      $error("case %0d%s cycle %0d: %s expected %h, seen %h", current, label, cycle, what, want, seen);
     end
   endtask
 
@@ -215,6 +218,53 @@ module calib_tb #(
     end
   endtask
 
+  // A LEAK read accepted in one of the first cycles after dump_done. The last bin's
+  // word has zero leakage terms and the word read has large ones, so a read that
+  // replaces the solve's leakage terms shows in the last Stokes word.
+  task automatic late_read_case(input int offset);
+    int waited;
+    current = LATE;
+    label = $sformatf(" (LEAK read at dump_done + %0d)", offset);
+    {threshold, n_on[0], n_off[0], n_on[1], n_off[1]} = params[LATE];
+    for (int band = 0; band < 2; band++) begin
+      for (int f = 0; f < N; f++) begin
+        leak_access(1'b1, 9'(256 * band + f), leak[LATE * BINS + band * N + f], 1'b0, 1'b0);
+      end
+    end
+
+    received   = 0;
+    reads      = 0;
+    done_cycle = 0;
+    @(negedge clk);
+    dump_start  = 1'b1;
+    start_cycle = cycle;
+    @(negedge clk);
+    dump_start = 1'b0;
+
+    waited = 0;
+    while (dump_done !== 1'b1 && waited < TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+    end
+    check("dump_done seen", 64'(dump_done), 64'd1);
+    // leak_access raises leak_req at the next falling edge
+    repeat (offset - 1) @(negedge clk);
+    leak_access(1'b0, 9'(LATE_READ_WORD), leak[LATE * BINS + LATE_READ_WORD], 1'b0, 1'b1);
+
+    while (received < BINS && cycle < start_cycle + TIMEOUT) begin
+      @(negedge clk);
+    end
+    repeat (30) @(negedge clk);
+    check("words", 64'(received), 64'(BINS));
+    check("accumulator reads", 64'(reads), 64'(BINS));
+    $display("case %0d%s: dump_done %0d cycles after dump_start, last word %0d cycles after it", current, label,
+             done_cycle - start_cycle, last_word - start_cycle);
+    while (occupied > 0) begin
+      @(negedge clk);
+    end
+    label = "";
+  endtask
+
   initial begin
     passed        = 0;
     failed        = 0;
@@ -232,6 +282,10 @@ module calib_tb #(
     $readmemh({folder, "/calib_sums.hex"}, sums);
     $readmemh({folder, "/calib_leak.hex"}, leak);
     $readmemh({folder, "/calib_expected.hex"}, expected);
+    $readmemh({folder, "/calib_late_params.hex"}, params, LATE);
+    $readmemh({folder, "/calib_late_sums.hex"}, sums, LATE * BINS);
+    $readmemh({folder, "/calib_late_leak.hex"}, leak, LATE * BINS);
+    $readmemh({folder, "/calib_late_expected.hex"}, expected, LATE * BINS);
     if (corrupt != 0) begin
       expected[BINS + 17] = expected[BINS + 17] ^ 64'h1;
     end
@@ -249,6 +303,10 @@ module calib_tb #(
       // readout fully ready, then stalls of every length
       ready_percent = (index == 0) ? 100 : (index == 3) ? 2 : 35;
       run_case(index);
+    end
+    ready_percent = 100;
+    for (int offset = 1; offset <= 3; offset++) begin
+      late_read_case(offset);
     end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

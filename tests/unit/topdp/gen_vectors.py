@@ -325,6 +325,49 @@ def calib_vectors(n, rng, directory):
     return len(kinds), invalid
 
 
+# a LEAK read just after dump_done must leave the last bin's terms alone
+LATE_READ_WORD = 5
+LATE_COUNTS = (120, 120, 120, 120)
+
+
+def late_read_vectors(n, rng, directory):
+    """One dump whose last bin has zero leakage terms and every other word large ones."""
+    bits = n.bit_length() - 1
+    last = 256 + n - 1
+    leak = {}
+    for band in range(2):
+        for frequency in range(n):
+            word = 256 * band + frequency
+            leak[word] = 0x1000 if word == last else (0x2000 << 32) | (0x4000 << 16) | 0x1000
+    bins = [realistic(rng, LATE_COUNTS[2 * band], LATE_COUNTS[2 * band + 1]) for band in range(2) for _ in range(n)]
+    expected = []
+    for band in range(2):
+        n_on, n_off = LATE_COUNTS[2 * band], LATE_COUNTS[2 * band + 1]
+        for frequency in range(n):
+            on, off = bins[band * n + bit_reverse(frequency, bits)]
+            expected.append(calib.solve(on, off, n_on, n_off, 0, leak[256 * band + frequency]))
+
+    # the words that a read in the first two cycles after dump_done would give must differ
+    on, off = bins[n + bit_reverse(n - 1, bits)]
+    read = leak[LATE_READ_WORD]
+    own = leak[last]
+    mask_uv = 0xFFFFFFFF << 16
+    mask_v = 0xFFFF << 16
+    for mask in (mask_uv, mask_v):
+        spoiled = calib.solve(on, off, LATE_COUNTS[2], LATE_COUNTS[3], 0, (own & ~mask) | (read & mask))
+        if spoiled == expected[-1] or expected[-1] == calib.INVALID_WORD:
+            raise SystemExit("late read vectors: the last word cannot show a spoiled leakage term")
+
+    params = (LATE_COUNTS[0] << 48) | (LATE_COUNTS[1] << 32) | (LATE_COUNTS[2] << 16) | LATE_COUNTS[3]
+    files = (("calib_late_params.hex", [f"{params:024x}"]),
+             ("calib_late_sums.hex", [f"{pack_sums(on, off):064x}" for on, off in bins]),
+             ("calib_late_leak.hex", [f"{leak[256 * band + f]:016x}" for band in range(2) for f in range(n)]),
+             ("calib_late_expected.hex", [f"{value:016x}" for value in expected]))
+    for name, lines in files:
+        with open(os.path.join(directory, name), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, help="folder for the vector files")
@@ -335,6 +378,7 @@ def main():
     rng = random.Random(arguments.seed)
     accum_vectors(arguments.n, rng, os.path.join(arguments.out, "accum_program.hex"))
     cases, invalid = calib_vectors(arguments.n, rng, arguments.out)
+    late_read_vectors(arguments.n, rng, arguments.out)
     print(f"vectors: N {arguments.n}, {cases} dumps, {invalid} of {cases * 2 * arguments.n} words invalid")
 
 

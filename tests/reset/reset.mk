@@ -17,7 +17,7 @@ reset_args = $(call sim_random_start,$(call reset_seed,$(1)),spol) +seed=$(call 
 .PHONY: reset-tests reset-tests-bad
 
 reset-tests:
-	@$(MAKE) --no-print-directory -j$(RESET_JOBS) -k $(foreach run,$(reset_runs),$(RESET_BUILD)/$(run).pass)
+	@$(MAKE) --no-print-directory -j$(RESET_JOBS) -k $(foreach run,$(reset_runs) $(window_runs),$(RESET_BUILD)/$(run).pass)
 
 $(RESET_BUILD)/models.f: $(RESET_DIR)/reset.mk
 	mkdir -p $(@D)
@@ -56,7 +56,8 @@ reset_bad_diode_half_expect = register 0002 at hop 0 reads
 
 reset-tests-bad:
 	@$(MAKE) --no-print-directory -j$(RESET_JOBS) -k $(RESET_BUILD)/$(reset_bad_run).pass \
-	  $(foreach case,$(reset_bad_cases),$(RESET_BUILD)/bad/$(case).shown)
+	  $(foreach case,$(reset_bad_cases),$(RESET_BUILD)/bad/$(case).shown) \
+	  $(foreach run,$(window_bad_runs),$(RESET_BUILD)/bad/$(run)_aim.shown)
 
 $(RESET_BUILD)/bad/%.shown: SIM_THREADS = 1
 $(RESET_BUILD)/bad/%.shown: $(RESET_BUILD)/models.f $$(SHIP_SOURCES) $$(RESET_BENCH) $(RESET_DIR)/reset.mk
@@ -75,5 +76,62 @@ $(RESET_BUILD)/bad/%.shown: $(RESET_BUILD)/models.f $$(SHIP_SOURCES) $$(RESET_BE
 	  grep '^reset: [0-9]* errors\|^RESET' $$log; \
 	else \
 	  echo "reset-tests-bad: the bench failed with $* changed, but not on '$(reset_bad_$*_expect)', see $$log"; exit 1; \
+	fi
+	@touch $@
+
+# resets aimed at the setup and hold windows of a COEF or LEAK write edge, with the
+# macros' timing checks made to damage the words that they guard
+WINDOW_BENCH = $(call ship_file,$(RESET_DIR)/window_watch.sv) $(call ship_file,$(RESET_DIR)/window_tb.sv)
+
+# name: seed, plusargs
+window_runs = window_coef window_leak
+window_window_coef = 11 +memory=coef
+window_window_leak = 12 +memory=leak
+
+window_seed = $(word 1,$(window_$(1)))
+
+.PHONY: window-tests window-tests-bad
+window-tests:
+	@$(MAKE) --no-print-directory -j$(RESET_JOBS) -k $(foreach run,$(window_runs),$(RESET_BUILD)/$(run).pass)
+
+$(RESET_BUILD)/window.f: $(RESET_BUILD)/models.f $(RESET_DIR)/reset.mk rtl/sources.mk FORCE
+	@printf '%s\n' "-f $<" $(call ordered,$(SHIP_SOURCES)) $(WINDOW_BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RESET_BUILD)/window_%.pass: SIM_THREADS = 1
+$(RESET_BUILD)/window_%.pass: $(RESET_BUILD)/window.f $$(SHIP_SOURCES) $$(WINDOW_BENCH)
+	@if ! nice $(call sim_run,$<,window_tb,$(call window_seed,window_$*)) \
+	  $(call sim_random_start,$(call window_seed,window_$*),spol) $(wordlist 2,9,$(window_window_$*)) \
+	  > $(@:.pass=.log) 2>&1; then \
+	  grep -m 8 'ERROR\|^window: [0-9]* errors' $(@:.pass=.log); \
+	  echo "reset window_$*: FAIL, see $(@:.pass=.log)"; exit 1; \
+	elif ! grep -q '^WINDOW PASS' $(@:.pass=.log); then \
+	  echo "reset window_$*: FAIL, the log ends without WINDOW PASS, see $(@:.pass=.log)"; exit 1; \
+	fi
+	@grep '^window: .*holds the\|^window: [0-9]* violations' $(@:.pass=.log) | sed 's/^window:/reset window_$*:/'
+	@echo "reset window_$*: WINDOW PASS (seed $(call window_seed,window_$*))"
+	@touch $@
+
+# the window bench aimed one clk cycle late must report each of its resets as missed
+window_bad_runs = window_coef
+window_bad_aim = +aim_error=8.0
+window_bad_expect = the reset missed its window
+
+window-tests-bad: $(foreach run,$(window_bad_runs),$(RESET_BUILD)/bad/$(run)_aim.shown)
+
+$(RESET_BUILD)/bad/window_%_aim.shown: SIM_THREADS = 1
+$(RESET_BUILD)/bad/window_%_aim.shown: $(RESET_BUILD)/window.f $$(SHIP_SOURCES) $$(WINDOW_BENCH)
+	@mkdir -p $(@D)
+	@log=$(@:.shown=.log); \
+	nice $(call sim_run,$<,window_tb,$(call window_seed,window_$*)) \
+	  $(call sim_random_start,$(call window_seed,window_$*),spol) $(wordlist 2,9,$(window_window_$*)) \
+	  $(window_bad_aim) > $$log 2>&1; \
+	misses=$$(grep -c '$(window_bad_expect)' $$log); \
+	if grep -q '^WINDOW PASS' $$log; then \
+	  echo "window-tests-bad: window_$* passed when aimed late, which it must not"; exit 1; \
+	elif [ "$$misses" -ne 3 ]; then \
+	  echo "window-tests-bad: window_$* aimed late reported $$misses misses, see $$log"; exit 1; \
+	else \
+	  echo "window-tests-bad: window_$* aimed late reports $$misses misses:"; grep -m 1 '$(window_bad_expect)' $$log; \
 	fi
 	@touch $@

@@ -79,14 +79,15 @@ $(RESET_BUILD)/bad/%.shown: $(RESET_BUILD)/models.f $$(SHIP_SOURCES) $$(RESET_BE
 	fi
 	@touch $@
 
-# resets aimed at the setup and hold windows of a COEF or LEAK write edge, with the
-# macros' timing checks made to damage the words that they guard
+# resets aimed at the windows of a COEF or LEAK write edge and of the edge that loads
+# the top node's held response, with the timing checks there made to damage what they guard
 WINDOW_BENCH = $(call ship_file,$(RESET_DIR)/window_watch.sv) $(call ship_file,$(RESET_DIR)/window_tb.sv)
 
 # name: seed, plusargs
-window_runs = window_coef window_leak
+window_runs = window_coef window_leak window_held
 window_window_coef = 11 +memory=coef
 window_window_leak = 12 +memory=leak
+window_window_held = 13 +memory=held
 
 window_seed = $(word 1,$(window_$(1)))
 
@@ -113,7 +114,7 @@ $(RESET_BUILD)/window_%.pass: $(RESET_BUILD)/window.f $$(SHIP_SOURCES) $$(WINDOW
 	@touch $@
 
 # the window bench aimed one clk cycle late must report each of its resets as missed
-window_bad_runs = window_coef
+window_bad_runs = window_coef window_held
 window_bad_aim = +aim_error=8.0
 window_bad_expect = the reset missed its window
 
@@ -129,7 +130,7 @@ $(RESET_BUILD)/bad/window_%_aim.shown: $(RESET_BUILD)/window.f $$(SHIP_SOURCES) 
 	misses=$$(grep -c '$(window_bad_expect)' $$log); \
 	if grep -q '^WINDOW PASS' $$log; then \
 	  echo "window-tests-bad: window_$* passed when aimed late, which it must not"; exit 1; \
-	elif [ "$$misses" -ne 3 ]; then \
+	elif [ "$$misses" -ne $(if $(filter held,$*),1,3) ]; then \
 	  echo "window-tests-bad: window_$* aimed late reported $$misses misses, see $$log"; exit 1; \
 	else \
 	  echo "window-tests-bad: window_$* aimed late reports $$misses misses:"; grep -m 1 '$(window_bad_expect)' $$log; \

@@ -17,6 +17,8 @@ module window_tb;
   // where each reset falls against the edge that it aims at
   localparam realtime SETUP_OFFSET = 0.25;
   localparam realtime HOLD_OFFSET = 0.25;
+  localparam realtime RING_EDGE_AFTER_LOAD = 0.03;
+  localparam realtime HELD_RESET_AFTER_LOAD = 0.06;
 
   localparam int ST_DONE = 1;
   localparam int ST_BUSY = 2;
@@ -75,7 +77,7 @@ module window_tb;
     .scan_out     (scan_out)
   );
 
-  // monitors on the coefficient and leakage macros and their clock gates
+  // monitors on the coefficient and leakage macros, their clock gates and the nodes' held responses
   bind RM_IHPSG13_1P_256x48_c2_bm_bist sram_window_watch #(
     .AW(8), .DW(48), .DIN_HOLD(1.2464)
   ) u_window_watch (
@@ -102,6 +104,14 @@ module window_tb;
     .gate_enable(sram_1p_512x64.u_gate.u_gate.enable)
   );
 
+  bind ring_core_side held_window_watch u_window_watch (
+    .clk         (clk),
+    .request     (request),
+    .resp_valid  (resp_valid),
+    .resp_refused(resp_refused),
+    .resp_rdata  (resp_rdata)
+  );
+
   int errors = 0;
 
   task automatic fail(input string message);
@@ -109,8 +119,10 @@ module window_tb;
     if (errors <= ERROR_PRINTS) $error("%0.3f ns: %s", $realtime, message);
   endtask
 
-  // clocks: clk rises at 4 + 8k
+  // clocks: clk rises at 4 + 8k; ring_clk can be held low to place one rising edge
   realtime ring_phase = 1.3;
+  realtime ring_hold_until = 0.0;
+  realtime ring_rise = -1.0e9;
 
   initial begin
     forever begin
@@ -124,9 +136,11 @@ module window_tb;
     #(ring_phase);
     forever begin
       ring_clk = 1'b1;
+      ring_rise = $realtime;
       #(RING_PERIOD / 2.0);
       ring_clk = 1'b0;
       #(RING_PERIOD / 2.0);
+      if (ring_hold_until > $realtime) #(ring_hold_until - $realtime);
     end
   end
 
@@ -404,6 +418,62 @@ module window_tb;
     check_memory(where, index, written, status);
   endtask
 
+  // a read answered from the held response, with rst_n just after the edge at which it loads
+  task automatic held_case();
+    int status;
+    logic [31:0] data;
+    logic [31:0] id;
+    realtime request_delay;
+    realtime load_delay;
+    realtime load_time;
+    id = {16'h5350, 16'(N)};
+    window_watch_pkg::held_part = "";
+
+    transact(0, 1'b0, TOP_ID, 32'd0, status, data);
+    if (status != ST_DONE || data !== id) fail($sformatf("the undisturbed read of ID answered %0d with %h", status, data));
+    request_delay = window_watch_pkg::request_rise - sent_time;
+    load_delay = window_watch_pkg::held_load - sent_time;
+    $display("window: undisturbed read of ID: request seen %0.3f ns and held response loaded %0.3f ns after the first byte",
+             request_delay, load_delay);
+    repeat (4) @(negedge ring_clk);
+
+    fork
+      transact(0, 1'b0, TOP_ID, 32'd0, status, data);
+      begin
+        @(packet_started);
+        load_time = sent_time + load_delay + aim_error;
+        #(sent_time + request_delay + 0.01 - $realtime);
+        if (window_watch_pkg::request_rise != sent_time + request_delay) begin
+          fail($sformatf("held response: the request reached the core side at %0.3f ns, not at %0.3f ns",
+                         window_watch_pkg::request_rise, sent_time + request_delay));
+        end
+
+        // ring_clk is held low until just after the load, so that an acknowledge raised
+        // at that edge is sampled however short it is
+        ring_hold_until = load_time + RING_EDGE_AFTER_LOAD;
+        #(load_time + HELD_RESET_AFTER_LOAD - $realtime);
+        if (window_watch_pkg::held_load != load_time || ring_rise != load_time + RING_EDGE_AFTER_LOAD) begin
+          fail($sformatf("held response: the reset missed its window, loaded at %0.3f ns, ring_clk rose at %0.3f ns, aimed at %0.3f and %0.3f ns",
+                         window_watch_pkg::held_load, ring_rise, load_time, load_time + RING_EDGE_AFTER_LOAD));
+        end
+        $display("window: held response: loaded at %0.3f ns, ring_clk rises %0.3f ns and rst_n falls %0.3f ns after it",
+                 load_time, ring_rise - load_time, $realtime - load_time);
+        apply_core_reset();
+      end
+    join
+    if (status == ST_DONE && data !== id) begin
+      fail($sformatf("held response: a read of ID answered done with %h, not %h", data, id));
+    end else if (status != ST_DONE && status != ST_RESET) begin
+      fail($sformatf("held response: a read of ID answered %0d", status));
+    end else begin
+      $display("window: held response: the read answered %0d with %h", status, data);
+    end
+    wait (rst_n === 1'b1);
+    repeat (2 * RING_QUIET_CYCLES) @(negedge ring_clk);
+    access(0, 1'b0, TOP_ID, 32'd0, data);
+    if (data !== id) fail($sformatf("held response: ID reads %h after the reset", data));
+  endtask
+
   initial begin
     #(WATCHDOG);
     fail("watchdog");
@@ -422,17 +492,21 @@ module window_tb;
     $display("window: %s, ring_clk phase %0.2f ns", memory, ring_phase);
 
     power_up();
-    window_watch_pkg::target_width = width;
-    window_watch_pkg::target_part = leak_memory ? "" : COEF_PART;
-    window_watch_pkg::load_serial++;
-    #1;
-    measure_write(11);
-    window_case("write edge setup", 37);
-    window_case("write edge hold", 38);
-    window_case("load edge setup", 39);
+    if (memory == "held") begin
+      held_case();
+    end else begin
+      window_watch_pkg::target_width = width;
+      window_watch_pkg::target_part = leak_memory ? "" : COEF_PART;
+      window_watch_pkg::load_serial++;
+      #1;
+      measure_write(11);
+      window_case("write edge setup", 37);
+      window_case("write edge hold", 38);
+      window_case("load edge setup", 39);
+    end
 
-    $display("window: %0d violations, %0d words damaged", window_watch_pkg::violations,
-             window_watch_pkg::damaged_words);
+    $display("window: %0d violations, %0d words damaged, %0d held responses damaged", window_watch_pkg::violations,
+             window_watch_pkg::damaged_words, window_watch_pkg::held_damages);
     $display("window: %0d errors", errors);
     if (errors == 0) $display("WINDOW PASS");
     else $display("WINDOW FAIL");

@@ -2,10 +2,11 @@
 
 package window_watch_pkg;
 
-  // the monitor that records edges for the bench: a macro of this width, in a scope
-  // whose name holds target_part (empty for any)
+  // the monitors that record edges for the bench: a macro of this width, in a scope
+  // whose name holds target_part (empty for any), and the core side of one node
   int    target_width = 0;
   string target_part = "";
+  string held_part = "";
 
   // bumped by the bench to load every watched macro with its pattern
   int load_serial = 0;
@@ -19,8 +20,13 @@ package window_watch_pkg;
   logic    gate_enable;
   logic    men;
 
+  // edges of the target node's core side
+  realtime request_rise = -1.0;
+  realtime held_load = -1.0;
+
   int violations = 0;
   int damaged_words = 0;
+  int held_damages = 0;
 
   function automatic bit contains(input string text, input string part);
     if (part.len() == 0) return 1'b1;
@@ -312,6 +318,97 @@ module sram_window_watch #(
     if (change < $realtime && $realtime - change < GATE_SETUP) begin
       edge_check($realtime, $sformatf("a possible runt (gate enable changed %0.3f ns before the clk edge)",
                                       $realtime - change));
+    end
+  end
+
+endmodule
+
+// Setup and hold of the node's held response against the clk edge at which it loads,
+// the edge that ends the cycle of resp_valid. A change inside the window damages the
+// held response: its data reads DEAD_DEAD and a refusal that changed is inverted.
+module held_window_watch #(
+  // sg13g2_sdfrbpq_1, D against CLK, largest values of the slow_1p08V_125C tables
+  parameter realtime SETUP = 0.7817,
+  parameter realtime HOLD = 0.1476
+) (
+  input logic        clk,
+  input logic        request,
+  input logic        resp_valid,
+  input logic        resp_refused,
+  input logic [31:0] resp_rdata
+);
+
+  localparam realtime STEP = 0.001;
+
+  string scope;
+  bit is_target;
+  realtime changed = -1.0e9;
+  realtime changed_before = -1.0e9;
+  realtime load_edge = -1.0e9;
+  logic loads;
+
+  initial begin
+    scope = $sformatf("%m");
+    #0;
+    is_target = window_watch_pkg::contains(scope, window_watch_pkg::held_part) &&
+                (window_watch_pkg::held_part.len() > 0 || !window_watch_pkg::contains(scope, "u_chan"));
+  end
+
+  always @(window_watch_pkg::held_part) begin
+    is_target = window_watch_pkg::contains(scope, window_watch_pkg::held_part) &&
+                (window_watch_pkg::held_part.len() > 0 || !window_watch_pkg::contains(scope, "u_chan"));
+  end
+
+  bit refused_moved;
+  logic refused_seen;
+  logic refused_damaged;
+
+  task automatic damage(input string what);
+    window_watch_pkg::held_damages++;
+    fork
+      begin
+        #(STEP);
+        refused_damaged = ring_core_side.held_refused ^ refused_moved;
+        force ring_core_side.held_rdata = 32'hDEAD_DEAD;
+        force ring_core_side.held_refused = refused_damaged;
+        #(STEP);
+        release ring_core_side.held_rdata;
+        release ring_core_side.held_refused;
+        $display("%0.3f ns: %s: %s, held response damaged", $realtime, scope, what);
+      end
+    join_none
+  endtask
+
+  always @(resp_refused or resp_rdata) begin
+    refused_moved = resp_refused !== refused_seen;
+    refused_seen = resp_refused;
+    if (changed != $realtime) begin
+      changed_before = changed;
+      changed = $realtime;
+    end
+    if ($realtime != load_edge && $realtime - load_edge < HOLD) begin
+      damage($sformatf("response changed %0.3f ns after the held response loaded at %0.3f ns", $realtime - load_edge,
+                       load_edge));
+    end
+  end
+
+  always @(posedge request) begin
+    if (is_target) window_watch_pkg::request_rise = $realtime;
+  end
+
+  always @(posedge clk) begin
+    realtime at;
+    realtime change;
+    at = $realtime;
+    loads = resp_valid;
+    #(STEP);
+    if (loads === 1'b1) begin
+      load_edge = at;
+      if (is_target) window_watch_pkg::held_load = at;
+      change = (changed == at) ? changed_before : changed;
+      if (change < at && at - change < SETUP) begin
+        damage($sformatf("response changed %0.3f ns before the held response loaded at %0.3f ns", at - change, at));
+      end
     end
   end
 

@@ -456,7 +456,7 @@ The unit benches in ``tests/unit/topdp`` run against vectors that ``gen_vectors.
    * - ``accum_tb``
      - correlator and accumulator at every cycle against the model: overwrite after reset and after a clear, added spectra, a blanked spectrum, partial spectra of one partition (counted as mismatch, not as a spectrum), a missing ``first``, full-scale products, sums loaded near every limit and driven into saturation, the ``overflow``, ``spectrum_done``, ``integration_done`` and ``mismatch`` pulses at their cycles, the counts, and every sum of both halves read by the dump port
    * - ``calib_tb``
-     - seven dumps of both sub-bands against the model: realistic sums with equal counts, negative and zero differences, unequal counts, dXX and dYY exactly at, one below and one above the threshold, a sub-band with *n*\ :sub:`on` = 0, full-scale sums with counts of 65,535, saturating fields, gains of 0 and 65,535, extreme leakage terms, random 32-bit sums and a threshold product beyond 2\ :sup:`48`. Each dump runs with a model of the output buffer's credit, with ``stokes_ready`` always high, high 35% of the time or high 2% of the time, and checks the number of accumulator reads, the words, ``dump_done``, a refused leakage access during the dump and accepted ones around it, including a write in the ``dump_start`` cycle
+     - ten dumps of both sub-bands against the model. Cases 0 to 6, a dump each, hold realistic sums with equal counts, negative and zero differences, unequal counts, dXX and dYY exactly at, one below and one above the threshold, a sub-band with *n*\ :sub:`on` = 0, full-scale sums with counts of 65,535, saturating fields, gains of 0 and 65,535, extreme leakage terms, random 32-bit sums and a threshold product beyond 2\ :sup:`48`. Each of them runs with a model of the output buffer's credit, with ``stokes_ready`` always high, high 35% of the time or high 2% of the time, and checks the number of accumulator reads, the words, ``dump_done``, a refused leakage access during the dump and accepted ones around it, including a write in the ``dump_start`` cycle. Case 7 runs three more dumps with ``stokes_ready`` always high, in which the leakage word of the last bin of sub-band 1 holds no leakage and every other word L\ :sub:`U` = 0.25 and L\ :sub:`V` = 0.5, all with G = 1.0. A ring read of ``LEAK[5]`` is accepted at ``dump_done`` + 1, + 2 or + 3, and the words, the last bin's included, the accumulator reads and ``dump_done`` are checked
    * - ``check_accuracy.py``
      - the error of the fields against double precision (Accuracy)
 

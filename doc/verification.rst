@@ -3,14 +3,14 @@ Verification plan
 
 The top level ``spol`` is verified by one self-checking testbench, ``tb/spol_tb.sv``, written from :doc:`interface` and the sections it refers to. The testbench plays the three outside parties of the block: the receiver's front end with its four ADC streams and noise diode, the readout that takes the Stokes words, and the ring master that configures the nodes. It compares every Stokes word of every dump with the word that the reference model gives. The expected words are computed beforehand by ``model/gen_cases.py`` from the frame-level model ``model/spol_model.py``, which takes the partitions from ``model/chan_model.py``, the correlators and accumulators from ``model/correlate.py`` and the solve from ``model/calib.py``. The testbench reads them from ``tests/cases/spol/`` with ``$readmemh``.
 
-The testbench runs under Verilator (``--binary --timing``) with the kit's cell and SRAM models, as the sign-off command builds it. It has eight runs, each selected by ``+test=NAME``. Every run starts from zeros in the RTL. Random starts come from the sign-off command's gate-level runs, which start each run three times from random values and once from all ones, from its mutant runs, which start from all ones, and from runs of the RTL from all ones and three random seeds that were made by hand (see What is not checked, below). It looks only at the ports of ``spol``, overrides no parameter and writes no file. Every check prints what was expected and what was seen and calls ``$error`` on a mismatch. A run ends with ``BENCH PASS`` only when no check failed, and a watchdog ends it with ``BENCH FAIL`` after 60 ms of simulated time.
+The testbench runs under Verilator (``--binary --timing``) with the kit's cell and SRAM models, as the sign-off command builds it. It has nine runs, each selected by ``+test=NAME``. Every run starts from zeros in the RTL. Random starts come from the sign-off command's gate-level runs, which start each run three times from random values and once from all ones, from its mutant runs, which start from all ones, and from runs of the RTL from all ones and three random seeds that were made by hand (see What is not checked, below). It looks only at the ports of ``spol``, overrides no parameter and writes no file. Every check prints what was expected and what was seen and calls ``$error`` on a mismatch. A run ends with ``BENCH PASS`` only when no check failed, and a watchdog ends it with ``BENCH FAIL`` after 60 ms of simulated time.
 
 Front end
 ---------
 
 The testbench follows the frame timing of :doc:`interface` from its own count of ``clk`` edges: E0 is the 16th edge at which ``rst_n`` is high, and sample *n* of frame *j* is driven for edge E0 + *j*·*N* + *n*. It drives inputs and samples outputs at the falling edge before the rising edge that they belong to.
 
-An integration is recognized at the first frame in which ``fe_diode_on`` is high after a frame in which it was low and ``fe_blank`` was high. The frames of the integration are then numbered *q* = 0, 1, 2 and so on. Every sample is a function of the scenario seed *s*, the stream *k*, *q* and *n* only, so the expected dump does not depend on the cycle at which the integration started. The function is built on a 32-bit integer hash, computed modulo 2\ :sup:`32`:
+An integration is recognized at the first frame in which ``fe_diode_on`` is high after a frame in which it was low and ``fe_blank`` was high, unless the running integration still has frames to come. When every spectrum of a half is blanked, each later diode cycle of the integration also rises from a blanked off frame, and the exception keeps it from counting as a start. The frames of the integration are then numbered *q* = 0, 1, 2 and so on. Every sample is a function of the scenario seed *s*, the stream *k*, *q* and *n* only, so the expected dump does not depend on the cycle at which the integration started. The function is built on a 32-bit integer hash, computed modulo 2\ :sup:`32`:
 
    h = s·9E3779B1\ :sub:`16` + *k*·85EBCA77\ :sub:`16` + *q*·C2B2AE3D\ :sub:`16` + *n*·27D4EB2F\ :sub:`16`, then h ^= h >> 15, h ·= 2C1B3C6D\ :sub:`16`, h ^= h >> 12, h ·= 297A2D39\ :sub:`16`, h ^= h >> 15
 
@@ -31,7 +31,7 @@ An integration is recognized at the first frame in which ``fe_diode_on`` is high
    * - sample
      - each part saturated to -128 to 127, I in [15:8], Q in [7:0]
 
-Here d(*t* - 1) is the diode noise of the previous sample, which for *n* = 0 is sample *N* - 1 of frame *q* - 1. The short filter on the Y side gives the diode a different gain and phase in every bin, which is what the calibration must find. The diode is on for a sample when ``fe_diode_on`` was high ``FE_DELAY`` edges earlier, with ``FE_DELAY`` below *N*. Outside integrations the samples use an unrelated seed, because no integrated spectrum can contain them.
+Here d(*t* - 1) is the diode noise of the previous sample, which for *n* = 0 is sample *N* - 1 of frame *q* - 1. The short filter on the Y side gives the diode a different gain and phase in every bin, which is what the calibration must find. The diode is on for a sample when ``fe_diode_on`` was high ``FE_DELAY`` edges earlier, with ``FE_DELAY`` below 1,024, the depth of the testbench's record of ``fe_diode_on``. Outside integrations the samples use an unrelated seed, because no integrated spectrum can contain them.
 
 Scenario flags change the front end for one integration:
 
@@ -57,7 +57,7 @@ Scenario flags change the front end for one integration:
 
 A scenario can also drop one sample by driving ``adcK_valid`` low at a given stream, *q* and *n*.
 
-While an integration runs, the testbench checks at every edge that ``fe_diode_on`` and ``fe_blank`` hold the values that the schedule gives for frame *q* (diode on when *q* mod 2·``DIODE_HALF`` < ``DIODE_HALF``, blanked when *q* mod ``DIODE_HALF`` < max(``BLANK``, 4)), and outside integrations that the diode is off and the frame blanked. While ``rst_n`` is low, and at every edge from the release to E0, it checks that ``fe_diode_on`` is 0 and ``fe_blank`` is 1. While ``rst_n`` is low it also checks that ``stokes_valid`` is 0.
+While an integration runs, the testbench checks at every edge that ``fe_diode_on`` and ``fe_blank`` hold the values that the schedule gives for frame *q* (diode on when *q* mod 2·``DIODE_HALF`` < ``DIODE_HALF``, blanked when *q* mod ``DIODE_HALF`` < max(``BLANK``, 6)), and outside integrations that the diode is off and the frame blanked. While ``rst_n`` is low, and at every edge from the release to E0, it checks that ``fe_diode_on`` is 0 and ``fe_blank`` is 1. While ``rst_n`` is low it also checks that ``stokes_valid`` is 0.
 
 Readout and dumps
 -----------------
@@ -105,10 +105,10 @@ Runs
      - All partitions run, two integrations back to back (``DIODE_HALF`` 8, ``CYCLES`` 1) with ``stokes_ready`` high, both dumps compared. ``MISMATCH0`` and ``MISMATCH1`` must stay 0. The words of a dump must come one every four cycles, and ten frames must separate the last frame of one integration from the first of the next (:doc:`top_control`). Prints the figures below.
      - throughput, activity for power, R5
    * - ``ring``
-     - Reset value of every top and partition register, ``ID`` of all five nodes, write and read back of every writable register (``BLANK`` below 4 reads 4, widths masked), writes to ``ID`` and to unmapped addresses ignored, requests to hops 5, 6 and 7 returned with status 0, back-to-back writes to one node. A read of ``ID`` from each node, followed 9 to 26 ring cycles after its first byte by a request to hop 7: the second packet must leave ``ring_tx`` whole at its forwarding time, except where it would overlap the node's own response or follow its last byte with no gap, in which case it must be dropped whole (:doc:`ring`, Packets outside the protocol). Where it would follow after a gap of one cycle, either outcome is accepted. The sweep must reach the case with no gap at every node. A ``COEF`` write and read while each partition runs are refused and counted in its ``STATUS``, the word is unchanged and a ``STATUS`` write clears the count. A dump, a load of leakage set B between dumps, then a dump with set B, during which a ``LEAK`` write is refused and counted and leaves the word unchanged.
+     - Reset value of every top and partition register, ``ID`` of all five nodes, write and read back of every writable register (``BLANK`` written as 2 reads 6, widths masked), writes to ``ID`` and to unmapped addresses ignored, requests to hops 5, 6 and 7 returned with status 0, back-to-back writes to one node. A read of ``ID`` from each node, followed 9 to 26 ring cycles after its first byte by a request to hop 7: the second packet must leave ``ring_tx`` whole at its forwarding time, except where it would overlap the node's own response or follow its last byte with no gap, in which case it must be dropped whole (:doc:`ring`, Packets outside the protocol). Where it would follow after a gap of one cycle, either outcome is accepted. The sweep must reach the case with no gap at every node. A ``COEF`` write and read while each partition runs are refused and counted in its ``STATUS``, the word is unchanged and a ``STATUS`` write clears the count. A dump, a load of leakage set B between dumps, then a dump with set B, during which a ``LEAK`` write is refused and counted and leaves the word unchanged.
      - R1, contention rules, packets outside the protocol
    * - ``r1``
-     - A dump after a known integration. Sub-band 0's partitions stopped, coefficient set B loaded and read back, restarted, and a dump compared through the filter response. ``u_chan0`` stopped while ``u_chan1`` runs: a dump in which sub-band 0 is invalid (counts 0) and sub-band 1 is exact, ``MISMATCH1`` 0, ``MISMATCH0`` counting every cycle between its clearing and its read, ``u_chan1`` running without damaged frames. ``u_chan0`` restarted: a dump with both sub-bands exact and ``MISMATCH0`` 0. Then ``u_chan1``, and in the next integration ``u_chan3``, stopped in the first two frames of an integration and restarted on the next frame: the disturbed sub-band's counts must fit the frames of the restart write and its words the model, and the other sub-band must be whole.
+     - A dump after a known integration. Sub-band 0's partitions stopped, coefficient set B loaded and read back, restarted, and a dump compared through the filter response. ``u_chan0`` stopped while ``u_chan1`` runs: a dump in which sub-band 0 is invalid (counts 0) and sub-band 1 is exact, ``MISMATCH1`` 0, ``MISMATCH0`` counting every cycle between its clearing and its read, ``u_chan1`` running without damaged frames. ``u_chan0`` restarted: a dump with both sub-bands exact and ``MISMATCH0`` 0. Then ``u_chan1``, and in the next integration ``u_chan3``, stopped from the third frame of an integration, while its spectra are still blanked, and restarted on the next frame, so that the restart reaches the integrated spectra of the first half: the disturbed sub-band's counts must fit the frames of the restart write and its words the model, and the other sub-band must be whole.
      - R1
    * - ``r3``
      - ``rst_n`` pulled low for 16 cycles at a random sample of frame 5 to 7 of a running integration. A read of the top ``ID`` in the first ring cycle after the release is answered reset or done. No dump follows the abandoned integration, the registers read their reset values and the memories keep their words. The next dump is exact. Then all partitions stopped, an integration started, and the partitions started at a random sample of its second frame: the counts must fit the frames of the start writes and the words the model. Then five dumps are each cut by ``rst_n`` for 16 cycles, at 0, 1, 2 and 3 cycles after the ninth word is transferred, which meets every cycle of the solve's four-cycle slot, and 3 cycles after the last word of sub-band 0, inside the threshold slot of sub-band 1. The words before the reset must be those of the model and no word may follow it. After each reset the four partitions are started by writes sent 4 ring cycles after the release, the earliest that a node answers done, each partition first in turn. A sixth dump is compared whole.
@@ -120,13 +120,16 @@ Runs
      - Two dumps, one with random ``stokes_ready`` gaps (half of the runs low, runs up to 60 cycles), one with ``stokes_ready`` held low for 6·*N* cycles from the first offered word. All 2·*N* words of each compared.
      - R5
    * - ``r6``
-     - Five dumps: the Y diode off with a periodic sky, so that the YY difference is exactly 0 and every bin is invalid; the Y diode off with a random sky, so that differences of both signs occur; ``THRESHOLD`` at the median mean difference, so that about half the bins fail it; full-scale input with requantizer shift 0, which saturates the filter bank's output bins, with ``STATUS`` overflow bits still 0; ``CYCLES`` 2 with ``BLANK`` 5 and ``FE_DELAY`` = *N* - 1, so that blanked transitions lie inside the integration.
+     - Five dumps: the Y diode off with a periodic sky, so that the YY difference is exactly 0 and every bin is invalid; the Y diode off with a random sky, so that differences of both signs occur; ``THRESHOLD`` at the median mean difference, so that about half the bins fail it; full-scale input with requantizer shift 0, which saturates the filter bank's output bins, with ``STATUS`` overflow bits still 0; ``DIODE_HALF`` 9 and ``CYCLES`` 2 with ``BLANK`` 7 and ``FE_DELAY`` = 3·*N* - 1, so that blanked transitions lie inside the integration.
      - R6, C5
    * - ``cases``
-     - All partitions stopped and an integration started, sub-band 0 started in the first frames and sub-band 1 at least one frame later: each sub-band's counts fit its own start and its words the model. One missing sample on stream 2 at *q* = 5: spectra 5 to 8 are excluded whole from sub-band 1, ``u_chan2`` counts one damaged frame, the other partitions none, ``MISMATCH1`` is 4·*N* and ``MISMATCH0`` 0. ``BLANK`` written as 1 reads 4 and blanks four spectra per half (``CYCLES`` 2, ``FE_DELAY`` = *N* - 1). A ring reset at every second ring cycle of a ``COEF`` write to a stopped ``u_chan3``: the word is old or new whole.
+     - All partitions stopped and an integration started, sub-band 0 started in the first frames and sub-band 1 at least one frame later: each sub-band's counts fit its own start and its words the model. One missing sample on stream 2 at *q* = 7: spectra 7 to 10 are excluded whole from sub-band 1, ``u_chan2`` counts one damaged frame, the other partitions none, ``MISMATCH1`` is 4·*N* and ``MISMATCH0`` 0. ``BLANK`` written as 1 reads 6, which with ``DIODE_HALF`` 6 blanks every spectrum of the integration (``CYCLES`` 2, ``FE_DELAY`` = *N* - 1), so both counts are 0 and every word is invalid. A ring reset at every second ring cycle of a ``COEF`` write to a stopped ``u_chan3``: the word is old or new whole.
      - C1, C3, C4, C5
+   * - ``blank``
+     - ``BLANK`` reads 6 after power-up and after a core reset that follows a write of 255. Every write of 0 to 7 and of 255, with random upper bits, reads back as max(value, 6). Two integrations follow, ``DIODE_HALF`` 9 with ``BLANK`` written as 0 and ``CYCLES`` 2, then ``DIODE_HALF`` 5 with ``BLANK`` 3. In every half ``fe_blank`` must be high for the first min(max(``BLANK``, 6), ``DIODE_HALF``) frames and must not rise again, and ``COUNT0`` and ``COUNT1`` must give the remaining frames times ``CYCLES`` as the count of each half (6, then 0). Both dumps are compared, and every word of the second must be invalid.
+     - C5, S3
 
-At ``FFT_LEN`` = 128 the runs take 0.50 to 0.78 s of processor time each under Verilator and 5.0 s together, and the sign-off command's bench check takes 12 to 23 s with the build, depending on the load of the machine. The idle-value checks and the limit sequences of `Mutants`_ added 0.35 s to the eight runs (4.69 s before): 0.17 s to ``r3``, whose simulated time grew from 1.003 ms to 1.157 ms, 0.05 s to ``r1``, from 1.154 ms to 1.218 ms, and at most 0.04 s to each other run. In the project's simulator, in four states, the eight runs take 14 s together on two runs at a time.
+At ``FFT_LEN`` = 128 each run covers 0.99 to 1.52 ms of simulated time, and the sign-off command's bench check takes 12 to 23 s with the build, depending on the load of the machine. In the project's simulator, in four states, the nine runs take 13 s together on two runs at a time.
 
 Figures
 -------
@@ -177,11 +180,11 @@ Test cases
 Results
 -------
 
-``signoff run signoff/spol.toml --only design,bench`` at ``FFT_LEN`` = 128 passes all eight runs on the RTL. The workload run reads ``bins_per_cycle`` 1.000, ``dump_cycles_per_word`` 4.016 (one word every four cycles and the second sub-band's threshold slot) and ``dump_pause_cycles`` 1,280, which is ten frames. In the ``ring`` run 50 of the 90 packets sent behind a read pass and 40 are dropped, eight at every node.
+At ``FFT_LEN`` = 128 all nine runs pass on the RTL, under Verilator from zeros and in the project's simulator in four states with the kit's models, both run by hand with the sources of ``designs/spol.json``. The workload run reads ``bins_per_cycle`` 1.000, ``dump_cycles_per_word`` 4.016 (one word every four cycles and the second sub-band's threshold slot) and ``dump_pause_cycles`` 1,280, which is ten frames. In the ``ring`` run 50 of the 90 packets sent behind a read pass and 40 are dropped, eight at every node.
 
 To see the comparison fail, one expected word of the workload run (sub-band 0, bin 0) was changed by hand. The run then failed with that bin's expected and seen words, and the file was regenerated. Each idle-value check was seen to fail on a copy of the RTL changed for it: ``stokes_data`` cleared when the output register empties fails the ``stokes_data`` check at the first idle edge after a transfer, ``ring_tx_data`` cleared between packets fails the ring check after the first response, and ``fe_blank`` cleared at the first edge after the release of a core reset fails the check before E0.
 
-All eight runs also pass in the project's simulator, in four states with the kit's models, run by hand with the file list of ``designs/spol.json``, and the sign-off command's coverage check passes with the limit sequences (lines 98.7%, branches 95.9%). Its gate-level check passes all eight runs on the synthesized and the final netlist of the present layout, each from three random starts and from all ones.
+The sign-off command's figures come from release 1.3's record (``runs/signoff_9.rst``, ``runs/eco_1.rst``), whose RTL held the floor of 6 but not the present memory wrappers, ``ring_core_side`` and ``calib``. Its bench check passed all nine runs, its coverage check read 98.7% of lines and 96.1% of branches, and its gate-level check passed all nine runs on the synthesized and the final netlist, each from three random starts and from all ones.
 
 Mutants
 -------
@@ -263,14 +266,13 @@ What is not checked
 - No busy answer occurred in any run, because a single ring master cannot reach a node inside its handshake. Busy answers are covered by the ring unit testbench.
 - The reset cases move the reset point in whole ring cycles with a random fraction of a cycle. Every ``clk`` cycle of a crossing is covered by the ring unit testbench.
 - Scan shift and the shift mode are not exercised. ``scan_en`` and ``test_mode`` are held at 0.
-- The RTL runs start from zeros. Random starts of ``spol`` through its resets are run by the reset tests (`Reset tests from a random start`_). All eight also pass from all ones and from three random starts (Verilator, ``+verilator+rand+reset``, run by hand), which is not part of the committed runs, since the plusarg in ``designs/spol.json`` would take the place of the gate-level runs' all-ones start. Both resets fall 1 ns after time 0, so that their asynchronous reset acts before the first clock edge. Before that, a start other than zeros stopped at the first edge on the unique-case assertion of the solve's phase, because the reset synchronizers' outputs start high and a reset that is low from time 0 acts only at a clock edge.
+- No ``LEAK`` access is aimed at the first cycles after ``dump_done``. The unit testbench ``calib_tb`` makes one in each of the first three (:doc:`calibration`, Verification).
+- The RTL runs start from zeros. Random starts of ``spol`` through its resets are run by the reset tests (`Reset tests from a random start`_). All nine also pass from all ones and from three random starts (Verilator, ``+verilator+rand+reset``, run by hand), which is not part of the committed runs, since the plusarg in ``designs/spol.json`` would take the place of the gate-level runs' all-ones start. Both resets fall 1 ns after time 0, so that their asynchronous reset acts before the first clock edge. Before that, a start other than zeros stopped at the first edge on the unique-case assertion of the solve's phase, because the reset synchronizers' outputs start high and a reset that is low from time 0 acts only at a clock edge.
 
 Blanking floor
 --------------
 
-The run ``+test=blank`` checks the six-spectrum floor of ``BLANK`` (:doc:`interface`, Diode schedule and integration). It checks the reset value of 6 after power-up and after a core reset that follows a write of 255, the stored value of every write from 0 to 7 and of 255 with random upper bits, six blanked spectra at the start of every half on ``fe_blank``, and counts of (``DIODE_HALF`` - 6)·``CYCLES`` in each half. A ``DIODE_HALF`` of 5 blanks every spectrum, leaves both counts at 0 and makes every word of the dump invalid, and the run checks that too. On RTL with the earlier floor of 4 the run was seen to fail on the reset value, on the frames blanked in the first half and on the counts of the first integration (``runs/eco_tests_1.rst``).
-
-The other runs keep their checks with this floor. The cases integrate with diode halves of 8 frames, a half switch from a blanked off frame counts as the start of an integration only after the running one has ended, and the integration with ``DIODE_HALF`` 6 and ``BLANK`` written as 1 is kept as the case that blanks every spectrum.
+``BLANK`` is stored as at least 6 and resets to 6 (:doc:`interface`, Diode schedule and integration), so a half integrates ``DIODE_HALF`` - max(``BLANK``, 6) spectra, or none where that difference is not positive. The cases use diode halves of 8 frames unless a run names another value, which leaves two integrated spectra in every half. The run ``blank`` checks the floor and the integrations that it shortens. The ``cases`` integration with ``DIODE_HALF`` 6 and ``BLANK`` written as 1 blanks every spectrum of two diode cycles. On RTL with a floor of 4 the ``blank`` run was seen to fail on the reset value, on the frames blanked in the first half and on the counts of the first integration (``runs/eco_tests_1.rst``).
 
 Partition testbench and project checks
 --------------------------------------
@@ -416,7 +418,7 @@ Leg latency test
 Four-state reset simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/four_state_sim`` (``make four-state``) runs ``tests/four_state/four_state_tb.sv``, a short simulation of ``spol`` in four states, in which every register and memory starts unknown. Both resets are asserted at their minimum lengths. Then all four partitions are started and one integration (``DIODE_HALF`` 6, ``CYCLES`` 1) runs to its dump. The coefficient and leakage memories are never written, so the datapath carries unknown values throughout. From the first edge of the reset on, ``stokes_valid``, ``fe_diode_on``, ``fe_blank``, ``ring_tx_frame`` and each partition's ``b_valid`` and ``b_first`` must be 0 or 1 at every edge, and the dump must send its 2·*N* words.
+``scripts/four_state_sim`` (``make four-state``) runs ``tests/four_state/four_state_tb.sv``, a short simulation of ``spol`` in four states, in which every register and memory starts unknown. Both resets are asserted at their minimum lengths. Then all four partitions are started and one integration (``DIODE_HALF`` 8, ``CYCLES`` 1) runs to its dump. The coefficient and leakage memories are never written, so the datapath carries unknown values throughout. From the first edge of the reset on, ``stokes_valid``, ``fe_diode_on``, ``fe_blank``, ``ring_tx_frame`` and each partition's ``b_valid`` and ``b_first`` must be 0 or 1 at every edge, and the dump must send its 2·*N* words.
 
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -443,7 +445,7 @@ Results
    * - leg latency
      - ``make legs`` and ``make legs-netlist`` (final netlists of chan-route-10 and spol-route-11): all sixteen measurements read 3 cycles
    * - four-state
-     - ``make four-state``: 3,915 edges judged, no unknown control output, 256 words in the dump
+     - ``make four-state``: 4,427 edges judged, no unknown control output, 256 words in the dump
    * - scan shift, ``chan``
      - ``make scan-shift-chan`` on the routed layout of chan-route-10: all seven chains pass (six of 527 to 532 flops on ``clk``, one of 92 on ``ring_clk``)
    * - scan shift, ``spol``
@@ -488,7 +490,7 @@ Reset tests from a random start
 
 ``tests/reset/reset_tb.sv`` applies the resets to the whole ``spol`` at their minimum lengths from a random start state. The project's simulator runs ``spol`` in two states with every value drawn from the run's seed, and the testbench judges only the ports, with each partition's ``b_valid`` and ``b_first`` probed inside. ``clk`` runs at 8.0 ns and ``ring_clk`` at 32.0 ns, at a phase drawn from the seed and kept clear of the ``clk`` edges. The resets of every case fall and rise 1 ns after a falling ``clk`` edge.
 
-A run starts with both resets together, checks the reset value of every top and partition register, and writes one target word. It then measures the round trip of that write (33 ring cycles) and sweeps 164 ``clk`` cycles, the round trip and 8 ring cycles more, from the first byte of a write. Each reset kind is started once in each cycle of the sweep. Between cases the partitions run, integrations are enabled (``DIODE_HALF`` 5, ``BLANK`` 4, ``CYCLES`` 1), the ADC samples are random and ``stokes_ready`` is low in one cycle of eight. A run also holds ``rst_n`` low while every node is read and written, and applies each reset kind twice at a random word of a dump.
+A run starts with both resets together, checks the reset value of every top and partition register, and writes one target word. It then measures the round trip of that write (34 ring cycles) and sweeps 168 ``clk`` cycles, the round trip and 8 ring cycles more, from the first byte of a write. Each reset kind is started once in each cycle of the sweep. Between cases the partitions run, integrations are enabled (``DIODE_HALF`` 7, ``BLANK`` 6, ``CYCLES`` 1), the ADC samples are random and ``stokes_ready`` is low in one cycle of eight. A run also holds ``rst_n`` low while every node is read and written, and applies each reset kind twice at a random word of a dump.
 
 .. list-table::
    :header-rows: 1
@@ -509,7 +511,7 @@ A run starts with both resets together, checks the reset value of every top and 
 
 Every run also checks these at all times. No control output is unknown. ``fe_diode_on`` and ``fe_blank`` change only at frame boundaries and follow the integration schedule from E0, 16 edges after a core reset. ``b_first`` marks output position 0 of every spectrum, and ``b_valid`` rises at a spectrum start three frames after the partition was started. ``stokes_valid`` is high only in a dump, and a word waiting for ``stokes_ready`` does not change. Every response has the header, address and status of :doc:`ring`, a write echoes its data, a reset answer comes at most 4 ``ring_clk`` cycles after ``rst_n`` rises, and no packet leaves ``ring_tx`` without a request. All registers read their reset values after power-up, after the first and last case of the ``rst_n`` and both sweeps, after the held reset and after each core reset in a dump.
 
-``make reset-tests`` runs the four runs below, at most three at a time with one simulator thread each, and fails when a simulation fails or its log does not end with ``RESET PASS``. The run folder is ``$(BUILD)/reset``.
+``make reset-tests`` runs the four runs below and the three runs of the window bench (below), at most three at a time with one simulator thread each, and fails when a simulation fails or its log does not end with ``RESET PASS`` (``WINDOW PASS`` for the window bench). The run folder is ``$(BUILD)/reset``.
 
 .. list-table::
    :header-rows: 1
@@ -536,11 +538,32 @@ Every run also checks these at all times. No control output is unknown. ``fe_dio
      - 0
      - ``LEAK`` word 91 of the top, ``THRESHOLD`` in the ring reset sweep
 
-All four pass. Each run has 166 cases of each reset kind and takes 61 to 70 s, and the four take 2 min 11 s together on three cores. In ``top1``, ``rst_n`` alone gave 118 writes answered done and 46 answered reset, and each ring reset sweep lost 124 writes. The testbench also builds under Verilator (``--binary --timing``, 37 s) and all four runs pass there from random starts (``--x-initial unique``, ``+verilator+rand+reset+2`` with the run's seed), in 5.3 to 5.7 s each. These Verilator runs were made by hand and are not a make target.
+All four pass. Each run has 170 cases of each reset kind and takes 61 to 70 s, and the four take 2 min 11 s together on three cores. In ``top1``, ``rst_n`` alone gave 118 writes answered done and 50 answered reset, and the sweeps of the ring reset and of both resets lost 124 and 128 writes. The testbench also builds under Verilator (``--binary --timing``, 37 s) and all four runs pass there from random starts (``--x-initial unique``, ``+verilator+rand+reset+2`` with the run's seed), in 5.3 to 5.7 s each. These Verilator runs were made by hand and are not a make target.
 
 The runs found review case C6 of :doc:`design_review`. A core reset that fell while a request was loading into its node and ended before the load was not seen by the ring side, and the write was performed after the reset with the staging register cleared and answered done. ``top1`` failed in ``clk`` cycles 0 to 13 of the ``rst_n`` sweep before the change to ``ring_link``.
 
-``make reset-tests-bad`` runs ``top1`` on two changed copies of the RTL in the run folder and passes only when each fails with its expected message:
+The window bench ``tests/reset/window_tb.sv`` starts from random register contents in the same way and aims single core resets at the edges of one ``COEF`` or ``LEAK`` write, where the wrapper's registers must not move the macro's pins inside its timing windows. The kit's SRAM models declare these setup, hold and width checks, but their notifier drives nothing, so ``tests/reset/window_watch.sv`` binds a monitor to every coefficient and leakage macro and to the core side of every ring node. The macro monitor writes ``DEAD`` into the addressed word when, at a rising ``A_CLK`` edge with ``A_MEN`` high, one of ``A_MEN``, ``A_WEN``, ``A_REN``, ``A_ADDR`` and ``A_DIN`` changed inside its setup or hold window, when the clock gate's enable changed inside the gate's setup or hold window, which could pass a runt pulse to ``A_CLK``, or when ``A_CLK`` stayed high for less than its minimum width. Where the address moved inside the window, the word at the old address is damaged as well. The node monitor damages the held response (``held_rdata`` set to ``DEADDEAD``, and ``held_refused`` inverted if the refusal changed) when the register block's response changes inside the setup or hold window of the edge at which the held response loads. The windows are the largest values of the slow corner's Liberty tables of each macro, of the clock gate ``sg13g2_slgcp_1`` and, for the held response, of ``sg13g2_sdfrbpq_1``, and they are set as parameters in ``window_watch.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 76
+
+   * - run
+     - seed
+     - sequence and checks
+   * - ``window_coef``
+     - 11
+     - The coefficient memory of ``u_chan1``. One undisturbed write gives the times from its first byte to the edge at which the wrapper's request registers load and to the macro's write edge one ``clk`` cycle later. Words 37, 38 and 39 are then written with ``rst_n`` falling 0.25 ns before the write edge, 0.25 ns after it, and 0.25 ns before the load edge. Each reset must meet the edge that it aims at. After each one every word of the memory is read back over the ring: the target word must be old or new whole, new if the write was answered done, and every other word unchanged.
+   * - ``window_leak``
+     - 12
+     - As ``window_coef``, on the leakage memory of the top.
+   * - ``window_held``
+     - 13
+     - A read of the top's ``ID``, with ``ring_clk`` rising 0.03 ns and ``rst_n`` falling 0.06 ns after the edge at which the held response loads. The read must be answered reset, or done with the right ``ID``, and ``ID`` must read right after the reset.
+
+All three pass. In ``window_coef`` and ``window_leak`` the monitor records no violation, every write crossed by a reset is answered reset, words 37 and 38 hold the new value and word 39 the old one. In ``window_held`` the monitor damages the held response, because the register block's response clears with the core reset, but the acknowledge does not rise and the read is answered reset. The failures of the window bench on the sources before the mends of the memory wrappers and ``ring_core_side`` are recorded in ``runs/mends_1.rst``.
+
+``make reset-tests-bad`` runs ``top1`` on two changed copies of the RTL in the run folder, and ``window_coef`` and ``window_held`` aimed 8 ns late (``+aim_error=8.0``). It passes only when each fails with its expected message:
 
 .. list-table::
    :header-rows: 1
@@ -549,15 +572,20 @@ The runs found review case C6 of :doc:`design_review`. A core reset that fell wh
    * - change
      - failure
    * - ``ring_link`` decides without the core reset seen during the load, as before C6
-     - 14 errors in ``clk`` cycles 0 to 13 of the ``rst_n`` sweep, for example a write answered done that reads 0000000054e72bb9 after ef7d3ce954e72bb9 was written
+     - 14 errors in ``clk`` cycles 0 to 13 of the ``rst_n`` sweep, for example a write answered done that reads 000000001d5ce973 after 25812b651d5ce973 was written
    * - ``diode_half`` without its reset
-     - 10 errors. ``DIODE_HALF`` reads 000064d9 after power-up and 00000005 after every core reset, where 00000010 is expected
+     - 10 errors. ``DIODE_HALF`` reads 000064d9 after power-up and 00000007 after every core reset, where 00000010 is expected
+   * - window bench aimed one ``clk`` cycle late
+     - every reset reports its window missed, 3 in ``window_coef`` and 1 in ``window_held``, for example ``COEF, write edge setup: the reset missed its window, the request registers loaded word 37 at 6268.000 ns, not at 6276.000 ns``
 
 The reset tests do not cover the following:
 
 - They run on the RTL only, at ``FFT_LEN`` = 128, and not on the netlists.
 - The Stokes words and bins are counted and timed but not compared with the model.
-- Only writes are crossed by a reset. One target word is swept in each run, and hops 1 and 3 are not targets.
-- The ``ring_clk`` phase is fixed within a run and kept out of the synchronizers' setup windows, so the cases of :doc:`ring` that depend on a reset edge within a setup window are not reached.
+- In ``reset_tb`` only writes are crossed by a reset. One target word is swept in each run, and hops 1 and 3 are not targets.
+- The ``ring_clk`` phase of ``reset_tb`` is fixed within a run and kept out of the synchronizers' setup windows, so the cases of :doc:`ring` that depend on a reset edge within a setup window are not reached.
 - After a ring reset, requests are sent only in the first ring cycle after the release or from the fourth on.
 - No busy answer occurs, and ``scan_en`` and ``test_mode`` are held at 0.
+- The window monitors model the macro pins and the gate enables only. A runt that clocks the wrapper's own request registers, and metastability in the falling-edge reset copy and in the synchronizers, are not modelled.
+- Each window case uses one offset, one target word, one seed and one ring phase, on ``u_chan1``'s coefficient memory and the top's leakage memory. The reset before the load edge finds the macro idle, so it shows only that such a request is dropped whole. No dump runs near the ``LEAK`` writes.
+- The window bench names internal signals: the clock gates' enables, the kit model's memory array and the held response.

@@ -6,6 +6,11 @@ source $results/plan.tcl
 remove_buffers
 
 initialize_floorplan -die_area $die_area -core_area $core_area -site CoreSite
+
+# Synthesis ties every constant pin of the level to one cell. Each load gets a
+# tie cell of its own here, and repair later shares those that stand close,
+# where it would otherwise buffer the shared net across the level.
+repair_tie_fanout
 source flow/tracks.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

@@ -238,12 +238,14 @@ Partition utilization is the area of placed standard cells (fill and decap aside
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The partition keeps the height of 1,001.70 um that the block outline gives two rows of partitions and the channel between them, and its width follows from its area. ``flow/plan_chan.py`` computes it from the synthesized netlist by this rule:
+The partition keeps the height of 1,001.70 um that the block outline gives two rows of partitions and the channel between them. Its width of 992.64 um followed from its area by the rule below and is now frozen with the block outline (``chan_DIE_WIDTH`` in ``flow/settings.mk``), so ``flow/plan_chan.py`` applies the rule to each synthesized netlist only to report the utilization that the frozen core gives it:
 
 1. The scan-swapped area is the area of the logic cells and flip-flops after synthesis, with each flip-flop taken at the area of the scan flip-flop (63.504 um²). Synthesis's buffers are left out, because the floorplan stage removes them and placement builds its own.
 2. The routed area is the scan-swapped area times the growth measured on the last routed partition.
 3. The core is the routed area at 62%, plus the SRAM outlines with their 5 um halos, counted inside the core only, since the macros stand flush with its north and east edges.
 4. The core's width is that area over the core's height, rounded up to the site grid.
+
+Each constant pin gets a tie cell of its own at the floorplan, and repair shares the nearby ones, so that no buffers are built on tie nets (``flow/floorplan.tcl``).
 
 .. list-table::
    :header-rows: 1

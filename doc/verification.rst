@@ -258,6 +258,42 @@ Release 1.2's first record (``runs/signoff_7.rst``) caught 22 of 30. The check d
 
 The sign-off command's version 1.6d, on which release 1.2's second record ran (``runs/signoff_8.rst``), proves mutant 11 equivalent on the same RTL and redraws it, and the check catches 23 of 30 over all modules and 19 of 20 in control logic, as in release 1.1. Its seven survivors over all modules and its control survivor are the eight of the table above. The shortfall against the bar of 26 stays in ``signoff/pending`` with the figure 23 of 30.
 
+Release 1.4 changed the RTL of the solve, the memory wrappers and the ring node, so the check draws another set. It catches 23 of 30 over all modules and 19 of 20 in control logic (``runs/signoff_10.rst``), and its survivors are of the same kinds as the table's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - place
+     - change
+     - why no port shows it
+   * - ``rtl/chan/fft_bf2ii.sv:47``, closing radix-2 stage of ``u_chan1``
+     - bit 1 of the negative limit -2048 inverted
+     - the halved sum is never below -2048, so the limit is never selected, as above
+   * - ``rtl/spol/calib_round.sv:12``, ``u_round_v``
+     - bit 5 of the value compared with 32,767 inverted
+     - as above
+   * - ``rtl/spol/calib.sv:589``
+     - ``gain_xy_shift`` without reset
+     - loaded before each use, as above
+   * - ``rtl/spol/leg_station.sv:10``, ``u_bin3_station2``
+     - ``q`` without reset
+     - cleared by the first edge of every reset, as above
+   * - ``rtl/chan/fft_delay.sv:13``, first stage of ``u_chan1``
+     - the delay flip-flops without reset
+     - their contents reach only spectra with ``b_valid`` low, as above
+   * - ``rtl/common/sram_gate.sv:21``, tap 3 history of ``u_chan1``
+     - the gate's first request register stuck at 0
+     - the gate then opens only while a request is present or two cycles after it, which the continuous reads and writes of a running filter keep open. At a stop the last history write loses its macro edge, and only the invalid first spectrum after the next start reads that branch
+   * - ``rtl/common/sram_2p_256x16.sv:36``, tap 3 history of ``u_chan3``
+     - the gate request ignores the write port
+     - as the table's mutant of the same line
+   * - ``rtl/common/sram_gate.sv:33``, Re XY accumulator of sub-band 0 (control)
+     - the gate request stuck at 1
+     - the gate is always open, so only the power changes, as above
+
+The two constants are those that the table shows equivalent, and the other five were not simulated apart on this draw. The shortfall stays in ``signoff/pending``.
+
 What is not checked
 -------------------
 
@@ -452,6 +488,8 @@ Results
      - ``make scan-shift-spol`` on the routed layouts of spol-route-11 and chan-route-10: all 35 chains pass (the top's six ``clk`` chains of 818 flops and its ``ring_clk`` chain of 101, and the seven chains of each copy)
 
 The lost reset of ``u_core_reset.stage1`` lets the core leave reset one edge early, so the partition takes an ``s_sync`` at the second edge after the release. The ``core_reset`` run catches it with the ``s_sync`` that it sends at that edge. The four mutants that still survive over all modules change no port value in any sequence that the specification allows. Two are lost resets of registers whose inputs are 0 while the core is in reset, so the first edge of the reset clears them (``u_ring.u_core.req_valid``, whose request synchronizer is held in reset, and the coefficient memory's gate request ``request_d1``). One is the tap 3 history memory's clock-gate enable stuck at 1, at whose extra edges the request registers load idle requests and the capture register reloads the word that the macro holds, so only the power changes. The last is the lost reset of the filter's product registers (``product_q``), which are clocked only while the datapath clock runs. Their first value after a start enters the FFT before sample 0 of the first running frame, so it reaches only the spectrum of the frame before the start, which leaves with ``b_valid`` low. Copies of the design with each of the four changes pass all eight runs from zeros and from random register and memory contents (Verilator, three seeds).
+
+Release 1.4 changed the memory wrappers and the ring node, and the partition's check now catches 26 of 30 over all modules and 16 of 20 in control logic (``runs/signoff_10.rst``), against bars of 26 and 14. Its survivors over all modules are of the kinds above: the lost resets of ``u_ring.u_core.req_valid``, of the FFT delay memory's gate request ``request_d1`` and of ``product_q``, and the tap 3 history memory's clock-gate enable stuck at 1. The control survivors change only the clocking of idle memories or guard against races that zero-delay simulation cannot make. The coefficient memory's falling-edge reset copy stuck at 1 lets a request that a core reset catches before the falling edge reach its macro edge, which the specification allows, since the ring then answers reset. The ring reset's first synchronizer stage stuck at 1 leaves ``ring_active`` high, which matters only where a ring reset and the request that it clears are resolved on different edges. The coefficient memory's second gate request stuck at 1 keeps that gate open, and the tap 3 history memory's first gate request inverted changes only edges at which the filter's continuous requests already keep the gate open, or idle edges.
 
 An earlier layout failed chain 0 and the final-netlist runs, because the tie-low net that synthesis gave ``scan_out[0]`` kept the port's name after stitching, so that the tie cell and the chain both drove the port. The stitch stage now renames such a net (``flow/stitch.tcl``).
 

@@ -322,7 +322,7 @@ A run is a list of records. A frame record is one input frame, with its *N* samp
 
 The generator follows the records as the specification defines the partition. ``CTRL.run`` and ``CTRL.shift`` written during frame *j* apply from frame *j* + 1, and a spectrum is valid when its frame and the three before it are good. The bins of a spectrum are compared whenever its frame runs, the coefficients have been loaded and the three running frames before it carry samples that the model knows, valid or not, because the filter and the FFT process every sample. The first three spectra after a core reset or after a running hold are therefore not compared, because the history memories hold samples that the model does not have. A core reset in mid-frame cuts that frame and the two spectra that are still leaving the partition.
 
-An access inside a frame record is placed so that its effect is known. Its last byte is sampled at least four edges after the input register took the frame's ``s_sync``, and its response must begin at least two edges before the next ``s_sync`` is taken. The core side performs the access between these two times, so neither the sampling of ``CTRL`` at the frame boundary nor the change of ``STATUS.running`` one cycle later can fall inside the access. A run in which an access crosses a boundary fails. At ``FFT_LEN`` = 64 the window leaves 57 edges, and the ring node answers 30 edges after the last byte.
+An access inside a frame record is placed so that its effect is known. Its last byte is sampled at least four edges after the input register took the frame's ``s_sync``, and its response must begin at least two edges before the next ``s_sync`` is taken. The core side performs the access between these two times, so neither the sampling of ``CTRL`` at the frame boundary nor the change of ``STATUS.running`` one cycle later can fall inside the access. A run in which an access crosses a boundary fails. At ``FFT_LEN`` = 64 the window leaves 57 edges, and every access of the bench is answered inside it.
 
 Checks
 ~~~~~~

@@ -367,7 +367,7 @@ The spares stand in clusters. ``flow/spares.tcl`` places them after scan stitchi
      - ``inv_1 nand2_1 nor2_1``, ``a21oi_1 o21ai_1 buf_1``, ``xor2_1 mux2_1``, ``dfrbp_1``
      - ``inv_1`` x2, ``nand2_1`` x2, ``nor2_1`` x2, ``a21oi_1 o21ai_1 buf_1``, and ``dfrbp_1`` x2, ``xor2_1 mux2_1 inv_1``
    * - grid pitch
-     - 190 um
+     - 180 um
      - 150 um
    * - control units
      - ``u_ring``, ``u_regs``, ``u_ctrl``, ``u_requant``
@@ -385,7 +385,7 @@ Size and spacing
 
 Spares are sized at about 1% to 2% of a level's cell area, and the partition's utilization sets its share. The partition has 616,772 um² of core less SRAMs and halos, so the plan's band of 62% +/- 1 ends at 388,566 um² of cells. Release 1.2's layout held 385,631 um² (62.5%), which leaves 2,935 um². A share of 1% (3,856 um²) would cross the band. The first layout with spares also showed that the repair stages vary by more than expected: with 2,431 um² of spares its other cells grew by 1,283 um² (``buf_2`` and delay cells from timing and hold repair), and it read 63.1%. The partition therefore takes about 1,500 um² of spares in small clusters of two or three gates, or one flip-flop. The top has room (703,033 um² allowed against 658,533 um² in release 1.2) and takes about 1.9% in two kinds of large cluster.
 
-The bound on the distance from a register to the centre of its nearest cluster is 110 um. The grid's pitch / sqrt(3) is 110 um at the partition's 190 um and 87 um at the top's 150 um. The spot search and the cluster's own size move a centre by a few um, and at the partition's pitch the worst register lies close to the bound. A spare 110 um away adds at most 155 um of Manhattan wire.
+The bound on the distance from a register to the centre of its nearest cluster is 110 um. The grid's pitch / sqrt(3) is 104 um at the partition's 180 um and 87 um at the top's 150 um. The spot search, the cluster's own size and the points that the SRAMs leave without a cluster move the nearest centre further, by up to about 6 um in the partition, so its pitch keeps that much below the bound. A spare 110 um away adds at most 155 um of Manhattan wire. The figures below are those of release 1.4's record layouts, chan-route-23 and spol-route-24 (``runs/signoff_10.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -394,25 +394,25 @@ The bound on the distance from a register to the centre of its nearest cluster i
      - partition ``chan``
      - top ``spol``
    * - clusters
-     - 37
-     - 103
+     - 45
+     - 113
    * - spare cells with ties
-     - 131
-     - 1,036
+     - 159
+     - 1,136
    * - spare area
-     - 1,495 um²
-     - 12,871 um²
+     - 1,829 um²
+     - 14,132 um²
    * - share of the level's cell area
-     - 0.39%
-     - 1.91%
+     - 0.47%
+     - 2.08%
    * - flip-flops
-     - 8
-     - 100
+     - 10
+     - 110
    * - worst register distance
-     - 109.4 um
-     - 92.0 um
+     - 102.8 um
+     - 93.2 um
 
-The spares count as cells in the utilization and in the cell area, and the figures state them apart. ``make spares`` checks each routed level against the plan that ``flow/spares.tcl`` writes (``5_place.spares.tsv``): every spare present with its master and place, every input on a tie of its own cluster, every output open, and every register within the bound. The changed top is checked against the plan of the base top and the list of spares that the ECO stage took into use (``build/spol_eco/patch/spares.tsv``, see Metal-only change). A listed spare must keep its master and place, have every input on a functional net and drive at least one load, since synthesis of a patch leaves no gate with a constant input. Every other spare is checked as on the base, so a spare in use that the list does not name fails. The report in ``build/spares/DESIGN.txt`` gives the count, the spares used and those left by master, the share and the farthest registers. The nearest cluster may lack the master that a change needs, so the report also gives the median and worst distance from the control units' registers to the nearest free spare of each logic master, for information and with no bound. ``make spares-bad`` shows the check failing on two broken copies of the partition, one with a cluster deleted and one with a spare flip-flop on a register's clock net, and on the changed top with one used spare taken off its list.
+The spares count as cells in the utilization and in the cell area, and the figures state them apart. ``make spares`` checks each routed level against the plan that ``flow/spares.tcl`` writes (``5_place.spares.tsv``): every spare present with its master and place, every input on a tie of its own cluster, every output open, and every register within the bound. A change that takes spares into use gives the check its list of them (``--used``), and a listed spare must then keep its master and place, have every input on a functional net and drive at least one load. The report in ``build/spares/DESIGN.txt`` gives the count, the spares used and those left by master, the share and the farthest registers. The nearest cluster may lack the master that a change needs, so the report also gives the median and worst distance from the control units' registers to the nearest free spare of each logic master, for information and with no bound. ``make spares-bad`` shows the check failing on two broken copies of the partition, one with a cluster deleted and one with a spare flip-flop on a register's clock net.
 
 Metal-only change
 -----------------

@@ -50,7 +50,7 @@ chan_SPARE_KINDS = sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 / sg13g2_a21oi_1 sg
   sg13g2_xor2_1 sg13g2_mux2_1 / sg13g2_dfrbp_1
 spol_SPARE_KINDS = sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
   sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_buf_1 / sg13g2_dfrbp_1 sg13g2_dfrbp_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_inv_1
-chan_SPARE_PITCH = 190
+chan_SPARE_PITCH = 180
 spol_SPARE_PITCH = 150
 chan_SPARE_CONTROL = u_ring.* u_regs.* u_ctrl.* u_requant.*
 spol_SPARE_CONTROL = u_ring.* u_regs.* u_frame_ctrl.*

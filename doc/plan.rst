@@ -275,7 +275,7 @@ Each constant pin gets a tie cell of its own at the floorplan, and repair shares
      - 992.64 x 1,001.70 um
      - core and margins
 
-On chan-route-17, the first layout from this rule, the plan's formula reads 62.1% (386,161 um² of cells over 621,494 um²), against 60.9% on release 1.1's outline of 1,009.44 um by 1,001.70 um. On the release layout chan-route-20 it reads 62.5%.
+On chan-route-17, the first layout from this rule, the plan's formula reads 62.1% (386,161 um² of cells over 621,494 um²), against 60.9% on release 1.1's outline of 1,009.44 um by 1,001.70 um. On the release layout chan-route-20 it reads 62.5%. On release 1.4's record layout chan-route-23, whose outline is the frozen one, it reads 63.0% (388,409 um² of cells over 616,772 um²).
 
 Sizes
 -----
@@ -395,22 +395,22 @@ The bound on the distance from a register to the centre of its nearest cluster i
      - top ``spol``
    * - clusters
      - 45
-     - 113
+     - 101
    * - spare cells with ties
      - 159
-     - 1,136
+     - 1,016
    * - spare area
      - 1,829 um²
-     - 14,132 um²
+     - 12,619 um²
    * - share of the level's cell area
      - 0.47%
-     - 2.08%
+     - 1.87%
    * - flip-flops
      - 10
-     - 110
+     - 98
    * - worst register distance
      - 102.8 um
-     - 93.2 um
+     - 93.4 um
 
 The spares count as cells in the utilization and in the cell area, and the figures state them apart. ``make spares`` checks each routed level against the plan that ``flow/spares.tcl`` writes (``5_place.spares.tsv``): every spare present with its master and place, every input on a tie of its own cluster, every output open, and every register within the bound. A change that takes spares into use gives the check its list of them (``--used``), and a listed spare must then keep its master and place, have every input on a functional net and drive at least one load. The report in ``build/spares/DESIGN.txt`` gives the count, the spares used and those left by master, the share and the farthest registers. The nearest cluster may lack the master that a change needs, so the report also gives the median and worst distance from the control units' registers to the nearest free spare of each logic master, for information and with no bound. ``make spares-bad`` shows the check failing on two broken copies of the partition, one with a cluster deleted and one with a spare flip-flop on a register's clock net.
 

@@ -95,3 +95,7 @@ spol-eco-1,spol_eco,metal-only change on spol-route-23 (12 spares; 33 nets chang
 signoff-chan-11,chan,sign-off PASS (release 1.3 record from an empty build folder; sign-off command 1.6d),0.548,0.000,0.061,,0,387630
 signoff-spol-11,spol,sign-off OPEN (release 1.3 record; the base top; mutants open at 23 of 30),0.648,0.000,0.062,,0,673269
 signoff-spol_eco-1,spol_eco,sign-off OPEN (release 1.3 record; the changed top that ships; mutants open at 23 of 30 and equiv open on 21 undecided product_leak registers),0.648,0.000,0.062,,0,673269
+chan-route-23,chan,routed (release 1.4 record from commit 9dec509; the mends of the leakage and reset faults; tie cells of its own for each constant pin; spare pitch 180 um; routed DEF byte-identical to a build of the same commit in the developers' folder),0.289,0.000,0.077,994,0,388409
+spol-route-24,spol,routed (release 1.4 record from commit 9dec509; partition views of chan-route-23; the ECO stage repaired the fast corner's hold from 0.038 to 0.051 ns against its margin of 0.05 ns),0.475,0.000,0.070,280,0,674752
+signoff-chan-12,chan,sign-off PASS (release 1.4 record from an empty build folder; sign-off command 1.6d),0.521,0.000,0.083,,0,388409
+signoff-spol-12,spol,sign-off OPEN (release 1.4 record; mutants open at 23 of 30),0.618,0.000,0.066,,0,674752

@@ -184,7 +184,7 @@ At ``FFT_LEN`` = 128 all nine runs pass on the RTL, under Verilator from zeros a
 
 To see the comparison fail, one expected word of the workload run (sub-band 0, bin 0) was changed by hand. The run then failed with that bin's expected and seen words, and the file was regenerated. Each idle-value check was seen to fail on a copy of the RTL changed for it: ``stokes_data`` cleared when the output register empties fails the ``stokes_data`` check at the first idle edge after a transfer, ``ring_tx_data`` cleared between packets fails the ring check after the first response, and ``fe_blank`` cleared at the first edge after the release of a core reset fails the check before E0.
 
-The sign-off command's figures come from release 1.3's record (``runs/signoff_9.rst``, ``runs/eco_1.rst``), whose RTL held the floor of 6 but not the present memory wrappers, ``ring_core_side`` and ``calib``. Its bench check passed all nine runs, its coverage check read 98.7% of lines and 96.1% of branches, and its gate-level check passed all nine runs on the synthesized and the final netlist, each from three random starts and from all ones.
+The sign-off command's figures come from release 1.4's record (``runs/signoff_10.rst``). Its bench check passed all nine runs, its coverage check read 98.7% of lines and 96.1% of branches, and its gate-level check passed all nine runs on the synthesized and the final netlist, each from three random starts and from all ones.
 
 Mutants
 -------

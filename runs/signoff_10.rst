@@ -83,7 +83,11 @@ Against release 1.3
 
 Every target of the README's table is met as in release 1.3. Several figures moved with the new layouts, within their targets: the top's setup slack is 0.618 ns (0.648), flat setup 0.423 ns (0.463), the partition's setup 0.521 ns (0.548), the top's clock latency and skew 2.086 and 0.323 ns (2.057 and 0.240), the top's IR drop 0.126% (0.067%), the partition's hold buffers 232 (111) and its utilization 63.0% (62.8%), at the top of its band. The partition's control mutants fell from 18 to 16 of 20 on a new draw, above the bar of 14. The partition's own clock targets stay pending as before, at 1.483 and 0.429 ns.
 
-Not run
--------
+Strict antenna count
+--------------------
 
-The strict antenna count (``make antenna-strict``) is not part of ``make signoff`` and was not run on this record.
+``make antenna-strict``, which is not part of ``make signoff``, ran afterwards on the record's build folder (KLayout on three threads, 15 minutes) and found no item on the top's merged GDS::
+
+    antenna-strict: 0 items in build/antenna/spol.lyrdb: PASS
+
+``make antenna-strict-bad`` was not run on these layouts (``runs/antenna_strict_1.rst`` shows it failing on release 1.2's top without its diodes).
